@@ -1,0 +1,221 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by three independent reviews that
+had only the requirements and the plan. They worked concrete cases through
+it, in ordinary operation, at limits and mode changes, and against the
+budgets. The settled pipeline, wheel and reset design had a second review of
+the same kind. Rows 1 to 12 come from the first review and rows 13 to 18
+from the second. Every finding was accepted, and the specification holds
+each fix.
+
+Top bench runs are named ``voqs_top_tb +test=NAME`` and slice bench runs
+``voqs_slice_tb +test=NAME``. Layout checks are make targets, and sign-off
+items are named by their check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Every ready class of a port waited in the port's wheel slot, so one
+       command cost a pop for each class. Eight backlogged classes on 64
+       ports shaped to 1/256 of a cycle needed two pops a cycle against one,
+       and the class that won kept winning.
+     - serious
+     - At most one class of a port is on the wheel. The others wait in the
+       port's class mask and are chosen round-robin when the port is served.
+     - ``voqs_top_tb +test=review_classes``, which checks each port's rate
+       and each class's share
+   * - 2
+     - Read-modify-writes of one record or one port overlapped, because the
+       macro answers a cycle after its address. Back-to-back grants to one
+       queue lost the first credit, and two commands of one port read the
+       same old next-eligible time, so the port ran at up to three times its
+       rate.
+     - serious
+     - Every event in flight is compared by queue and by port, and a second
+       event for either waits until the first has written. The design waits
+       and does not forward.
+     - ``voqs_top_tb +test=review_hazards``: back-to-back grants to one
+       queue, a grant and a pop of one queue, back-to-back commands on one
+       fast port
+   * - 3
+     - An insert into the slot being popped forwarded only the new tail. With
+       the slot holding one queue, the loop read that queue's link before the
+       insert wrote it, followed a stale link, popped an unrelated queue and
+       lost the inserted one.
+     - serious
+     - The review's fix forwarded the new link with the tail. The design
+       changed it. The walk takes the slot's head and tail into registers and
+       clears its bitmap bit, which detaches the list. A later insert starts
+       a new list that is served after the walk, and never touches the walked
+       one.
+     - ``voqs_top_tb +test=review_wheel``, which inserts into the due slot
+       in each cycle of a pop sequence
+   * - 4
+     - A grant burst could not drain at one command a pipeline a cycle. Each
+       command took a grant and a pop access to the records plus a quarter of
+       a backlog update (2.25 against 2). A class-0 burst used one bank, and a
+       reinsert and a grant insert wanted two wheel writes in one cycle.
+     - serious
+     - A grant that makes an idle queue ready on an idle, eligible port
+       issues its command directly, without the wheel. The bank is
+       ``port[0] XOR tc[0]``.
+     - ``voqs_slice_tb +test=burst`` with backlog updates running, once with
+       class 0 on consecutive ports (``burst_drain_pct``)
+   * - 5
+     - The column merge had two lanes for four pipelines. Traffic to slices 1
+       and 5 alone got two commands a cycle, and with slices 0, 1 and 5 busy,
+       slice 0 got twice the share of the others.
+     - moderate
+     - One lane a pipeline into a single round-robin merge at the east end,
+       by slice and then by pipeline. About 560 signals then pass the
+       keep-out, 44% of the tracks beside it.
+     - ``voqs_top_tb +test=review_merge``, with traffic to one column and to
+       three slices
+   * - 6
+     - With the lanes registered at each column, a grant for column 3 took
+       six cycles to reach its slice, and the idle-grant latency reached 18
+       to 20 cycles.
+     - serious
+     - The lanes are driven from the spine registers to every column in one
+       cycle (about 370 um, timed). The latency is the same for every column,
+       budgeted at 13 cycles.
+     - ``voqs_top_tb +test=latency`` (``grant_latency_cycles`` over all
+       slices), ``signoff slack`` on the lane paths
+   * - 7
+     - A next-eligible time beyond the 256-slot horizon was inserted modulo
+       256, popped early and put back into the slot being popped, so eight
+       classes of a slow port held one slot for about 8,000 cycles. An idle
+       port's old time also read as a future time once the time base wrapped.
+     - serious
+     - A time beyond the horizon goes to the last slot of the window, and
+       the full 32-bit time decides at the pop. A scrub raises stale
+       next-eligible times to the time base.
+     - ``voqs_top_tb +test=review_horizon``, with a slow port and large
+       budgets at several granularities. The time base takes 3.7 s to wrap,
+       beyond any simulation, so the scrub's bound rests on the argument in
+       the specification, section Port shaper.
+   * - 8
+     - The shift phases came from a counter on an 800 MHz test clock. They
+       glitched when the group muxes switched, started in an unknown phase
+       and put the counter's flops on the chains, and the requirements give a
+       200 MHz shift clock from a pin.
+     - serious
+     - ``scan_clk`` runs at 200 MHz and reaches each group through a delay
+       chain set at SS (0, 1.25, 2.5 and 3.75 ns). ``scan_en`` changes only
+       with the clocks low (made stricter in row 18). Chains cross only from
+       a later group into an earlier one. The FF stagger of about 0.63 ns a
+       step is reported.
+     - ``voqs_top_tb +test=shift``, ``make check-shift-clock`` at SS and FF,
+       ``make check-scan``, ``signoff slack`` for shift hold at both corners
+   * - 9
+     - Resets did not stop the ports, and the crossing could not be reset.
+       A core reset alone with an AHB write pending held ``ahb_readyout`` low
+       for the whole reset. A fabric reset reached core-side flops
+       unsynchronized, and a request toggle that fell to 0 in reset read as a
+       new request.
+     - serious
+     - Each reset is synchronized into both domains, and the crossing is
+       reset by either. Ready outputs are low in reset and through the sweep.
+       Core register accesses get ERROR while the core is in reset or
+       sweeping.
+     - ``voqs_top_tb +test=resets``: each reset alone in traffic, AHB during
+       a core reset, an access in the first cycle after each reset, both
+       resets from a random start, a reset in each cycle of a crossing
+       transfer. ``signoff crossings``
+   * - 10
+     - BIST could start with traffic running, lose grants, issue commands
+       from March data and leave every rate at 0 (unshaped) until the next
+       reset. Shaper contents at power-up had the same effect.
+     - serious
+     - BIST starts only after the ports are held not ready and the pipelines
+       and merge have drained. A rate-valid flop a port is cleared by reset
+       and BIST and set by a rate write, and a port without it is never
+       eligible. The sweep follows BIST.
+     - ``voqs_top_tb +test=bist``: BIST in mid-traffic, then traffic before
+       and after the rates are written again
+   * - 11
+     - With one 50 um bump array in a checkerboard, each VDD bump feeds about
+       5,000 um\ :sup:`2`, and the top's first share of 1.8% could not be met
+       with a plain grid.
+     - serious
+     - A wide M8 and M9 mesh with a source point over each bump pad, and the
+       split 2.0% top and 0.4% slice. The bumps stay on the 50 um pitch that
+       the requirements give.
+     - ``signoff ir`` at both levels, in the functional and the shift case
+   * - 12
+     - The macros' 50 ps hold (55 ps derated, plus 8 ps of uncertainty) would
+       take about five buffers on each of 1,436 macro inputs a slice, 4,000
+       to 7,000 cells that neither the budget nor the outline had.
+     - moderate
+     - The macros are clocked about 60 ps ahead of the slice's flops, the
+       budget has a repair line, and the slice outline is 91 x 137 um (top
+       410 x 350 um).
+     - ``signoff slack`` for hold at SS and FF, ``make check-floorplan`` for
+       utilization after the clock tree
+   * - 13
+     - A port that had been idle kept its old next-eligible time and added
+       each cost to it, so it sent back-to-back commands above its rate until
+       that time caught up with the time base. Costs rounded down let small
+       budgets cost nothing.
+     - serious
+     - ``NE = max(now, NE) + cost``, with the cost rounded up. The scrub stays
+       to keep stored times clear of the wrap.
+     - ``voqs_top_tb +test=review_shaper``
+   * - 14
+     - The insert window was measured from the current slot. While the
+       wheel lagged, a queue whose slot the search had passed waited a full
+       turn, and a far-future queue clamped to the horizon landed in a slot
+       still being served, so it was popped early and put back again and
+       again.
+     - serious
+     - The window is measured from the served slot, for the insert and the
+       search. A time at or before it goes into the served slot, and one
+       beyond the horizon 255 slots after it.
+     - ``voqs_top_tb +test=review_wheel``, ``voqs_top_tb
+       +test=review_horizon``
+   * - 15
+     - A backlog update had no defined meaning, and the 32-bit record had no
+       room for the queue's byte count next to its credit.
+     - serious
+     - An update sets a has-data flag in the record, and each command clears
+       it. The enqueue manager sends a new update after it has applied a
+       command and the queue still holds data.
+     - ``voqs_top_tb +test=workload``, whose reference model checks every
+       command's flag and budget, and ``voqs_top_tb +test=review_hazards``
+   * - 16
+     - A reset asserted asynchronously reached the flops of a configuration
+       write in flight at different times, so the core could take a partly
+       reset port number or rate and write a wrong port.
+     - serious
+     - Assertion is synchronized as well as release, every synchronous reset
+       comes from the synchronizer's last flop, and the minimum reset is
+       10 ns.
+     - ``voqs_top_tb +test=resets`` with a reset in each cycle of a rate
+       write's crossing, ``signoff crossings``
+   * - 17
+     - Lane steering gave a pipeline one grant a cycle. Four random grants
+       reach about 3.6 distinct pipelines out of 16 on average, so random
+       traffic was held near 3.63 grants a cycle, below the 3.8 commands a
+       cycle target.
+     - serious
+     - Each pipeline takes two grants and two backlog updates a cycle into
+       its FIFOs.
+     - ``voqs_top_tb +test=workload`` (``dequeues_per_kcycle``)
+   * - 18
+     - ``scan_en`` could change as soon as ``scan_clk`` and ``clk`` were low.
+       A group clock delayed by up to 3.75 ns was then still high, and the
+       mux switch cut its last shift pulse short.
+     - serious
+     - ``scan_clk`` and ``clk`` must both have been low for at least 10 ns
+       before ``scan_en`` changes. The scan description and the shift
+       simulation keep to this rule.
+     - ``voqs_top_tb +test=shift``, ``make check-shift-clock``

@@ -1,0 +1,740 @@
+=====================================
+VOQ transmit scheduler specification
+=====================================
+
+The design
+==========
+
+The scheduler decides which of the router's 8,192 virtual output queues sends
+next. It takes credit grants from the fabric interface and backlog updates
+from the enqueue manager, four of each a cycle, and issues up to four dequeue
+commands a cycle to the packet buffer. A queue is dequeued only when it holds
+data and credit and the next-eligible time of its destination port has come.
+Each command advances that time by the command's bytes times the port's
+inverse rate, so no port exceeds its programmed rate.
+
+A queue is numbered by its destination port and traffic class,
+``q[12:0] = {port[9:0], tc[2:0]}``. You find its place in the design from the
+bits alone:
+
+=============  =============  ==================================================
+field          bits           meaning
+=============  =============  ==================================================
+slice          ``q[12:10]``   slice ``s`` owns ports ``128s`` to ``128s+127``
+pipeline       ``q[9]``       one of the slice's two pipelines
+local port     ``q[8:3]``     port within the pipeline, 64 a pipeline
+class          ``q[2:0]``     traffic class, eight a port
+local queue    ``q[8:0]``     queue within the pipeline, 512 a pipeline
+=============  =============  ==================================================
+
+The block is built at full size from its first synthesis: eight slices of two
+pipelines, 80 SRAM macros and about 320,000 cells. The sizing parameter
+``PIPELINES`` (pipelines a slice) is 2, and the RTL stops at elaboration for
+any other value. What the block shows at its ports and registers is given in
+the interface specification.
+
+Levels and units
+================
+
+``voqs_slice`` is hardened once and placed eight times. ``voqs_top`` holds the
+slices and the logic that they share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - level
+     - unit
+     - function
+   * - top
+     - grant ingress
+     - West port registers, a skid buffer of two a lane, steering into the 16
+       pipeline FIFOs with a credit counter for each (16 at reset), and the
+       spine register that drives the four lanes to every slice.
+   * - top
+     - backlog ingress
+     - The same for backlog updates, on the east edge.
+   * - top
+     - spine distribution
+     - Four grant lanes and four backlog lanes, driven from the spine
+       registers to every column in one cycle, and the credit returns.
+   * - top
+     - dequeue merge
+     - A FIFO of eight for each of the 16 pipelines, a round-robin merge by
+       slice and then by pipeline, up to four commands a cycle into the
+       output skid buffers and east port registers.
+   * - top
+     - time base
+     - A 32-bit count of core cycles, from 0 after a core reset, driven to
+       every slice with equal latency.
+   * - top
+     - register block
+     - AHB-Lite slave on ``fab_clk``, a request and acknowledge toggle
+       crossing to the core domain, and the configuration bus to the slices.
+   * - top
+     - test controller
+     - Shift clock delay chains, the group clock muxes, scan chain joins, and
+       BIST sequencing and status.
+   * - top
+     - reset synchronizers
+     - ``rst_n`` and ``fab_rst_n``, each synchronized into both clock domains.
+   * - slice
+     - ingress FIFOs
+     - A grant FIFO and a backlog FIFO of 16 a pipeline, each taking two
+       items and giving up to two a cycle, with a credit returned for every
+       freed entry.
+   * - slice
+     - record store
+     - Per-queue records in two 128x64 banks a pipeline, and the arbiter that
+       fills the port lane and the record lane.
+   * - slice
+     - port shaper
+     - One 64x64 word a port (inverse rate and next-eligible time), a
+       rate-valid flop a port, and the cost multiplier.
+   * - slice
+     - class mask
+     - Eight waiting-class bits a port, the port's active flag and active
+       class, and the round-robin class choice.
+   * - slice
+     - calendar wheel
+     - 256 slots, slot heads and tails in one 128x64, queue links in another,
+       a 256-bit nonempty bitmap, the slot search and the pop loop.
+   * - slice
+     - dequeue output
+     - An output FIFO of eight a pipeline, the command's merge credits
+       (eight at reset), and the output register at the pin.
+   * - slice
+     - memory BIST
+     - One March C- engine for the slice's ten macros, started and read from
+       the top.
+
+SRAMs, clock gates, synchronizers, reset synchronizers, clock muxes and delay
+chains sit behind wrappers (``voqs_sram_128x64``, ``voqs_sram_64x64``,
+``voqs_clock_gate``, ``voqs_sync``, ``voqs_reset_sync``, ``voqs_clock_mux``,
+``voqs_delay_chain``). The SRAM wrappers also hold the BIST input muxes.
+Every port of both levels is registered next to its pin.
+
+Scheduling
+==========
+
+Queues and ports
+----------------
+
+A queue is ready when its record holds data (``has_data``) and a nonzero
+credit balance. Once ready it stays ready until a command for it is issued,
+because only a command clears ``has_data`` or lowers the balance.
+
+Each port has an active flag ``active[p]``, an active class ``cls[p]`` and an
+eight-bit mask ``mask[p]`` of waiting classes. At most one class of a port is
+on the wheel, or in flight to or from it, and that class is ``cls[p]`` with
+``active[p]`` set. The port's other ready classes wait in ``mask[p]``, which
+never holds ``cls[p]`` while the port is active. A queue is tracked when its
+mask bit is set or it is the active class of an active port. Every ready
+queue is tracked or has an event in flight that will track it or issue its
+command.
+
+When a port is served, its next class is the first set bit of ``mask[p]``
+after the class just served, wrapping. The classes of a port therefore share
+its rate in turn.
+
+Events and lanes
+----------------
+
+A pipeline handles two events a cycle, one on each lane.
+
+The port lane reads and writes a record and the port's shaper word, and
+updates the port flops. Its events are:
+
+* ``POP``: a queue taken from the wheel.
+* ``GRANT``: a grant from the grant FIFO.
+* ``WAKE``: a queue that a backlog update made ready and untracked, with no
+  credit change.
+* ``CFG``: a rate read or write from the configuration bus (no record).
+* ``SCRUB``: the next port of the scrub (no record).
+* ``BACKLOG``: a backlog update, when the port lane has nothing else to do.
+  It is handled as a grant of zero credit that also sets ``has_data``.
+
+The record lane takes backlog updates only, on the record bank that the port
+lane does not use in that cycle. An update sets ``has_data``. If that makes
+the queue ready and it is not tracked, the queue goes into a wake FIFO of
+eight entries. The arbiter takes no backlog update while the wake FIFO could
+overflow. Duplicate wakes are harmless, because a port-lane event checks
+readiness and tracking again.
+
+Arbitration
+-----------
+
+The port lane takes, in priority order, ``CFG``, ``POP``, ``WAKE``, ``GRANT``,
+``BACKLOG`` and ``SCRUB``. ``POP`` and ``GRANT`` alternate when both wait, so
+that neither starves. ``SCRUB`` runs only when its timer has expired.
+
+The arbiter looks at the two oldest entries of the grant FIFO and of the
+backlog FIFO. It takes the second entry only in the same cycle as the first
+or after it, so two requests for one queue are never reordered. It issues a
+port-lane event only while the output FIFO has room for every command that
+the events in flight could still produce.
+
+Hazards
+-------
+
+The record and shaper macros answer a cycle after their address, and a read
+of a word that is written in the same cycle returns the old word. Reads and
+writes of one record or one port therefore overlap in the pipeline. An event
+is not issued while an event in flight (from issue until its write has
+reached the macro) has the same queue or, for two port-lane events, the same
+port. The second event waits, which costs a few cycles only when one queue or
+one port is hit back to back. There is no forwarding.
+
+Port-lane stages
+----------------
+
+=====  ==============================================================
+stage  work
+=====  ==============================================================
+A      arbitration register, drives the record and shaper read addresses
+B      record and shaper words from the macros
+C      decision, first multiplier stage
+D      second multiplier stage, new next-eligible time
+E      record and shaper writes, port flops, command out, wheel insert
+=====  ==============================================================
+
+The record lane uses the same read and write stages on its own bank, so the
+two lanes never meet on one bank's port.
+
+Decision rules
+--------------
+
+A port-lane event for queue ``q`` of port ``p`` and class ``c`` first applies
+its own change to the record. A grant adds its credit, saturating at
+2\ :sup:`24` - 1. A backlog update on the port lane sets ``has_data``. A wake
+changes nothing.
+
+A ``POP`` (``q`` is ``cls[p]`` of an active port) is decided as follows:
+
+* If ``p`` is eligible, a command for ``q`` is issued. If ``mask[p]`` is not
+  empty, the next class leaves the mask, becomes ``cls[p]`` and is inserted at
+  the new next-eligible time. Otherwise ``active[p]`` is cleared.
+* If ``p`` has no valid rate, ``active[p]`` is cleared and ``c`` is parked in
+  ``mask[p]``.
+* Otherwise ``q`` is inserted again at the port's next-eligible time.
+
+A ``GRANT``, ``WAKE`` or port-lane ``BACKLOG`` acts only when the record is
+ready and ``q`` is not tracked:
+
+* If the port is not active, is eligible and has an empty mask, a command for
+  ``q`` is issued at once, without the wheel.
+* Else, if the port is not active and has a valid rate, ``q`` becomes the
+  active class and is inserted at the later of now and the next-eligible time.
+  Any other mask bits stay.
+* Else the mask bit of ``c`` is set.
+
+In every other case the event only writes the record.
+
+A ``CFG`` write sets the port's inverse rate and its rate-valid flop from the
+written valid bit. If it makes the rate valid and the port is not active but
+has waiting classes, the first class of the mask from class 0 becomes active
+and is inserted at the later of now and the next-eligible time. A ``CFG`` read
+returns ``{rate_valid, 7'b0, R}``. ``CFG`` never writes the next-eligible
+time.
+
+A command spends ``budget = min(credit, 2^19 - 1)`` bytes, clears
+``has_data``, and carries the low 16 bits of the time base in the cycle of the
+decision.
+
+Port shaper
+-----------
+
+The shaper word of a port holds its next-eligible time ``NE`` (32 bits, in core
+cycles, wrapping at 2\ :sup:`32`) and its inverse rate ``R`` (24 bits, in
+1/256 core cycle a byte, so ``R`` = 256 is one byte a cycle). A port is
+eligible when its rate-valid flop is set and ``now - NE``, taken as a signed
+32-bit number, is not negative. A port without a valid rate is never
+eligible.
+
+A command of ``budget`` bytes costs::
+
+    cost = min(ceil(budget * R / 256), 2^30 - 1)   cycles
+    NE   = max(now, NE) + cost                     (signed, wrap-aware max)
+
+Rounding up keeps small budgets from costing nothing. Taking the later of
+``now`` and ``NE`` keeps a port that has been idle from sending a burst above
+its rate. ``R`` = 0 with a valid rate leaves the port unshaped.
+
+Since a command is issued only when ``NE`` is not after ``now``, every stored
+``NE`` lies less than 2\ :sup:`30` cycles ahead of the time base. The scrub
+keeps it from falling far behind. About every 256 cycles, on a free port-lane
+cycle, it reads one port and sets ``NE = now`` if ``now - NE`` is not
+negative. It visits every port of a pipeline within about 16,400 cycles, far
+within the 2\ :sup:`30` cycles at which the signed compare would alias.
+
+Calendar wheel
+--------------
+
+The wheel has 256 slots. The granularity ``G`` (0 to 15) makes a slot
+2\ :sup:`G` cycles wide, so the slot number of time ``t`` is ``SN(t) = t >> G``
+and its index is ``SN(t)[7:0]``. The current slot is ``C = SN(now)[7:0]``. The
+served slot ``P`` is the slot being served. ``P`` never passes ``C``, and the
+lag is ``C - P`` modulo 256.
+
+An insert of queue ``q`` at time ``t`` is placed by its distance from the
+served slot, ``d + lag`` with ``d = SN(t) - SN(now)`` as a signed 32-bit
+number:
+
+=====================  ================================================
+``d + lag``            slot
+=====================  ================================================
+0 or less              ``P`` (the time is at or before the served slot)
+255 or more            ``P + 255`` (beyond the horizon)
+otherwise              ``SN(t)[7:0]``
+=====================  ================================================
+
+A queue beyond the horizon is checked again at its pop, where the full 32-bit
+time decides. The wheel takes one insert a cycle and never refuses one.
+
+An insert reads the heads and tails word, writes the slot's head (if the
+slot's bitmap bit is clear) and its tail, writes the link of the old tail (if
+the bit was set), and sets the bitmap bit. Emptiness is judged by the bitmap,
+never by the stored word. The wheel handles back-to-back inserts to one heads
+and tails word itself.
+
+The slot search has two registered stages over the bitmap and finds the first
+nonempty slot from ``P`` up to ``C``. If there is none, ``P`` moves to ``C``.
+If it finds slot ``S``, ``P`` moves to ``S`` and the walk starts. The walk
+reads the heads and tails word of ``S``, takes the head and tail into
+registers and clears bit ``S`` of the bitmap. The list is then detached. A
+later insert into ``S`` starts a new list, which the search finds after this
+walk, because ``S`` is still at or before ``C``. The walk emits the head, and
+while the emitted queue is not the tail it reads that queue's link and emits
+the next one in the following cycle.
+
+The pop loop (link read, compare with the tail, next-address mux back into the
+link read address) closes in one cycle. An insert's read of the heads and
+tails word goes ahead of a walk start. A low ``pop_ready`` from the pipeline
+holds the loop. During a BIST request the wheel starts no walk but still
+takes inserts.
+
+Memories
+========
+
+The macros are the kit's ``fakeregfile_128x64`` (8.36 x 33.6 um) and
+``fakeregfile_64x64`` (8.36 x 28.0 um). They have separate read and write
+clocks, addresses and enables, a 64-bit write mask and all pins on one long
+edge in M4. Read data follows the read clock by 218 ps, and every input has
+50 ps of setup and hold. The kit gives a typical view only, so sign-off
+derates them by 10%, and every figure here that rests on them is an estimate.
+The project writes its own simulation models, because the kit's has the wrong
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 8 54
+
+   * - function, a pipeline
+     - macro
+     - count
+     - organisation
+   * - per-queue records
+     - 128x64
+     - 2
+     - bank ``q[3] ^ q[0]`` (``lport[0] ^ tc[0]``), word ``q[8:2]``, half
+       ``q[1]``, written through the mask
+   * - port shaper
+     - 64x64
+     - 1
+     - word ``lport``
+   * - wheel heads and tails
+     - 128x64
+     - 1
+     - word ``slot[7:1]``, half ``slot[0]``
+   * - queue links
+     - 128x64
+     - 1
+     - word ``q[8:2]``, 16-bit quarter ``q[1:0]``
+
+That is five macros a pipeline, ten a slice and 80 in all. The bank select
+alternates from port to port, so a burst to one class on consecutive ports
+uses both banks.
+
+==============  =========  =====================================================
+word            bits       field
+==============  =========  =====================================================
+record          [23:0]     credit balance in bytes
+record          [24]       ``has_data``
+record          [31:25]    zero
+shaper          [31:0]     next-eligible time ``NE``
+shaper          [55:32]    inverse rate ``R``
+shaper          [63:56]    zero
+heads, tails    [8:0]      head queue of the slot (in each 32-bit half)
+heads, tails    [24:16]    tail queue of the slot
+link            [8:0]      next queue (in each 16-bit quarter)
+==============  =========  =====================================================
+
+Access budget
+-------------
+
+Each macro gives one read and one write a cycle. The table sets what each
+pipeline asks of them in the worst cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - macro
+     - reads a cycle
+     - writes a cycle
+   * - record bank
+     - one, from the lane that owns the bank this cycle
+     - one, from the same lane at stage E
+   * - port shaper
+     - one, port lane
+     - one, port lane
+   * - heads and tails
+     - one, an insert or else a walk start
+     - one, an insert
+   * - links
+     - one, the pop loop
+     - one, an insert into a nonempty slot
+
+At full rate a pipeline carries a quarter of the block's traffic, that is
+0.25 grants, 0.25 backlog updates and 0.25 commands a cycle. The port lane
+then sees about 0.25 pops, 0.25 grants, at most 0.25 wakes and a scrub every
+256 cycles, about 0.76 of its one event a cycle. The record lane sees at most
+0.25 of its one. A grant burst to one pipeline needs one port-lane event and
+one command a cycle, which the direct path gives, while backlog updates take
+the record lane on the other bank. Every event inserts at most once, so the
+wheel sees at most one insert a cycle.
+
+Latency
+=======
+
+The specification's limit for a grant to an idle, backlogged queue on an
+eligible port is 18 cycles from its acceptance at the ``grant_*`` pins to
+``deq_valid``, without contention. The grant takes the direct path. Each
+segment below ends in one register stage. The lanes reach every column in one
+cycle, so the figure is the same for every slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - segment
+     - cycles
+   * - west port register (acceptance edge)
+     - 0
+   * - skid buffer and steering, spine register
+     - 1
+   * - spine lane, slice input register
+     - 1
+   * - slice grant FIFO
+     - 1
+   * - stage A, arbitration
+     - 1
+   * - stage B, record and shaper read
+     - 1
+   * - stage C, decision and first multiplier stage
+     - 1
+   * - stage D, second multiplier stage
+     - 1
+   * - stage E, writes and command
+     - 1
+   * - output FIFO
+     - 1
+   * - slice output register
+     - 1
+   * - merge FIFO
+     - 1
+   * - merge
+     - 1
+   * - output skid buffer and east port register
+     - 1
+   * - total, against 18
+     - 13
+
+The five cycles of margin allow a register stage to be added where placed
+timing needs one. The top bench measures the figure on every slice.
+
+Clocks, resets and modes
+========================
+
+==============  ========  ============================================  ================
+clock           source    period                                        domain
+==============  ========  ============================================  ================
+``clk``         pin       0.851 ns (1.175 GHz) at SS, 0.63 V, 100 C     core, every slice
+``fab_clk``     pin       2.5 ns (400 MHz), asynchronous to ``clk``     AHB slave and its side of the crossing
+``scan_clk``    test pin  5.0 ns (200 MHz)                              every register in shift
+==============  ========  ============================================  ================
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode, with 5%
+OCV. Setup is signed off at SS and hold at SS and FF.
+
+==========  =============  ===========  ====================================================
+mode        ``test_mode``  ``scan_en``  timed clocks
+==========  =============  ===========  ====================================================
+func        0              0            ``clk``, ``fab_clk``
+shift       1              1            ``scan_clk`` through its four group delays
+capture     1              0            ``clk`` (at-speed launch and capture), ``fab_clk``
+bist        0              0            ``clk``, ``fab_clk``, with the wrappers' BIST select set
+==========  =============  ===========  ====================================================
+
+Resets
+------
+
+Each reset pin goes through a two-flop synchronizer in each clock domain.
+Both assertion and release are synchronized, and every synchronous reset in a
+domain is taken from the last flop of that domain's synchronizer. This keeps
+an asynchronous assertion from catching a configuration write half captured.
+Registers are reset synchronously, because the kit's scan flops have no
+asynchronous reset.
+
+The core reset comes from ``rst_n`` through the synchronizer in ``clk``. The
+crossing's core side is reset by the core reset or the synchronized fabric
+reset, and its fabric side by the fabric reset or the synchronized core reset.
+Either reset therefore leaves the crossing idle.
+
+Each reset pin must stay low for at least 10 ns, four cycles of the slower
+clock. One cycle makes sure that the ``fab_clk`` synchronizer's first flop
+samples the pin low, two carry it through the synchronizer, and one more
+keeps both sides of the crossing in reset together for a full ``fab_clk``
+cycle. In ``clk`` the same 10 ns is almost twelve cycles. The cycles around a
+reset edge in which transfers are still taken are given in the interface
+specification, section Resets.
+
+After the core reset is released, each pipeline sweeps its five macros in 128
+cycles, writing zeros to every word, and clears the port flops, the rate-valid
+flops and the wheel bitmap, with ``P = C``. The ready outputs stay low in
+reset and through the sweep. The rates must then be written again.
+
+Memory BIST is started over AHB. The ports are held not ready, the pipelines
+and the merge drain, and then every slice runs March C- on its ten macros,
+ending with the sweep. The time base restarts from 0 when the March test
+starts. A sweep leaves every ``NE`` at 0, and a time base that had run past
+2\ :sup:`31` would otherwise read that as a future time.
+
+Floorplan
+=========
+
+Slice outline
+-------------
+
+The slice core is sized from its cell count at 63% utilization, with macros
+counted as placed area, and has the portrait shape 1:1.5::
+
+    A_core = (N * a + A_macro) / U
+    W_core = sqrt(A_core / 1.5)        rounded to a whole um
+    H_core = A_core / W_core
+    outline = core + 2 um on each side
+
+``N`` is 36,000 cells, the plan's estimate until the first synthesis gives the
+count. ``a`` is the mean cell area, taken as 0.127 um\ :sup:`2`, which is about
+one scan flop (0.36 um\ :sup:`2`) in five cells and small gates (0.05 to 0.1
+um\ :sup:`2`) for the rest. Replace both with the synthesized figures.
+``A_macro`` is eight 128x64 and two 64x64 macros, 2,715 um\ :sup:`2`, and
+``U`` is 0.63. That gives 11,570 um\ :sup:`2`, a core of 87 x 133 um and an
+outline of 91 x 137 um (1:1.51).
+
+Each pipeline has two macro columns with its logic between them. The outer
+column, against the slice's side edge, holds the two record banks and the
+shaper (95.2 um). The inner column holds heads and tails and the links
+(67.2 um), next to the pop logic. The four columns take 33.4 um of the 87 um
+core width. All macro pins face the pipeline's logic, so the west pipeline's
+outer column is placed MY. Macros are only R0, MX, MY or R180, which keeps
+their pins on a vertical edge. The columns stand against the edge opposite
+the ports, which leaves a band about 38 um deep along the port edge for the
+ingress FIFOs, the dequeue outputs, configuration and BIST.
+
+The slice has 508 pins. They lie within the middle 56 um of the port edge
+(17.5 um to 73.5 um from the west side), one pin every 0.11 um, on M3 and M5.
+The reason is given with the keep-out below.
+
+Top outline
+-----------
+
+Slices stand in two rows of four about a horizontal spine. The bottom row is
+placed R0 and the top row MX, so every slice's port edge faces the spine::
+
+    W_top = 2 * margin + 4 * W_slice + 3 * channel = 16 + 364 + 30 = 410 um
+    H_top = 2 * margin + 2 * H_slice + H_spine      = 16 + 274 + 60 = 350 um
+
+with 8 um margins, 10 um channels (the specification's limit is 12 um) and
+the 60 um spine derived below. The outline is 1.17:1. The top's own 30,000
+cells, the plan's estimate, need about 6,050 um\ :sup:`2` at 63% (3,810
+um\ :sup:`2` of cells), and the spine outside the keep-out and its bands has
+about 21,200 um\ :sup:`2`. The top's size is therefore set by the slices and the
+spine, not by its own cells.
+
+===========================  ============================================
+item                         place
+===========================  ============================================
+bottom row, slices 0 to 3    y 8 to 145, R0
+spine                        y 145 to 205
+top row, slices 4 to 7       y 205 to 342, MX
+column k (slices k, k+4)     x 8 + 101k to 99 + 101k
+keep-out                     x 84 to 124, y 155 to 195
+===========================  ============================================
+
+The grant ingress sits at the west end of the spine and the backlog ingress
+and the merge at its east end, next to their pins. The register block, the
+time base and the test controller sit in the spine below the channel between
+columns 1 and 2, and the AHB and test pins are on the north edge above that
+channel.
+
+Keep-out
+--------
+
+The keep-out (40 x 40 um, for the die's process monitor) is centred on the
+channel between columns 0 and 1 and on the spine. It is a placement blockage
+and a routing blockage on M1 to M7. Along x it faces the outer 15 um of
+column 0 (x 84 to 99) and of column 1 (x 109 to 124). Every slice
+is the same block, so all keep their pins in the middle 56 um of the port
+edge, which leaves 2.5 um between the keep-out and the nearest pin.
+
+Spine height
+------------
+
+The slices route M1 to M6 above and below the spine, and M8 and M9 carry
+power, so every horizontal signal that passes the keep-out runs on M2, M4 or
+M6 in one of the two bands beside it. The signals that pass it are:
+
+==============================================================  ========
+signals                                                         count
+==============================================================  ========
+grant lanes, east to columns 1 to 3 (4 x 33)                    132
+backlog lanes, west to column 0 (4 x 33)                        132
+dequeue lanes of column 0, east to the merge (4 x 49)           196
+credits (grant of columns 1 to 3, backlog and dequeue of 0)     36
+time base, configuration and BIST for column 0, about           64
+total, about                                                    560
+==============================================================  ========
+
+A band of height ``b`` holds ``b * (1/0.036 + 1/0.048 + 1/0.064)`` = 64.2
+tracks an um on M2, M4 and M6. At 50% use, 560 signals need two bands of at
+least 8.7 um. Bands of 10 um give 1,280 tracks and 44% use (46% if M2
+followpins take one M2 track in 7.5), so::
+
+    H_spine = keep-out 40 um + 2 * 10 um = 60 um
+
+No standard cells are placed in the two bands over the keep-out's width. A
+lane from a port register to the far column is about 370 um long and is timed
+as one cycle.
+
+Clocking
+========
+
+``clk`` enters at the north edge near the centre. Each of the four shift
+groups has a clock mux in the test controller that gives ``clk`` in every mode
+but shift, so in function the four group clocks are one balanced tree. Group
+``k`` is column ``k`` (slices ``k`` and ``k+4``), and the top's own registers
+join group 0. ``fab_clk`` has its own mux, which gives group 0's shift clock
+in shift.
+
+The macros are clocked about 60 ps ahead of the slice's flops. A macro input
+needs 50 ps of hold, 55 ps derated, plus 8 ps of uncertainty. With the macro
+clock 60 ps early, a flop's clock-to-output delay covers that without delay
+buffers. The 60 ps comes out of the flop-to-macro setup paths and is added to
+the macro-to-flop paths that carry the 218 ps read delay. The pop loop runs
+from macro to macro and is not affected.
+
+Shift clock groups
+------------------
+
+In shift, ``scan_clk`` reaches the four groups through delay chains of 0,
+1.25, 2.5 and 3.75 ns, set at SS. A chain step is about 19 HB4xp67 cells
+(67 ps each at SS). At FF the cell takes about 34 ps, so the FF stagger is
+about 0.63 ns a step, and the project's script reports it beside the SS
+figure. The specification's limits are a step of 1.25 ns within 15% at SS and
+at most 120 ps of skew inside a group.
+
+Scan chains cross only from a later group into an earlier one. A crossing from
+group ``g`` to group 0 has ``g`` steps of hold margin, at least 1.25 ns at SS
+and 0.63 ns at FF, and ``5.0 - 1.25g`` ns of setup, at least 1.25 ns at SS.
+No chain needs a lockup latch. The muxes have no glitch protection of their
+own, and rely on the ``scan_en`` rule in section Test.
+
+Power grid
+==========
+
+=======  ==============================================================  =================================
+level    grid                                                            supply pins or sources
+=======  ==============================================================  =================================
+slice    M1 and M2 followpins, M5 straps (also over the macros, to       M6 straps are the block pins
+         their M4 rails), M6 straps
+top      M1 and M2 followpins and M5 and M6 straps in the spine, M7      one bump array at 50 um pitch,
+         over the whole die landing on the slices' M6, cut at the        VDD and VSS in a checkerboard,
+         keep-out, and a wide M8 and M9 mesh over all of it              over the keep-out too, with a
+                                                                         source point over each bump pad
+=======  ==============================================================  =================================
+
+The specification's limit is a static drop of 3% a rail at 1.25 times the
+power of full-rate traffic, and again at 1.25 times random-fill shift power. A
+static drop scales with the current, so this is::
+
+    3% / 1.25 = 2.4%  at the power that the workload measures
+
+The drops of the two levels add along the path from a bump to a cell. The
+top carries the whole block's current from the bumps through M9, M8 and M7,
+while a slice's grid feeds each cell from M6 pins a few microns away. The
+split is therefore 2.0% (12.6 mV) for the top and 0.4% (2.5 mV) for the slice,
+and both levels are signed off at measured power against these limits in the
+functional and the shift case.
+
+The functional power is estimated at about 225 mW: 134 mW for the macros at
+the requirements' 1.8 mW a 128x64 and 1.2 mW a 64x64, and about 91 mW for
+the cells. This is an estimate until the workload's power is measured. Over
+0.14 mm\ :sup:`2` that is 1.6 W/mm\ :sup:`2`. In the checkerboard each VDD bump
+feeds about 5,000 um\ :sup:`2`, or about 12.5 mA. A slice draws about 27 mW
+(43 mA). In the shift case the macros are idle.
+
+Test
+====
+
+Every register is a scan flop, and clock gates take ``scan_en`` on their test
+enable. Each slice has two chains, so the top has 16, each a slice chain
+followed by a segment of top registers (group 0), from ``scan_in[k]`` to
+``scan_out[k]``. The tester changes ``scan_en`` only after ``scan_clk`` and
+``clk`` have both been low for at least 10 ns, so that the last pulse of a
+delayed group has ended before its mux switches. The full protocol is in the
+interface specification, section Test. The chains are stitched in the layout flow, so the RTL ties
+``scan_out`` low. The project's script measures the group arrivals at SS and
+FF against the limits above. A scan shift simulation runs through every
+chain.
+
+Memory BIST runs March C- at the core clock on all ten macros of every slice
+at once, started and read over AHB, and must pass in simulation on the final
+netlist. The element sequence and the register protocol are in the interface
+specification, section Memory BIST.
+
+Budgets
+=======
+
+===========  ===================  ==============================================================
+level        cells (estimate)     of which
+===========  ===================  ==============================================================
+slice        36,000               two pipelines of about 13,000, 6,000 shared, about 4,000 of
+                                  hold and timing repair
+top          30,000               ingress 4,000, spine 5,000, merge 10,000, register block and
+                                  time base 6,000, test and reset 2,000, tree and repair 3,000
+===========  ===================  ==============================================================
+
+Slice ports are registered on both sides, so each side of a slice boundary
+gets 40% of the period (340 ps) and the wire between them 20%. The slice is
+constrained with 511 ps (60%) of input and output delay, and flat timing
+confirms the split. The pop loop has 851 - 240 (derated read) - 55 (setup) -
+25 (uncertainty) = 531 ps for the tail compare, the address mux and the wire.
+SLVT cells are at most 25% of every level.
+
+Sign-off
+========
+
+The levels are ``voqs_top`` and ``voqs_slice``, with the specification's
+limits in ``signoff/voqs_top.limits.toml`` and ``signoff/voqs_slice.limits.toml``.
+The modes are ``func``, ``shift``, ``capture`` and ``bist``. The benches
+print these figures:
+
+==============================  ========  ========================================================
+figure                          limit     measured by
+==============================  ========  ========================================================
+``dequeues_per_kcycle``         >= 3800   top bench, sustained full-rate workload
+``grant_latency_cycles``        <= 18     top bench, worst idle-grant latency over all slices
+``burst_drain_pct``             >= 95     slice bench, commands in a grant burst as a share of two
+                                          a cycle
+==============================  ========  ========================================================
