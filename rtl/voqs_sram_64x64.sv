@@ -1,0 +1,50 @@
+// Register file wrapper, 64 x 64
+
+module voqs_sram_64x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        bist_en,
+  input  logic        bist_ren,
+  input  logic        bist_wen,
+  input  logic [6:0]  bist_addr,
+  input  logic [63:0] bist_wdata
+);
+
+  logic        bist_in_range;
+  logic        macro_ren;
+  logic [5:0]  macro_raddr;
+  logic        macro_wen;
+  logic [5:0]  macro_waddr;
+  logic [63:0] macro_wdata;
+  logic [63:0] macro_wmask;
+
+  // Ignore BIST addresses above the array
+  assign bist_in_range = !bist_addr[6];
+
+  // Select the BIST port
+  assign macro_ren   = bist_en ? bist_ren && bist_in_range : ren;
+  assign macro_raddr = bist_en ? bist_addr[5:0]            : raddr;
+  assign macro_wen   = bist_en ? bist_wen && bist_in_range : wen;
+  assign macro_waddr = bist_en ? bist_addr[5:0]            : waddr;
+  assign macro_wdata = bist_en ? bist_wdata                : wdata;
+  assign macro_wmask = bist_en ? '1                        : wmask;
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (macro_ren),
+    .raddr_in  (macro_raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (macro_wen),
+    .waddr_in  (macro_waddr),
+    .wdata_in  (macro_wdata),
+    .wmask_in  (macro_wmask)
+  );
+
+endmodule
