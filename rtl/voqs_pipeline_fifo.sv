@@ -1,0 +1,54 @@
+// Pipeline FIFO
+
+module voqs_pipeline_fifo #(
+  parameter int WIDTH = 9,
+  parameter int DEPTH = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       flush,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic                       head_valid,
+  output logic [WIDTH-1:0]           head_data,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  // Entries shift toward the head, so the head is a register and the arbiter sees it early
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [COUNT_BITS-1:0]       write_index;
+
+  assign head_valid = (count != '0);
+  assign head_data = entries[0];
+  assign write_index = pop ? count - 1'b1 : count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      count <= '0;
+    end else if (push && !pop) begin
+      count <= count + 1'b1;
+    end else if (pop && !push) begin
+      count <= count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && write_index == COUNT_BITS'(i)) begin
+        entries[i] <= push_data;
+      end else if (pop && i < DEPTH - 1) begin
+        entries[i] <= entries[i + 1];
+      end
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || flush)
+                                !(push && count == COUNT_BITS'(DEPTH) && !pop))
+    else $error("voqs_pipeline_fifo: push into a full FIFO");
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || flush) !(pop && !head_valid))
+    else $error("voqs_pipeline_fifo: pop from an empty FIFO");
+
+endmodule
