@@ -1,0 +1,214 @@
+// Grant and backlog ingress
+
+module voqs_grant_ingress
+  import voqs_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           enable,
+  input  logic [LANES-1:0]               in_valid,
+  input  logic [LANES*ITEM_BITS-1:0]     in_data,
+  output logic [LANES-1:0]               in_ready,
+  output logic [LANES-1:0]               spine_valid,
+  output logic [LANES*ITEM_BITS-1:0]     spine_data,
+  input  logic [SLICES*LANES-1:0]        credit_return,
+  output logic                           idle
+);
+
+  localparam int TARGETS      = SLICES * PIPELINES;
+  localparam int CREDIT_WIDTH = $clog2(INGRESS_DEPTH + 1);
+
+  // Port registers
+  logic [LANES-1:0]                port_valid;
+  logic [LANES-1:0][ITEM_BITS-1:0] port_data;
+
+  // Skid buffers, entry 0 oldest
+  logic [LANES-1:0][1:0]           skid_count;
+  logic [LANES-1:0][ITEM_BITS-1:0] skid_first;
+  logic [LANES-1:0][ITEM_BITS-1:0] skid_second;
+
+  // Credits toward the slices' FIFOs
+  logic [TARGETS-1:0][CREDIT_WIDTH-1:0] credit;
+  logic [SLICES*LANES-1:0]                   credit_return_q;
+
+  logic [LANES-1:0]                head_valid;
+  logic [LANES-1:0][ITEM_BITS-1:0] head_data;
+  logic [LANES-1:0][3:0]           target;
+  logic [LANES-1:0]                go;
+  logic [TARGETS-1:0][1:0]         taken;
+  logic [TARGETS-1:0][1:0]         returned;
+  logic [TARGETS-1:0][CREDIT_WIDTH-1:0] credit_next;
+  logic [LANES-1:0][1:0]           skid_count_next;
+
+  // Pick each lane's oldest item
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      head_valid[k] = port_valid[k] || skid_count[k] != 2'd0;
+      head_data[k]  = skid_count[k] != 2'd0 ? skid_first[k] : port_data[k];
+      target[k]     = head_data[k][ITEM_BITS-1 -: 4];
+    end
+  end
+
+  // Steer heads in lane order, at most two a pipeline and within its credit
+  always_comb begin
+    logic [1:0] earlier;
+    go = '0;
+    for (int k = 0; k < LANES; k++) begin
+      earlier = 2'd0;
+      for (int j = 0; j < k; j++) begin
+        if (go[j] && target[j] == target[k]) begin
+          earlier = earlier + 2'd1;
+        end
+      end
+      case (earlier)
+        2'd0:    go[k] = head_valid[k] && credit[target[k]] != '0;
+        2'd1:    go[k] = head_valid[k] && credit[target[k]] > CREDIT_WIDTH'(1);
+        default: go[k] = 1'b0;
+      endcase
+    end
+  end
+
+  // Count the items sent and the credits returned
+  always_comb begin
+    for (int t = 0; t < TARGETS; t++) begin
+      taken[t] = 2'd0;
+      for (int k = 0; k < LANES; k++) begin
+        if (go[k] && target[k] == t[3:0]) begin
+          taken[t] = taken[t] + 2'd1;
+        end
+      end
+      returned[t]    = {1'b0, credit_return_q[2*t]} + {1'b0, credit_return_q[2*t+1]};
+      credit_next[t] = credit[t] - CREDIT_WIDTH'(taken[t]) + CREDIT_WIDTH'(returned[t]);
+    end
+  end
+
+  // Work out the skid occupancy after this cycle
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      skid_count_next[k] = skid_count[k];
+      if (port_valid[k] && !(skid_count[k] == 2'd0 && go[k])) begin
+        skid_count_next[k] = skid_count_next[k] + 2'd1;
+      end
+      if (go[k] && skid_count[k] != 2'd0) begin
+        skid_count_next[k] = skid_count_next[k] - 2'd1;
+      end
+    end
+  end
+
+  // Capture the pins
+  // The data register loads whenever ready is high, so the pin's valid only reaches one flop.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (in_ready[k]) begin
+        port_data[k] <= in_data[k*ITEM_BITS +: ITEM_BITS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= in_valid & in_ready;
+    end
+  end
+
+  // Update the skid buffers
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (skid_count[k] == 2'd0) begin
+        if (port_valid[k] && !go[k]) begin
+          skid_first[k] <= port_data[k];
+        end
+      end else if (skid_count[k] == 2'd1) begin
+        if (port_valid[k] && go[k]) begin
+          skid_first[k] <= port_data[k];
+        end else if (port_valid[k]) begin
+          skid_second[k] <= port_data[k];
+        end
+      end else if (go[k]) begin
+        skid_first[k] <= skid_second[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+    end else begin
+      skid_count <= skid_count_next;
+    end
+  end
+
+  // Raise ready only with room for the item in the port register and one more
+  // Ready assumes the port register fills, which keeps the pins' valid out of this path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= '0;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        in_ready[k] <= enable && ({1'b0, skid_count_next[k]} + {2'b00, in_ready[k]} <= 3'd1);
+      end
+    end
+  end
+
+  // Keep the credit counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return_q <= '0;
+      for (int t = 0; t < TARGETS; t++) begin
+        credit[t] <= CREDIT_WIDTH'(INGRESS_DEPTH);
+      end
+    end else begin
+      credit_return_q <= credit_return;
+      credit          <= credit_next;
+    end
+  end
+
+  // Drive the spine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine_valid <= '0;
+    end else begin
+      spine_valid <= go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (go[k]) begin
+        spine_data[k*ITEM_BITS +: ITEM_BITS] <= head_data[k];
+      end
+    end
+  end
+
+  // Report when nothing is held and every credit is back
+  always_comb begin
+    idle = port_valid == '0 && spine_valid == '0 && credit_return_q == '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (skid_count[k] != 2'd0) begin
+        idle = 1'b0;
+      end
+    end
+    for (int t = 0; t < TARGETS; t++) begin
+      if (credit[t] != CREDIT_WIDTH'(INGRESS_DEPTH)) begin
+        idle = 1'b0;
+      end
+    end
+  end
+
+  // Check the credit bookkeeping
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int t = 0; t < TARGETS; t++) begin
+        assert (credit_next[t] <= CREDIT_WIDTH'(INGRESS_DEPTH))
+          else $error("ingress: credit of pipeline %0d above the FIFO depth", t);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        assert (!(port_valid[k] && skid_count[k] == 2'd2))
+          else $error("ingress: lane %0d skid overflow", k);
+      end
+    end
+  end
+
+endmodule
