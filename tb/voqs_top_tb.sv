@@ -1,0 +1,1705 @@
+// Scheduler top-level testbench
+
+`timescale 1ns/1ps
+
+module voqs_top_tb;
+
+  import voqs_model_pkg::*;
+
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS      = 16'h0004;
+  localparam logic [15:0] ADDR_GRANULARITY = 16'h0008;
+  localparam logic [15:0] ADDR_BIST_CONTROL = 16'h000C;
+  localparam logic [15:0] ADDR_BIST_FAIL   = 16'h0010;
+  localparam logic [15:0] ADDR_RATE        = 16'h1000;
+  localparam logic [31:0] ID_VALUE         = 32'h564F5153;
+
+  localparam real RESET_MIN_NS = 10.0;
+  localparam int  SWEEP_CYCLES = 128;
+  localparam int  READY_LIMIT = 160;
+  localparam int  WAIT_LIMIT = 64;
+  localparam int  BIST_LIMIT = 2000;
+  localparam int  LATENCY_LIMIT = 18;
+  localparam int  THROUGHPUT_LIMIT = 3800;
+
+  // Clocks
+  real  period_ns      = 0.851;
+  real  fab_period_ns  = 2.5;
+  real  scan_period_ns = 5.0;
+  bit   clk_on  = 1;
+  bit   fab_on  = 1;
+  bit   scan_on = 0;
+  logic clk      = 0;
+  logic fab_clk  = 0;
+  logic scan_clk = 0;
+
+  // Ports of the design
+  logic         rst_n;
+  logic         fab_rst_n;
+  logic [3:0]   grant_valid;
+  logic [127:0] grant_data;
+  logic [3:0]   grant_ready;
+  logic [3:0]   backlog_valid;
+  logic [127:0] backlog_data;
+  logic [3:0]   backlog_ready;
+  logic [3:0]   deq_valid;
+  logic [191:0] deq_data;
+  logic [3:0]   deq_ready;
+  logic         ahb_sel;
+  logic [15:0]  ahb_addr;
+  logic         ahb_write;
+  logic [1:0]   ahb_trans;
+  logic [2:0]   ahb_size;
+  logic [31:0]  ahb_wdata;
+  logic         ahb_ready;
+  logic         ahb_readyout;
+  logic         ahb_resp;
+  logic [31:0]  ahb_rdata;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  voqs_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .grant_valid   (grant_valid),
+    .grant_data    (grant_data),
+    .grant_ready   (grant_ready),
+    .backlog_valid (backlog_valid),
+    .backlog_data  (backlog_data),
+    .backlog_ready (backlog_ready),
+    .deq_valid     (deq_valid),
+    .deq_data      (deq_data),
+    .deq_ready     (deq_ready),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .ahb_sel       (ahb_sel),
+    .ahb_addr      (ahb_addr),
+    .ahb_write     (ahb_write),
+    .ahb_trans     (ahb_trans),
+    .ahb_size      (ahb_size),
+    .ahb_wdata     (ahb_wdata),
+    .ahb_ready     (ahb_ready),
+    .ahb_readyout  (ahb_readyout),
+    .ahb_resp      (ahb_resp),
+    .ahb_rdata     (ahb_rdata),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // The bus has one slave, so its ready returns as the bus ready
+  assign ahb_ready = ahb_readyout;
+
+  voqs_model model;
+  string     test_name;
+  int        seed;
+  longint    cycle;
+  longint    watchdog_cycles;
+
+  // Generate the clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_on || clk)
+        clk = !clk;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #(fab_period_ns / 2.0);
+      if (fab_on || fab_clk)
+        fab_clk = !fab_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(scan_period_ns / 2.0);
+      if (scan_on || scan_clk)
+        scan_clk = !scan_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Lane stimulus and monitors
+  // ---------------------------------------------------------------
+
+  logic [31:0] grant_pending [4][$];
+  logic [31:0] backlog_pending [4][$];
+  bit          busy [QUEUES];
+  int          busy_count;
+  logic [3:0]  deq_ready_mask = 4'hF;
+  int          deq_ready_percent = 100;
+
+  // Reset tracking, in clk edges since the pin fell or rose
+  int          reset_edges;
+  longint      release_cycle = -1;
+  bit          reset_seen;
+  int          discard_edges = 3;
+
+  // Measurement
+  longint      window_start;
+  longint      window_end;
+  longint      window_commands;
+  longint      slice_commands [8];
+  longint      total_commands;
+  longint      last_command_cycle;
+
+  // Latency watch
+  int          watch_queue = -1;
+  longint      watch_accept;
+  longint      watch_seen;
+
+  // Hold check of the dequeue lanes
+  logic [3:0]   deq_stalled;
+  logic [191:0] deq_stalled_data;
+
+  // Closed loop: a new grant and update for every command
+  bit          refill_on;
+  longint      refill_credit = 256;
+
+  // Late-command bound for the directed runs, 0 when off
+  longint      late_bound;
+  longint      late_failures;
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  function automatic bit in_window();
+    return cycle >= window_start && cycle < window_end;
+  endfunction
+
+  // Commands wait here for a while and are then checked in decision order,
+  // because the four dequeue lanes keep no order among themselves
+  typedef struct {
+    logic [47:0] command;
+    longint      arrival;
+    longint      decided;
+  } held_t;
+
+  held_t  held[$];
+  int     hold_cycles = 32;
+
+  function automatic void hold_command(logic [47:0] command);
+    held_t entry;
+    int    position;
+    entry.command = command;
+    entry.arrival = cycle;
+    entry.decided = model.unwrap(command_stamp(command), cycle);
+    position = held.size();
+    while (position > 0 && held[position-1].decided > entry.decided)
+      position--;
+    held.insert(position, entry);
+  endfunction
+
+  function automatic void release_commands(bit all);
+    while (held.size() != 0 && (all || held[0].arrival + hold_cycles <= cycle)) begin
+      check_late(held[0].command, held[0].arrival);
+      model.command(held[0].command, held[0].arrival);
+      void'(held.pop_front());
+    end
+  endfunction
+
+  realtime rst_fall_time;
+  always @(negedge rst_n)
+    rst_fall_time = $realtime;
+
+  always @(posedge clk) begin
+    logic [31:0] item;
+    logic [47:0] command;
+    int          queue;
+    bit          discard;
+
+    cycle = cycle + 1;
+
+    // Track the core reset pin. A fall just before an edge may miss the first
+    // synchronizer flop, which moves everything one cycle later.
+    if (!rst_n) begin
+      reset_edges++;
+      reset_seen = 1;
+      if (reset_edges == 1)
+        discard_edges = ($realtime - rst_fall_time < 0.02) ? 4 : 3;
+    end
+    else
+      reset_edges = 0;
+    discard = !rst_n && reset_edges <= discard_edges;
+
+    // Ready and valid outputs stay low in reset and through the sweep
+    if (reset_seen && !rst_n && reset_edges > discard_edges &&
+        (grant_ready !== 4'h0 || backlog_ready !== 4'h0 || deq_valid !== 4'h0))
+      fail($sformatf("cycle %0d: in core reset grant_ready %b backlog_ready %b deq_valid %b", cycle, grant_ready,
+                     backlog_ready, deq_valid));
+    if (rst_n && release_cycle >= 0 && cycle - release_cycle <= SWEEP_CYCLES &&
+        (grant_ready != 0 || backlog_ready != 0))
+      fail($sformatf("cycle %0d: ready high %0d cycles after core reset release, inside the sweep", cycle,
+                     cycle - release_cycle));
+
+    // Accepted grants
+    for (int k = 0; k < 4; k++)
+      if (grant_valid[k] && grant_ready[k] === 1'b1) begin
+        item = grant_data[32*k +: 32];
+        if (grant_pending[k].size() != 0)
+          void'(grant_pending[k].pop_front());
+        if (!discard && rst_n) begin
+          model.grant(int'(item[31:19]), longint'(item[18:0]), cycle);
+          if (int'(item[31:19]) == watch_queue)
+            watch_accept = cycle;
+        end
+      end
+
+    // Accepted backlog updates
+    for (int k = 0; k < 4; k++)
+      if (backlog_valid[k] && backlog_ready[k] === 1'b1) begin
+        item = backlog_data[32*k +: 32];
+        if (backlog_pending[k].size() != 0)
+          void'(backlog_pending[k].pop_front());
+        if (!discard && rst_n)
+          model.update(int'(item[31:19]), cycle);
+      end
+
+    // Dequeue commands
+    for (int k = 0; k < 4; k++) begin
+      command = deq_data[48*k +: 48];
+      if (deq_valid[k] === 1'b1 && int'(command[47:35]) == watch_queue && watch_seen < 0)
+        watch_seen = cycle;
+      if (deq_stalled[k] && (deq_valid[k] !== 1'b1 || command !== deq_stalled_data[48*k +: 48]) && rst_n &&
+          reset_edges == 0)
+        fail($sformatf("cycle %0d: dequeue lane %0d dropped or changed a command before it was taken", cycle, k));
+      deq_stalled[k] = deq_valid[k] === 1'b1 && deq_ready[k] !== 1'b1;
+      deq_stalled_data[48*k +: 48] = command;
+      if (deq_valid[k] === 1'b1 && deq_ready[k] === 1'b1) begin
+        queue = int'(command[47:35]);
+        hold_command(command);
+        if (busy[queue]) begin
+          busy[queue] = 0;
+          busy_count--;
+        end
+        total_commands++;
+        last_command_cycle = cycle;
+        if (refill_on) begin
+          offer_grant(queue, refill_credit);
+          offer_update(queue);
+        end
+        if (in_window()) begin
+          window_commands++;
+          slice_commands[queue >> 10]++;
+        end
+      end
+    end
+    release_commands(0);
+
+    // Clear the model once the reset has reached every register
+    if (!rst_n && reset_edges == discard_edges + 1) begin
+      release_commands(1);
+      model.clear(cycle);
+      clear_traffic();
+    end
+
+    // Drive the next transfers
+    for (int k = 0; k < 4; k++) begin
+      grant_valid[k] <= grant_pending[k].size() != 0;
+      grant_data[32*k +: 32] <= grant_pending[k].size() != 0 ? grant_pending[k][0] : 32'h0;
+      backlog_valid[k] <= backlog_pending[k].size() != 0;
+      backlog_data[32*k +: 32] <= backlog_pending[k].size() != 0 ? backlog_pending[k][0] : 32'h0;
+      deq_ready[k] <= deq_ready_mask[k] && ($urandom_range(99) < deq_ready_percent);
+    end
+
+    // Watchdog
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running at cycle %0d", test_name, cycle));
+      finish_bench();
+    end
+  end
+
+  // Print the bus with +trace
+  bit trace;
+  initial trace = $test$plusargs("trace");
+
+  always @(posedge fab_clk)
+    if (trace)
+      $display("[%0d] ahb sel %b trans %b addr %04h write %b size %0d wdata %08h | readyout %b resp %b rdata %08h",
+               cycle, ahb_sel, ahb_trans, ahb_addr, ahb_write, ahb_size, ahb_wdata, ahb_readyout, ahb_resp,
+               ahb_rdata);
+
+  // AHB slave in fabric reset
+  int      fab_reset_edges;
+  int      fab_discard_edges = 3;
+  realtime fab_fall_time;
+  always @(negedge fab_rst_n)
+    fab_fall_time = $realtime;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      fab_reset_edges++;
+      if (fab_reset_edges == 1)
+        fab_discard_edges = ($realtime - fab_fall_time < 0.02) ? 4 : 3;
+      if (fab_reset_edges > fab_discard_edges && ahb_readyout !== 1'b0)
+        fail($sformatf("ahb_readyout %b in fabric reset", ahb_readyout));
+    end
+    else
+      fab_reset_edges = 0;
+  end
+
+  always @(posedge rst_n) begin
+    release_cycle = cycle;
+    model.set_origin(cycle);
+  end
+
+  // A port waiting only on its own next-eligible time is served soon after it
+  function automatic void check_late(logic [47:0] command, longint arrival);
+    int     port;
+    longint decided;
+    longint start;
+    longint since;
+    longint earliest;
+    if (late_bound == 0)
+      return;
+    port = command_queue(command) >> 3;
+    decided = model.unwrap(command_stamp(command), arrival);
+    earliest = -1;
+    for (int c = 0; c < CLASSES; c++) begin
+      since = model.ready_since(port * CLASSES + c);
+      if (since >= 0 && (earliest < 0 || since < earliest))
+        earliest = since;
+    end
+    if (earliest < 0)
+      return;
+    start = earliest - model.origin;
+    if (model.next_eligible[port] > start)
+      start = model.next_eligible[port];
+    if (decided > start + late_bound) begin
+      late_failures++;
+      fail($sformatf("port %0d: served at time %0d, %0d cycles after it was due at %0d", port, decided,
+                     decided - start, start));
+    end
+  endfunction
+
+  function automatic void clear_traffic();
+    for (int k = 0; k < 4; k++) begin
+      grant_pending[k].delete();
+      backlog_pending[k].delete();
+    end
+    for (int q = 0; q < QUEUES; q++)
+      busy[q] = 0;
+    busy_count = 0;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Stimulus helpers
+  // ---------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic void offer_grant(int queue, longint credit, int lane = -1);
+    if (lane < 0)
+      lane = $urandom_range(3);
+    grant_pending[lane].push_back(make_item(queue, credit));
+  endfunction
+
+  function automatic void offer_update(int queue, int lane = -1);
+    if (lane < 0)
+      lane = $urandom_range(3);
+    backlog_pending[lane].push_back(make_item(queue, 0));
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int k = 0; k < 4; k++)
+      if (grant_pending[k].size() != 0 || backlog_pending[k].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Mark a queue as waiting for its command
+  function automatic void mark_busy(int queue);
+    if (!busy[queue]) begin
+      busy[queue] = 1;
+      busy_count++;
+    end
+  endfunction
+
+  task automatic wait_lanes_empty(int timeout = 20000);
+    int waited = 0;
+    while (!lanes_empty() && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!lanes_empty())
+      fail($sformatf("cycle %0d: lanes not taken after %0d cycles (grant_ready %b backlog_ready %b)", cycle,
+                     timeout, grant_ready, backlog_ready));
+  endtask
+
+  // Wait until the lanes are empty and no command has come for quiet cycles
+  task automatic wait_quiet(int quiet = 200, int timeout = 40000);
+    longint start = cycle;
+    longint empty;
+    wait_lanes_empty(timeout);
+    empty = cycle;
+    while ((cycle - last_command_cycle < quiet || cycle - empty < quiet) && cycle - start < timeout)
+      @(posedge clk);
+  endtask
+
+  // Wait for every marked queue to be served
+  task automatic wait_served(int timeout = 20000);
+    longint start = cycle;
+    while (busy_count != 0 && cycle - start < timeout)
+      @(posedge clk);
+    if (busy_count != 0)
+      fail($sformatf("cycle %0d: %0d queues still wait for their command after %0d cycles", cycle, busy_count,
+                     timeout));
+  endtask
+
+  // Spend all remaining credit, then check that nothing was lost
+  task automatic drain_and_check(int rounds = 40);
+    int sent;
+    for (int round = 0; round < rounds; round++) begin
+      wait_quiet(300);
+      sent = 0;
+      for (int q = 0; q < QUEUES; q++)
+        if (model.needs_update(q)) begin
+          offer_update(q);
+          sent++;
+        end
+      if (sent == 0)
+        break;
+      $display("[%0d] drain round %0d: %0d updates", cycle, round, sent);
+    end
+    wait_quiet(300);
+    void'(model.check_idle(cycle));
+    model.check_drained();
+    $display("[%0d] drained: %0d commands, %0d grants, %0d updates", cycle, model.commands, model.grants,
+             model.updates);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------
+
+  task automatic pulse_core_reset(real length_ns = RESET_MIN_NS);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic pulse_fabric_reset(real length_ns = RESET_MIN_NS);
+    fab_rst_n = 0;
+    #(length_ns);
+    fab_rst_n = 1;
+  endtask
+
+  task automatic wait_ready(int timeout = 2000);
+    int waited = 0;
+    while (!(grant_ready === 4'hF && backlog_ready === 4'hF) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(grant_ready === 4'hF && backlog_ready === 4'hF))
+      fail($sformatf("cycle %0d: ports not ready %0d cycles after reset", cycle, timeout));
+    else if (rst_n && release_cycle >= 0 && cycle - release_cycle > READY_LIMIT && cycle - release_cycle < timeout)
+      fail($sformatf("cycle %0d: ports ready %0d cycles after core reset release, later than %0d", cycle,
+                     cycle - release_cycle, READY_LIMIT));
+  endtask
+
+  task automatic start_up();
+    rst_n = 0;
+    fab_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    ahb_sel = 0;
+    ahb_trans = 0;
+    ahb_addr = 0;
+    ahb_write = 0;
+    ahb_size = 3'd2;
+    ahb_wdata = 0;
+    #(4 * fab_period_ns);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        @(negedge fab_clk);
+        fab_rst_n = 1;
+      end
+    join
+    wait_ready();
+    $display("[%0d] out of reset", cycle);
+  endtask
+
+  // ---------------------------------------------------------------
+  // AHB-Lite master
+  // ---------------------------------------------------------------
+
+  typedef struct {
+    bit          write;
+    logic [15:0] addr;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic        resp;
+    bit          done;
+  } ahb_op_t;
+
+  ahb_op_t ahb_ops[$];
+  int      ahb_timeout = 4000;
+
+  // Run the listed transfers back to back, one address phase in each data phase
+  task automatic ahb_execute();
+    int  issue = 0;
+    int  data = -1;
+    int  stalled = 0;
+    bit  error_first = 0;
+    bit  fabric_reset = 0;
+
+    @(posedge fab_clk);
+    while (issue < ahb_ops.size() || data >= 0) begin
+      if (issue < ahb_ops.size()) begin
+        ahb_sel   <= 1;
+        ahb_trans <= ahb_ops[issue].trans;
+        ahb_addr  <= ahb_ops[issue].addr;
+        ahb_write <= ahb_ops[issue].write;
+        ahb_size  <= ahb_ops[issue].size;
+      end
+      else begin
+        ahb_sel   <= 0;
+        ahb_trans <= 2'b00;
+      end
+      if (data >= 0)
+        ahb_wdata <= ahb_ops[data].wdata;
+
+      @(posedge fab_clk);
+      if (!fab_rst_n)
+        fabric_reset = 1;
+      if (ahb_readyout === 1'b1) begin
+        if (stalled > WAIT_LIMIT && !fabric_reset)
+          fail($sformatf("AHB 0x%04h: %0d wait states, more than %0d", data >= 0 ? ahb_ops[data].addr : 16'hFFFF,
+                         stalled, WAIT_LIMIT));
+        fabric_reset = 0;
+        if (data >= 0) begin
+          ahb_ops[data].rdata = ahb_rdata;
+          ahb_ops[data].resp  = ahb_resp;
+          ahb_ops[data].done  = 1;
+          if (ahb_resp === 1'b1 && !error_first)
+            fail($sformatf("AHB 0x%04h: ERROR response without its first cycle", ahb_ops[data].addr));
+          if (ahb_resp !== 1'b0 && ahb_resp !== 1'b1)
+            fail($sformatf("AHB 0x%04h: unknown response", ahb_ops[data].addr));
+        end
+        error_first = 0;
+        data = -1;
+        if (issue < ahb_ops.size()) begin
+          if (ahb_ops[issue].trans[1])
+            data = issue;
+          else
+            ahb_ops[issue].done = 1;
+          issue++;
+        end
+        stalled = 0;
+      end
+      else begin
+        error_first = ahb_resp === 1'b1;
+        stalled++;
+        if (stalled > ahb_timeout) begin
+          fail($sformatf("AHB 0x%04h: no response in %0d fabric cycles",
+                         data >= 0 ? ahb_ops[data].addr : 16'hFFFF, ahb_timeout));
+          break;
+        end
+      end
+    end
+    ahb_sel   <= 0;
+    ahb_trans <= 2'b00;
+  endtask
+
+  function automatic ahb_op_t ahb_op(bit write, logic [15:0] addr, logic [31:0] wdata = 0,
+                                     logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10);
+    ahb_op_t op;
+    op.write = write;
+    op.addr  = addr;
+    op.size  = size;
+    op.trans = trans;
+    op.wdata = wdata;
+    op.rdata = 'x;
+    op.resp  = 'x;
+    op.done  = 0;
+    return op;
+  endfunction
+
+  task automatic ahb_read(logic [15:0] addr, output logic [31:0] rdata, output logic resp,
+                          input logic [2:0] size = 3'd2);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(0, addr, 0, size));
+    ahb_execute();
+    rdata = ahb_ops[0].rdata;
+    resp = ahb_ops[0].resp;
+  endtask
+
+  task automatic ahb_write_word(logic [15:0] addr, logic [31:0] wdata, output logic resp,
+                                input logic [2:0] size = 3'd2);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1, addr, wdata, size));
+    ahb_execute();
+    resp = ahb_ops[0].resp;
+  endtask
+
+  // Read a register and compare, OKAY expected
+  task automatic expect_read(logic [15:0] addr, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] rdata;
+    logic        resp;
+    ahb_read(addr, rdata, resp);
+    if (resp !== 1'b0)
+      fail($sformatf("read 0x%04h: ERROR response", addr));
+    else if ((rdata & mask) !== (value & mask))
+      fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h (mask 0x%08h)", addr, rdata, value, mask));
+  endtask
+
+  task automatic expect_error(bit write, logic [15:0] addr, logic [2:0] size = 3'd2);
+    logic [31:0] rdata;
+    logic        resp;
+    if (write)
+      ahb_write_word(addr, 32'h1234_5678, resp, size);
+    else
+      ahb_read(addr, rdata, resp, size);
+    if (resp !== 1'b1)
+      fail($sformatf("%s 0x%04h size %0d: OKAY, expected ERROR", write ? "write" : "read", addr, size));
+  endtask
+
+  // Write the rates of a list of ports one access at a time, then read some back
+  task automatic write_rates(int ports[$], longint rates[$], bit valid = 1);
+    logic resp;
+    foreach (ports[i]) begin
+      model.set_rate(ports[i], rates[i], valid, cycle);
+      ahb_write_word(ADDR_RATE + 16'(4 * ports[i]), {valid, 7'b0, rates[i][23:0]}, resp);
+      if (resp !== 1'b0)
+        fail($sformatf("rate write to port %0d: ERROR response", ports[i]));
+    end
+    foreach (ports[i])
+      if (i == 0 || i == ports.size() - 1 || i % 97 == 1)
+        expect_read(ADDR_RATE + 16'(4 * ports[i]), {valid, 7'b0, rates[i][23:0]});
+  endtask
+
+  task automatic write_rate(int port, longint rate, bit valid = 1);
+    int     ports[$];
+    longint rates[$];
+    ports.push_back(port);
+    rates.push_back(rate);
+    write_rates(ports, rates, valid);
+  endtask
+
+  // Give every port a random rate between low and high
+  task automatic write_all_rates(longint low, longint high);
+    int     ports[$];
+    longint rates[$];
+    for (int p = 0; p < PORTS; p++) begin
+      ports.push_back(p);
+      rates.push_back(low + $urandom_range(int'(high - low)));
+    end
+    write_rates(ports, rates);
+    $display("[%0d] rates of all %0d ports written", cycle, PORTS);
+  endtask
+
+  task automatic write_granularity(int value);
+    logic resp;
+    ahb_write_word(ADDR_GRANULARITY, 32'(value), resp);
+    if (resp !== 1'b0)
+      fail("granularity write: ERROR response");
+  endtask
+
+  // ---------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------
+
+  // Traffic source: a grant and an update to random idle queues of the chosen slices
+  bit         source_on;
+  logic [7:0] source_slices = 8'hFF;
+  longint     source_credit_low = 64;
+  longint     source_credit_high = 2047;
+
+  int         source_ports[$];
+
+  function automatic int pick_idle_queue();
+    int queue;
+    int slice;
+    for (int tries = 0; tries < 64; tries++) begin
+      if (source_ports.size() != 0)
+        queue = source_ports[$urandom_range(source_ports.size() - 1)] * CLASSES + $urandom_range(CLASSES - 1);
+      else
+        queue = $urandom_range(QUEUES - 1);
+      slice = queue >> 10;
+      if (source_slices[slice] && !busy[queue] && model.rate_valid[queue >> 3])
+        return queue;
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int queue;
+    if (source_on && rst_n)
+      for (int k = 0; k < 4; k++)
+        if (grant_pending[k].size() < 2) begin
+          queue = pick_idle_queue();
+          if (queue >= 0) begin
+            mark_busy(queue);
+            offer_grant(queue, source_credit_low + $urandom_range(int'(source_credit_high - source_credit_low)), k);
+            offer_update(queue, k);
+          end
+        end
+  end
+
+  // ---------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------
+
+  function automatic void open_window(longint length);
+    window_start = cycle + 1;
+    window_end = cycle + 1 + length;
+    window_commands = 0;
+    for (int s = 0; s < 8; s++)
+      slice_commands[s] = 0;
+  endfunction
+
+  // Sustained full-rate workload
+  task automatic test_workload();
+    longint length = 3000;
+    longint figure;
+    start_up();
+    write_all_rates(1, 16);
+
+    $display("[%0d] workload: four grants and four updates a cycle", cycle);
+    source_on = 1;
+    wait_cycles(400);
+    open_window(length);
+    wait_cycles(int'(length) + 1);
+    source_on = 0;
+    figure = window_commands * 1000 / length;
+    $display("[%0d] workload: %0d commands in %0d cycles", cycle, window_commands, length);
+    for (int s = 0; s < 8; s++)
+      $display("[%0d]   slice %0d: %0d commands", cycle, s, slice_commands[s]);
+    $display("FIGURE dequeues_per_kcycle %0d", figure);
+    if (figure < THROUGHPUT_LIMIT)
+      fail($sformatf("%0d commands per 1000 cycles, below %0d", figure, THROUGHPUT_LIMIT));
+
+    wait_served();
+    drain_and_check();
+  endtask
+
+  // Idle-grant latency over every slice
+  task automatic test_latency();
+    int     ports[$];
+    longint rates[$];
+    int     queue;
+    longint latency;
+    longint worst = 0;
+    int     trials = 0;
+
+    start_up();
+    for (int s = 0; s < 8; s++)
+      for (int pipeline = 0; pipeline < 2; pipeline++)
+        for (int t = 0; t < 2; t++) begin
+          ports.push_back(s * 128 + pipeline * 64 + t * 32 + $urandom_range(31));
+          rates.push_back($urandom_range(4));
+        end
+    write_rates(ports, rates);
+
+    foreach (ports[i]) begin
+      queue = ports[i] * CLASSES + $urandom_range(CLASSES - 1);
+      offer_update(queue);
+      wait_lanes_empty();
+      wait_cycles(40);
+
+      watch_queue = queue;
+      watch_accept = -1;
+      watch_seen = -1;
+      offer_grant(queue, 64 + $urandom_range(1400));
+      wait_lanes_empty();
+      for (int w = 0; w < 200 && watch_seen < 0; w++)
+        @(posedge clk);
+      if (watch_seen < 0) begin
+        fail($sformatf("latency: no command for queue %0d", queue));
+        continue;
+      end
+      latency = watch_seen - watch_accept;
+      trials++;
+      $display("[%0d] latency: slice %0d queue %0d: %0d cycles", cycle, queue >> 10, queue, latency);
+      if (latency > worst)
+        worst = latency;
+      wait_cycles(10);
+    end
+    watch_queue = -1;
+
+    $display("FIGURE grant_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("idle-grant latency %0d cycles, above %0d", worst, LATENCY_LIMIT));
+    if (trials != ports.size())
+      fail("latency: not every trial gave a command");
+    drain_and_check();
+  endtask
+
+  // Register accesses
+  task automatic test_config();
+    int          ports[$] = '{0, 1, 63, 64, 127, 128, 511, 640, 1022, 1023};
+    longint      rate;
+    logic [31:0] rdata;
+    logic        resp;
+    int          queue;
+
+    start_up();
+    $display("[%0d] config: identification and status", cycle);
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_read(ADDR_STATUS, 32'h1, 32'hF);
+    expect_read(ADDR_GRANULARITY, 32'd4, 32'hF);
+    expect_read(ADDR_BIST_CONTROL, 32'h0);
+    for (int s = 0; s < 8; s++)
+      expect_read(ADDR_BIST_FAIL + 16'(4 * s), 32'h0, 32'h3FF);
+
+    $display("[%0d] config: granularity", cycle);
+    for (int g = 0; g < 16; g += 5) begin
+      write_granularity(g);
+      expect_read(ADDR_GRANULARITY, 32'(g), 32'hF);
+    end
+    write_granularity(4);
+
+    $display("[%0d] config: rates", cycle);
+    foreach (ports[i]) begin
+      rate = $urandom_range(24'hFFFFFF);
+      ahb_write_word(ADDR_RATE + 16'(4 * ports[i]), {1'b1, 7'h7F, rate[23:0]}, resp);
+      model.set_rate(ports[i], rate, 1, cycle);
+      if (resp !== 1'b0)
+        fail($sformatf("rate write port %0d: ERROR", ports[i]));
+      expect_read(ADDR_RATE + 16'(4 * ports[i]), {1'b1, 7'b0, rate[23:0]});
+    end
+    foreach (ports[i]) begin
+      rate = $urandom_range(4);
+      ahb_write_word(ADDR_RATE + 16'(4 * ports[i]), {1'b0, 7'b0, rate[23:0]}, resp);
+      model.set_rate(ports[i], rate, 0, cycle);
+      expect_read(ADDR_RATE + 16'(4 * ports[i]), {1'b0, 7'b0, rate[23:0]});
+    end
+
+    $display("[%0d] config: error responses", cycle);
+    expect_error(0, ADDR_ID, 3'd0);
+    expect_error(0, ADDR_ID, 3'd1);
+    expect_error(0, ADDR_STATUS, 3'd3);
+    expect_error(1, ADDR_GRANULARITY, 3'd1);
+    expect_error(1, ADDR_RATE + 16'd8, 3'd0);
+    expect_error(0, 16'h0002);
+    expect_error(0, 16'h1006);
+    expect_error(1, 16'h100D);
+    expect_error(0, 16'h0030);
+    expect_error(0, 16'h0100);
+    expect_error(1, 16'h0FFC);
+    expect_error(0, 16'h2000);
+    expect_error(1, 16'hFFFC);
+    expect_read(ADDR_GRANULARITY, 32'd4, 32'hF);
+
+    $display("[%0d] config: back-to-back accesses", cycle);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1, ADDR_RATE + 16'd40, 32'h8000_0100));
+    ahb_ops.push_back(ahb_op(0, ADDR_RATE + 16'd40));
+    ahb_ops.push_back(ahb_op(0, ADDR_ID));
+    ahb_ops.push_back(ahb_op(0, ADDR_ID, 0, 3'd1));
+    ahb_ops.push_back(ahb_op(1, ADDR_GRANULARITY, 32'd6));
+    ahb_ops.push_back(ahb_op(0, ADDR_GRANULARITY, 0, 3'd2, 2'b00));
+    ahb_ops.push_back(ahb_op(0, ADDR_GRANULARITY));
+    ahb_ops.push_back(ahb_op(0, ADDR_STATUS));
+    ahb_ops.push_back(ahb_op(1, ADDR_RATE + 16'd44, 32'h0000_0200));
+    ahb_ops.push_back(ahb_op(0, ADDR_RATE + 16'd44));
+    ahb_ops.push_back(ahb_op(0, 16'h3000));
+    ahb_ops.push_back(ahb_op(1, ADDR_GRANULARITY, 32'd4));
+    model.set_rate(10, 256, 1, cycle);
+    model.set_rate(11, 512, 0, cycle);
+    ahb_execute();
+    begin
+      logic [31:0] expected[12] = '{0, 32'h8000_0100, ID_VALUE, 0, 0, 0, 32'd6, 32'h1, 0, 32'h0000_0200, 0, 0};
+      bit          error[12]    = '{0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 1, 0};
+      bit          compare[12]  = '{0, 1, 1, 0, 0, 0, 1, 1, 0, 1, 0, 0};
+      logic [31:0] mask[12]     = '{0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 0, 0, 0, 32'hF, 32'hF, 0, 32'hFFFF_FFFF, 0, 0};
+      foreach (ahb_ops[i]) begin
+        if (!ahb_ops[i].done)
+          fail($sformatf("back-to-back %0d: not completed", i));
+        else if (ahb_ops[i].trans[1] && ahb_ops[i].resp !== error[i])
+          fail($sformatf("back-to-back %0d (0x%04h): response %b, expected %b", i, ahb_ops[i].addr,
+                         ahb_ops[i].resp, error[i]));
+        else if (compare[i] && ((ahb_ops[i].rdata & mask[i]) !== (expected[i] & mask[i])))
+          fail($sformatf("back-to-back %0d (0x%04h): 0x%08h, expected 0x%08h", i, ahb_ops[i].addr,
+                         ahb_ops[i].rdata, expected[i]));
+      end
+    end
+
+    $display("[%0d] config: a written rate schedules its port", cycle);
+    write_rate(10, 256, 1);
+    queue = 10 * CLASSES + 3;
+    offer_update(queue);
+    offer_grant(queue, 300);
+    wait_quiet(100);
+    if (model.served[queue] != 1)
+      fail($sformatf("queue %0d: %0d commands after a rate write, expected 1", queue, model.served[queue]));
+
+    // A port without a valid rate holds its queue until the rate is written
+    queue = 11 * CLASSES + 5;
+    offer_update(queue);
+    offer_grant(queue, 400);
+    wait_quiet(300);
+    if (model.served[queue] != 0)
+      fail($sformatf("queue %0d: served on a port without a valid rate", queue));
+    write_rate(11, 64, 1);
+    wait_quiet(200);
+    if (model.served[queue] != 1)
+      fail($sformatf("queue %0d: not served after its rate was written", queue));
+    drain_and_check();
+  endtask
+
+  // Ports that the reset and BIST runs keep busy
+  task automatic choose_source_ports(int count);
+    source_ports.delete();
+    for (int i = 0; i < count; i++)
+      source_ports.push_back((i % 8) * 128 + $urandom_range(127));
+  endtask
+
+  task automatic write_source_rates();
+    longint rates[$];
+    foreach (source_ports[i])
+      rates.push_back($urandom_range(8));
+    write_rates(source_ports, rates);
+  endtask
+
+  // Status after a core reset: ready, no valid rate, scheduling resumes once rates are written
+  task automatic check_after_core_reset();
+    logic [31:0] rdata;
+    logic        resp;
+    int          queue;
+    longint      served;
+    wait_ready();
+    repeat (4) @(posedge fab_clk);
+    expect_read(ADDR_STATUS, 32'h1, 32'h1);
+    expect_read(ADDR_GRANULARITY, 32'd4, 32'hF);
+    for (int i = 0; i < 4; i++)
+      expect_read(ADDR_RATE + 16'(4 * source_ports[i]), 32'h0, 32'h8000_0000);
+
+    // A backlogged queue waits for its rate
+    queue = source_ports[0] * CLASSES + $urandom_range(CLASSES - 1);
+    served = model.served[queue];
+    offer_update(queue);
+    offer_grant(queue, 500);
+    wait_quiet(200);
+    if (model.served[queue] != served)
+      fail($sformatf("queue %0d: served after core reset before its rate was written", queue));
+    write_source_rates();
+    wait_quiet(200);
+    if (model.served[queue] != served + 1)
+      fail($sformatf("queue %0d: not served once its rate was written again", queue));
+  endtask
+
+  // Start an access a number of core cycles before a reset, then check it ends
+  task automatic reset_during_access(bit core, int offset);
+    logic [31:0] rdata;
+    logic        resp;
+    int          port;
+    longint      rate;
+    port = source_ports[1 + offset % 4];
+    rate = 100 + offset;
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1, ADDR_RATE + 16'(4 * port), {1'b1, 7'b0, rate[23:0]}));
+    fork
+      ahb_execute();
+      begin
+        wait_cycles(offset);
+        if (core)
+          pulse_core_reset();
+        else
+          pulse_fabric_reset();
+      end
+    join
+    if (!ahb_ops[0].done)
+      fail($sformatf("%s reset %0d cycles into a rate write: the access never ended", core ? "core" : "fabric",
+                     offset));
+    if (core) begin
+      wait_ready();
+      expect_read(ADDR_RATE + 16'(4 * port), 32'h0, 32'h8000_0000);
+    end
+    else begin
+      wait_cycles(8);
+      ahb_read(ADDR_RATE + 16'(4 * port), rdata, resp);
+      if (resp !== 1'b0)
+        fail($sformatf("fabric reset at %0d: rate read after it gave ERROR", offset));
+      else if (rdata !== {1'b1, 7'b0, rate[23:0]} && rdata[31] !== model.rate_valid[port])
+        fail($sformatf("fabric reset at %0d: rate of port %0d reads 0x%08h, neither old nor new", offset, port,
+                       rdata));
+      else if (rdata === {1'b1, 7'b0, rate[23:0]})
+        model.set_rate(port, rate, 1, cycle);
+      expect_read(ADDR_ID, ID_VALUE);
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] rdata;
+    logic        resp;
+    longint      commands_before;
+    longint      start;
+
+    start_up();
+    choose_source_ports(12);
+    write_source_rates();
+    source_credit_high = 600;
+    write_granularity(6);
+
+    // Core reset alone, in mid-traffic
+    $display("[%0d] resets: core reset alone in mid-traffic", cycle);
+    source_on = 1;
+    wait_cycles(300 + $urandom_range(50));
+    #($urandom_range(800) / 1000.0);
+    fork
+      pulse_core_reset();
+      begin
+        #(1.0);
+        ahb_read(ADDR_ID, rdata, resp);
+        if (resp !== 1'b0 || rdata !== ID_VALUE)
+          fail($sformatf("ID read in core reset: resp %b data 0x%08h", resp, rdata));
+      end
+    join
+    source_on = 0;
+
+    // Access in the first fabric cycle after the core reset: the sweep answers ERROR
+    ahb_read(ADDR_GRANULARITY, rdata, resp);
+    if (resp !== 1'b1)
+      fail("granularity read in the first cycle after core reset: expected ERROR during the sweep");
+    check_after_core_reset();
+
+    // Access during a long core reset
+    $display("[%0d] resets: accesses during core reset", cycle);
+    fork
+      pulse_core_reset(60.0);
+      begin
+        #(5.0);
+        expect_error(0, ADDR_GRANULARITY);
+        expect_error(1, ADDR_RATE + 16'(4 * source_ports[0]));
+        expect_read(ADDR_ID, ID_VALUE);
+      end
+    join
+    check_after_core_reset();
+
+    // Fabric reset alone, in mid-traffic: scheduling goes on
+    $display("[%0d] resets: fabric reset alone in mid-traffic", cycle);
+    write_granularity(7);
+    source_on = 1;
+    wait_cycles(200);
+    commands_before = total_commands;
+    start = cycle;
+    fork
+      pulse_fabric_reset();
+      begin
+        wait_cycles(20);
+        if (grant_ready !== 4'hF && backlog_ready !== 4'hF)
+          fail("fabric reset stopped the grant and backlog ports");
+      end
+    join
+    ahb_read(ADDR_ID, rdata, resp);
+    if (resp === 1'b0 && rdata !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after fabric reset: 0x%08h", rdata));
+    wait_cycles(50);
+    if (4 * (total_commands - commands_before) < (cycle - start))
+      fail($sformatf("fabric reset: only %0d commands in %0d cycles", total_commands - commands_before, cycle - start));
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_read(ADDR_RATE + 16'(4 * source_ports[2]), {1'b1, 7'b0, 24'(model.rate[source_ports[2]])});
+    expect_read(ADDR_GRANULARITY, 32'd7, 32'hF);
+    write_granularity(4);
+    source_on = 0;
+    wait_served();
+
+    // Reset in each cycle of a crossing transfer
+    $display("[%0d] resets: core reset in each cycle of a rate write", cycle);
+    for (int offset = 0; offset < 33; offset += 3) begin
+      reset_during_access(1, offset);
+      write_source_rates();
+    end
+    $display("[%0d] resets: fabric reset in each cycle of a rate write", cycle);
+    for (int offset = 0; offset < 33; offset += 3)
+      reset_during_access(0, offset);
+
+    // Both resets together from a random state
+    for (int trial = 0; trial < 3; trial++) begin
+      $display("[%0d] resets: both resets, trial %0d", cycle, trial);
+      source_on = 1;
+      wait_cycles(100 + $urandom_range(300));
+      #($urandom_range(2500) / 1000.0);
+      fork
+        pulse_core_reset(RESET_MIN_NS + $urandom_range(3000) / 1000.0);
+        begin
+          #($urandom_range(3000) / 1000.0);
+          pulse_fabric_reset();
+        end
+      join
+      source_on = 0;
+      expect_read(ADDR_ID, ID_VALUE);
+      check_after_core_reset();
+    end
+
+    source_on = 1;
+    wait_cycles(300);
+    source_on = 0;
+    wait_served();
+    drain_and_check();
+  endtask
+
+  // Memory BIST in mid-traffic
+  task automatic test_bist();
+    logic [31:0] rdata;
+    logic        resp;
+    int          credit_queue;
+    int          queue;
+    int          polls;
+    longint      start;
+    longint      request;
+    longint      commands_before;
+
+    start_up();
+    choose_source_ports(48);
+    write_source_rates();
+    source_on = 1;
+    wait_cycles(300);
+
+    // A queue with credit and no data, which BIST must clear
+    credit_queue = source_ports[5] * CLASSES + 7;
+    offer_grant(credit_queue, 1000);
+    wait_cycles(20);
+
+    write_granularity(5);
+
+    $display("[%0d] bist: start in mid-traffic", cycle);
+    request = cycle;
+    ahb_write_word(ADDR_BIST_CONTROL, 32'h1, resp);
+    if (resp !== 1'b0)
+      fail("BIST start: ERROR response");
+    @(posedge clk);
+    if (!(grant_ready === 4'h0 && backlog_ready === 4'h0))
+      fail($sformatf("BIST: grant_ready %b backlog_ready %b after the start's OKAY", grant_ready, backlog_ready));
+    source_on = 0;
+    clear_traffic();
+    start = cycle;
+    $display("[%0d] bist: ports held not ready", cycle);
+
+    // Status shows BIST busy and the core not ready, and core registers answer ERROR
+    repeat (4) @(posedge fab_clk);
+    ahb_read(ADDR_STATUS, rdata, resp);
+    if (resp !== 1'b0 || rdata[1:0] !== 2'b10)
+      fail($sformatf("BIST: STATUS 0x%08h while BIST runs", rdata));
+    expect_error(0, ADDR_GRANULARITY);
+
+    fork
+      begin
+        while (cycle - start < 30000 && !(grant_ready === 4'hF)) begin
+          @(posedge clk);
+          if (grant_ready !== 4'h0 && grant_ready !== 4'hF)
+            fail($sformatf("BIST: grant_ready %b while BIST runs", grant_ready));
+        end
+      end
+      begin
+        polls = 0;
+        rdata = 0;
+        while (!rdata[2] && polls < 2000) begin
+          ahb_read(ADDR_STATUS, rdata, resp);
+          polls++;
+        end
+        if (!rdata[2])
+          fail("BIST: STATUS never showed done");
+        else if (!rdata[3])
+          fail($sformatf("BIST: STATUS 0x%08h shows a failure", rdata));
+      end
+    join
+    wait_ready();
+    $display("[%0d] bist: done after %0d cycles, ports ready", cycle, cycle - start);
+    if (cycle - start > BIST_LIMIT + READY_LIMIT + 200)
+      fail($sformatf("BIST: ports not ready %0d cycles after the start", cycle - start));
+    expect_read(ADDR_STATUS, 32'b1101, 32'hF);
+
+    // The time base restarts with the March test
+    release_commands(1);
+    model.clear(cycle);
+    model.set_origin(request);
+    commands_before = model.commands;
+
+    expect_read(ADDR_GRANULARITY, 32'd5, 32'hF);
+    write_granularity(4);
+    for (int s = 0; s < 8; s++)
+      expect_read(ADDR_BIST_FAIL + 16'(4 * s), 32'h0, 32'h3FF);
+    for (int i = 0; i < 4; i++)
+      expect_read(ADDR_RATE + 16'(4 * source_ports[i]), 32'h0, 32'h8000_0000);
+
+    // Traffic before the rates are written gives no command
+    $display("[%0d] bist: traffic before the rates are written", cycle);
+    offer_update(credit_queue);
+    for (int i = 0; i < 8; i++) begin
+      queue = source_ports[10 + i] * CLASSES + $urandom_range(CLASSES - 1);
+      offer_update(queue);
+      offer_grant(queue, 200 + 10 * i);
+    end
+    wait_quiet(300);
+    if (model.commands != commands_before)
+      fail("BIST: commands commands_before the rates were written again");
+
+    $display("[%0d] bist: traffic after the rates are written", cycle);
+    write_source_rates();
+    wait_quiet(300);
+    if (model.served[credit_queue] != 0)
+      fail($sformatf("queue %0d kept its credit through BIST", credit_queue));
+    source_on = 1;
+    wait_cycles(400);
+    source_on = 0;
+    wait_served();
+    drain_and_check();
+  endtask
+
+  // Random-fill scan shift
+  bit shift_active;
+
+  always @(posedge scan_clk)
+    if (shift_active) begin
+      if ($isunknown({scan_out, grant_ready, backlog_ready, deq_valid, ahb_readyout, ahb_resp}))
+        fail($sformatf("shift: unknown output (scan_out %h)", scan_out));
+      if (grant_ready !== 4'h0 || backlog_ready !== 4'h0)
+        fail("shift: a ready output rose");
+    end
+
+  // Drive each chain's input half a period after its group's edge
+  always @(posedge scan_clk)
+    if (shift_active)
+      for (int g = 0; g < 4; g++)
+        fork
+          automatic int group = g;
+          begin
+            #(2.5 + 1.25 * group);
+            for (int k = 0; k < 16; k++)
+              if ((k / 2) % 4 == group)
+                scan_in[k] = 1'($urandom);
+          end
+        join_none
+
+  task automatic test_shift();
+    int shifts = 400;
+    start_up();
+
+    $display("[%0d] shift: hold reset and stop the clocks", cycle);
+    rst_n = 0;
+    fab_rst_n = 0;
+    wait_cycles(20);
+    clk_on = 0;
+    fab_on = 0;
+    wait (clk == 0 && fab_clk == 0);
+    #(10.0);
+    test_mode = 1;
+    scan_en = 1;
+    #(10.0);
+
+    $display("shift: %0d cycles of random scan_in on 16 chains", shifts);
+    shift_active = 1;
+    scan_on = 1;
+    repeat (shifts) @(posedge scan_clk);
+    scan_on = 0;
+    wait (scan_clk == 0);
+    shift_active = 0;
+    #(10.0);
+    scan_en = 0;
+    #(10.0);
+    test_mode = 0;
+    scan_in = 0;
+
+    $display("shift: back to function");
+    clk_on = 1;
+    fab_on = 1;
+    #(20.0);
+    fab_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    wait_ready();
+    expect_read(ADDR_ID, ID_VALUE);
+  endtask
+
+  // Every class of every port backlogged on shaped ports
+  task automatic test_classes();
+    longint credit = 256;
+    longint rate = 320;
+    longint cost;
+    longint window;
+    longint start_served[QUEUES];
+    longint count;
+    longint least;
+    longint most;
+    longint expected;
+    int     ports[$];
+    longint rates[$];
+
+    cost = command_cost(credit, rate);
+    window = 8 * cost;
+    expected = window / cost;
+    start_up();
+    for (int p = 0; p < PORTS; p++) begin
+      ports.push_back(p);
+      rates.push_back(rate);
+    end
+    write_rates(ports, rates);
+
+    $display("[%0d] classes: backlog all %0d queues, %0d cycles a command on every port", cycle, QUEUES, cost);
+    refill_credit = credit;
+    for (int q = 0; q < QUEUES; q++) begin
+      offer_grant(q, credit, q % 4);
+      offer_update(q, (q + 1) % 4);
+    end
+    refill_on = 1;
+    wait_cycles(QUEUES / 4 + int'(cost));
+
+    for (int q = 0; q < QUEUES; q++)
+      start_served[q] = model.served[q];
+    wait_cycles(int'(window));
+    refill_on = 0;
+
+    $display("[%0d] classes: check each port's rate and each class's share over %0d cycles", cycle, window);
+    for (int p = 0; p < PORTS; p++) begin
+      count = 0;
+      least = -1;
+      most = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        longint served = model.served[p * CLASSES + c] - start_served[p * CLASSES + c];
+        count += served;
+        if (least < 0 || served < least)
+          least = served;
+        if (served > most)
+          most = served;
+      end
+      if (count < expected - 1 || count > expected + 1)
+        fail($sformatf("port %0d: %0d commands in %0d cycles, its rate gives %0d", p, count, window, expected));
+      if (most - least > 1)
+        fail($sformatf("port %0d: class shares from %0d to %0d commands", p, least, most));
+    end
+    drain_and_check();
+  endtask
+
+  // Forwarding and hazard cases
+  task automatic test_hazards();
+    int     ports[$];
+    longint rates[$];
+    int     pair_ports[$];
+    int     pop_ports[$];
+    int     fast_ports[$];
+    int     slot_ports[$];
+    int     flag_ports[$];
+    int     queue;
+    int     lane;
+    longint target;
+    longint served;
+
+    start_up();
+    for (int i = 0; i < 24; i++) begin
+      pair_ports.push_back((i % 8) * 128 + 3 * i);
+      ports.push_back(pair_ports[i]);
+      rates.push_back(i % 2);
+    end
+    for (int i = 0; i < 25; i++) begin
+      pop_ports.push_back((i % 8) * 128 + 80 + i);
+      ports.push_back(pop_ports[i]);
+      rates.push_back(307);
+    end
+    for (int i = 0; i < 8; i++) begin
+      fast_ports.push_back(i * 128 + 110 + i);
+      ports.push_back(fast_ports[i]);
+      rates.push_back(16 * i);
+    end
+    for (int i = 0; i < 16; i++) begin
+      slot_ports.push_back(2 * 128 + 64 + i);
+      ports.push_back(slot_ports[i]);
+      rates.push_back(4 * (6 + i % 7));
+    end
+    for (int i = 0; i < 4; i++) begin
+      flag_ports.push_back(7 * 128 + 120 + i);
+      ports.push_back(flag_ports[i]);
+      rates.push_back(1);
+    end
+    write_rates(ports, rates);
+
+    // Back-to-back grants to one queue
+    $display("[%0d] hazards: back-to-back grants to one queue", cycle);
+    foreach (pair_ports[i]) begin
+      queue = pair_ports[i] * CLASSES + $urandom_range(CLASSES - 1);
+      offer_update(queue);
+      wait_lanes_empty();
+      wait_cycles(30);
+      lane = $urandom_range(3);
+      offer_grant(queue, 100 + i, lane);
+      offer_grant(queue, 1000 + i, i % 2 ? (lane + 1) % 4 : lane);
+      wait_lanes_empty();
+      wait_cycles(3);
+    end
+    wait_quiet(100);
+
+    // A grant and a pop of one queue in consecutive cycles
+    $display("[%0d] hazards: grant against the pop of one queue", cycle);
+    foreach (pop_ports[i]) begin
+      queue = pop_ports[i] * CLASSES + i % CLASSES;
+      served = model.served[queue];
+      offer_update(queue);
+      offer_grant(queue, 100);
+      while (model.served[queue] == served)
+        @(posedge clk);
+      offer_update(queue);
+      offer_grant(queue, 100);
+      target = model.next_eligible[pop_ports[i]] + model.origin + (i - 12);
+      while (cycle < target)
+        @(posedge clk);
+      offer_grant(queue, 7 + i);
+      wait_quiet(60);
+    end
+
+    // Back-to-back commands on one fast port
+    $display("[%0d] hazards: back-to-back commands on fast ports", cycle);
+    for (int round = 0; round < 3; round++) begin
+      foreach (fast_ports[i])
+        for (int c = 0; c < CLASSES; c++)
+          offer_update(fast_ports[i] * CLASSES + c);
+      wait_lanes_empty();
+      wait_cycles(20);
+      foreach (fast_ports[i])
+        for (int c = 0; c < CLASSES; c++)
+          offer_grant(fast_ports[i] * CLASSES + c, 16);
+      wait_quiet(100);
+    end
+
+    // Inserts into the slot being walked
+    $display("[%0d] hazards: inserts into the due slot while it is popped", cycle);
+    refill_credit = 64;
+    foreach (slot_ports[i])
+      for (int c = 0; c < CLASSES; c++) begin
+        offer_update(slot_ports[i] * CLASSES + c);
+        offer_grant(slot_ports[i] * CLASSES + c, 64);
+      end
+    refill_on = 1;
+    wait_cycles(800);
+    refill_on = 0;
+    wait_quiet(200);
+    void'(model.check_idle(cycle));
+
+    // Each command clears the has-data flag
+    $display("[%0d] hazards: a second grant without a new update", cycle);
+    foreach (flag_ports[i]) begin
+      queue = flag_ports[i] * CLASSES + 2;
+      served = model.served[queue];
+      offer_update(queue);
+      offer_grant(queue, 300);
+      wait_quiet(100);
+      offer_grant(queue, 200);
+      wait_quiet(300);
+      if (model.served[queue] != served + 1)
+        fail($sformatf("queue %0d: %0d commands for one update", queue, model.served[queue] - served));
+      offer_update(queue);
+      wait_quiet(100);
+      if (model.served[queue] != served + 2)
+        fail($sformatf("queue %0d: no command after its second update", queue));
+    end
+
+    drain_and_check();
+  endtask
+
+  // Merge throughput and fairness between slices
+  task automatic test_merge();
+    int     ports[$];
+    longint rates[$];
+    longint length = 2000;
+    longint figure;
+    longint share;
+    int     column_bases[4] = '{128, 192, 640, 704};
+    longint burst_cycles;
+    longint burst_commands;
+    longint commands_before;
+    longint first;
+
+    start_up();
+    for (int j = 0; j < 64; j++)
+      foreach (column_bases[b]) begin
+        ports.push_back(column_bases[b] + j);
+        rates.push_back(0);
+      end
+    write_rates(ports, rates);
+
+    // Grant bursts to backlogged queues, which every pipeline drains at one command a cycle
+    $display("[%0d] merge: grant bursts to one column (slices 1 and 5)", cycle);
+    burst_cycles = 0;
+    burst_commands = 0;
+    for (int c = 0; c < CLASSES; c += 2) begin
+      foreach (ports[i])
+        offer_update(ports[i] * CLASSES + c, i % 4);
+      wait_lanes_empty();
+      wait_cycles(40);
+      commands_before = total_commands;
+      foreach (ports[i]) begin
+        mark_busy(ports[i] * CLASSES + c);
+        offer_grant(ports[i] * CLASSES + c, 64 + $urandom_range(1000), i % 4);
+      end
+      while (total_commands == commands_before)
+        @(posedge clk);
+      first = cycle;
+      wait_served(2000);
+      burst_cycles += last_command_cycle - first + 1;
+      burst_commands += total_commands - commands_before;
+    end
+    figure = burst_commands * 1000 / burst_cycles;
+    $display("[%0d] merge: one column gives %0d commands per 1000 cycles in its bursts", cycle, figure);
+    if (figure < THROUGHPUT_LIMIT)
+      fail($sformatf("one column: %0d commands per 1000 cycles, below %0d", figure, THROUGHPUT_LIMIT));
+
+    // Steady traffic to the column, half to each slice
+    source_slices = 8'h22;
+    source_on = 1;
+    wait_cycles(200);
+    open_window(length);
+    wait_cycles(int'(length) + 1);
+    source_on = 0;
+    $display("[%0d] merge: steady traffic, slice 1 %0d and slice 5 %0d commands", cycle, slice_commands[1],
+             slice_commands[5]);
+    for (int s = 1; s < 8; s += 4) begin
+      share = slice_commands[s] * 100 / window_commands;
+      if (share < 45 || share > 55)
+        fail($sformatf("one column: slice %0d has %0d%% of the commands", s, share));
+    end
+    wait_served();
+
+    $display("[%0d] merge: three slices (0, 1 and 5) with the dequeue pins ready half the time", cycle);
+    ports.delete();
+    rates.delete();
+    for (int p = 0; p < 128; p++) begin
+      ports.push_back(p);
+      rates.push_back(0);
+    end
+    write_rates(ports, rates);
+    source_slices = 8'h23;
+    deq_ready_percent = 50;
+    source_on = 1;
+    wait_cycles(600);
+    open_window(length);
+    wait_cycles(int'(length) + 1);
+    source_on = 0;
+    figure = window_commands * 1000 / length;
+    $display("[%0d] merge: %0d commands per 1000 cycles (slice 0 %0d, slice 1 %0d, slice 5 %0d)", cycle, figure,
+             slice_commands[0], slice_commands[1], slice_commands[5]);
+    if (figure < 1900)
+      fail($sformatf("three slices: %0d commands per 1000 cycles at half-ready pins, below 1900", figure));
+    foreach (slice_commands[s])
+      if (s == 0 || s == 1 || s == 5) begin
+        share = slice_commands[s] * 1000 / window_commands;
+        if (share < 293 || share > 373)
+          fail($sformatf("three slices: slice %0d has %0d per mille of the commands", s, share));
+      end
+    deq_ready_percent = 100;
+    source_slices = 8'hFF;
+    wait_served();
+    drain_and_check();
+  endtask
+
+  // Slow ports, wheel horizon and idle ports
+  task automatic test_horizon();
+    int     granularities[4] = '{0, 3, 8, 15};
+    int     ports[$];
+    longint rates[$];
+    int     port;
+    longint commands_before;
+
+    start_up();
+    late_bound = 64;
+    foreach (granularities[i]) begin
+      $display("[%0d] horizon: granularity %0d, large budgets on slow ports", cycle, granularities[i]);
+      write_granularity(granularities[i]);
+      ports.delete();
+      rates.delete();
+      for (int k = 0; k < 4; k++) begin
+        ports.push_back(((2 * i + k) % 8) * 128 + 16 * i + k);
+        rates.push_back(1);
+      end
+      write_rates(ports, rates);
+      foreach (ports[k])
+        for (int c = 0; c < 3; c++) begin
+          offer_update(ports[k] * CLASSES + c);
+          offer_grant(ports[k] * CLASSES + c, 250000 + 1000 * c);
+        end
+      if (granularities[i] == 8) begin
+        offer_update(ports[0] * CLASSES + 5);
+        offer_grant(ports[0] * CLASSES + 5, 524287);
+        offer_grant(ports[0] * CLASSES + 5, 524287);
+      end
+      wait_quiet(1100);
+    end
+    late_bound = 0;
+    write_granularity(4);
+
+    // A port idle since reset may not burst above its rate
+    $display("[%0d] horizon: ports idle for %0d cycles", cycle, cycle - release_cycle);
+    ports.delete();
+    rates.delete();
+    for (int k = 0; k < 4; k++) begin
+      ports.push_back(k * 256 + 200);
+      rates.push_back(16);
+    end
+    write_rates(ports, rates);
+    for (int round = 0; round < 2; round++) begin
+      foreach (ports[k])
+        for (int c = 0; c < 4; c++) begin
+          offer_update(ports[k] * CLASSES + c);
+          offer_grant(ports[k] * CLASSES + c, 320);
+        end
+      wait_quiet(200);
+      wait_cycles(2000);
+    end
+
+    // The wrap of the 32-bit time base lies 2^32 cycles away, out of reach here
+    $display("[%0d] horizon: time-base wrap not reached; idle ports rely on the scrub", cycle);
+    drain_and_check();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------
+
+  function automatic void finish_bench();
+    $display("[%0d] %s: %0d commands, %0d errors", cycle, test_name, model.commands, model.errors);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %0d errors", model.errors);
+      $error("%0d scoreboard errors", model.errors);
+    end
+    $finish(0);
+  endfunction
+
+  initial begin
+    model = new("scoreboard");
+    cycle = 0;
+    last_command_cycle = 0;
+    watchdog_cycles = 150000;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("%s: seed %0d, clk %0.3f ns, fab_clk %0.3f ns", test_name, seed, period_ns, fab_period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "config":   test_config();
+      "resets":   test_resets();
+      "bist":     test_bist();
+      "shift":    test_shift();
+      "classes":  test_classes();
+      "hazards":  test_hazards();
+      "merge":    test_merge();
+      "horizon":  test_horizon();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
