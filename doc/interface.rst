@@ -243,8 +243,10 @@ commands of one port, the second's timestamp is at least the first's plus the
 first's cost (modulo 2\ :sup:`16`, for costs below 2\ :sup:`15`). A port whose rate is not valid
 gets no command. ``R`` = 0 with a valid rate leaves a port unshaped.
 
-The time base counts ``clk`` cycles. It starts from 0 after a core reset and
-again when a BIST's March test starts, and it wraps at 2\ :sup:`32`.
+The time base counts ``clk`` cycles. It starts from 0 after a core reset, runs
+on through a BIST, and wraps at 2\ :sup:`32`. The sweep writes the time base
+into every port's ``NE``, so after a sweep every port with a valid rate is
+eligible at once.
 
 Classes and service
 -------------------
@@ -493,10 +495,10 @@ transfer while the logic behind it is in reset.
 Entering reset
 --------------
 
-The synchronizer makes the reset act a few cycles after the pin falls.
-Transfers in the cycle in which ``rst_n`` falls and in the two cycles after
-it can still be accepted, and the grants and backlog updates among them are
-discarded. From the next cycle on, ``grant_ready``, ``backlog_ready`` and
+The synchronizer makes the reset act a few cycles after the pin falls. Count
+the ``clk`` rising edges from the first one after ``rst_n`` falls as edge 1.
+Transfers at edges 1, 2 and 3 can still be accepted, and the grants and
+backlog updates among them are discarded. After edge 3, ``grant_ready``, ``backlog_ready`` and
 ``deq_valid`` are low. Commands taken at the dequeue pins before then are
 real commands. When the pin falls close enough to a ``clk`` edge that the
 first synchronizer flop misses it, all of this happens one cycle later. The

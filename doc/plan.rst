@@ -500,15 +500,17 @@ reset edge in which transfers are still taken are given in the interface
 specification, section Resets.
 
 After the core reset is released, each pipeline sweeps its five macros in 128
-cycles, writing zeros to every word, and clears the port flops, the rate-valid
+cycles, writing zeros to every word of the records, wheel and links and the
+time base into each port's ``NE`` (with ``R`` = 0), and clears the port flops, the rate-valid
 flops and the wheel bitmap, with ``P = C``. The ready outputs stay low in
 reset and through the sweep. The rates must then be written again.
 
 Memory BIST is started over AHB. The ports are held not ready, the pipelines
 and the merge drain, and then every slice runs March C- on its ten macros,
-ending with the sweep. The time base restarts from 0 when the March test
-starts. A sweep leaves every ``NE`` at 0, and a time base that had run past
-2\ :sup:`31` would otherwise read that as a future time.
+ending with the sweep. The time base runs on through the BIST. The sweep
+writes the time base into every ``NE`` because a zero, after a time base that
+had run past 2\ :sup:`31`, would read as a future time that the scrub never
+lowers.
 
 Floorplan
 =========
