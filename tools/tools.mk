@@ -1,0 +1,18 @@
+# Tool commands
+
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQCHECK := eqcheck
+
+# Synthesis runs the project's script; its inputs come from the environment
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Place and route takes OpenROAD's command line
+PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
+
+# Pictures and DEF reading by the open tool
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
+
+SIM_RUN     = $(SIM) sim
+EQCHECK_RUN = $(EQCHECK) --config
