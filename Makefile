@@ -1,0 +1,112 @@
+# VOQ transmit scheduler build
+# make LEVEL=voqs_slice place, or LEVEL=voqs_top. Every stage reads the
+# checkpoint of the stage before it and writes its own under build/LEVEL/.
+
+LEVEL   ?= voqs_slice
+THREADS ?= 4
+DESIGN  ?= designs/$(LEVEL).json
+BUILD   ?= build/$(LEVEL)
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+
+STAMP        := flow/common/stamp.sh
+TOP          := $(shell python3 flow/common/design_files.py $(DESIGN) top)
+RTL_FILES    := $(shell python3 flow/common/design_files.py $(DESIGN) files)
+LAYOUT_SDC   := constraints/$(LEVEL)_layout.sdc
+SDC_FILES    := $(wildcard constraints/$(LEVEL)*.sdc)
+COMMON_TCL   := flow/common/open.tcl flow/common/lefs.tcl flow/common/scan_swap.tcl
+LEVEL_TCL    := $(wildcard flow/$(LEVEL)/settings.tcl)
+MACRO_VIEWS   = $(sort $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS_SS) $(FLOW_MACRO_LIBS_FF))
+
+export FLOW_LEVEL     := $(LEVEL)
+export FLOW_TOP       := $(TOP)
+export FLOW_BUILD     := $(BUILD)
+export FLOW_THREADS   := $(THREADS)
+export FLOW_PLATFORM  := $(PLATFORM_DIR)
+export FLOW_SDC       := $(LAYOUT_SDC)
+export FLOW_MACRO_LEFS
+export FLOW_MACRO_LIBS_SS
+export FLOW_MACRO_LIBS_FF
+export FLOW_MACRO_LIBS_TT
+
+.PHONY: all synth floorplan pdn scan place abstract check picture clean FORCE
+all: place
+
+# Synthesis
+$(BUILD)/stamps/synth.stamp: FORCE
+	@$(STAMP) $@ $(DESIGN) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(FLOW_MACRO_LIBS_SS) -- $(BLACKBOXES)
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(LAYOUT_SDC) \
+	SYNTH_MACRO_LIBS="$(FLOW_MACRO_LIBS_SS)" SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_NETLIST=$@ \
+	SYNTH_REPORT=$(BUILD)/reports/synth.rpt \
+	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/logs/1_synth.log
+
+synth: $(BUILD)/1_synth.v
+
+# Layout stages: NUMBER, NAME, INPUT CHECKPOINT
+# Each stage is flow/LEVEL/NAME.tcl and writes build/LEVEL/NUMBER_NAME.odb and .def.
+define stage
+$(BUILD)/stamps/$(2).stamp: $(3) FORCE
+	@$(STAMP) $$@ $(3) flow/$(LEVEL)/$(2).tcl $(COMMON_TCL) $(LEVEL_TCL) $(SDC_FILES) $(MACRO_VIEWS) \
+	  -- $(THREADS)
+
+$(BUILD)/$(1)_$(2).odb: $(BUILD)/stamps/$(2).stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	FLOW_INPUT=$(3) FLOW_OUTPUT=$(BUILD)/$(1)_$(2) FLOW_STAGE=$(2) \
+	$(PNR_RUN) flow/$(LEVEL)/$(2).tcl 2>&1 | tee $(BUILD)/logs/$(1)_$(2).log
+
+$(2): $(BUILD)/$(1)_$(2).odb
+endef
+
+$(eval $(call stage,2,floorplan,$(BUILD)/1_synth.v))
+$(eval $(call stage,3,pdn,$(BUILD)/2_floorplan.odb))
+$(eval $(call stage,4,scan,$(BUILD)/3_pdn.odb))
+$(eval $(call stage,5,place,$(BUILD)/4_scan.odb))
+
+# Abstract for the level above: LEF and one timing view a corner
+# Each corner is written in a session of its own, because a session with
+# several corners gives every view the slow clock-to-output.
+ABSTRACT_FROM ?= $(BUILD)/5_place.odb
+CORNERS       := SS FF TT
+
+$(BUILD)/stamps/abstract.stamp: $(ABSTRACT_FROM) FORCE
+	@$(STAMP) $@ $(ABSTRACT_FROM) flow/common/abstract_lef.tcl flow/common/abstract_lib.tcl \
+	  $(COMMON_TCL) $(SDC_FILES) $(MACRO_VIEWS) $(FLOW_MACRO_LIBS_TT) -- $(THREADS)
+
+$(BUILD)/abstract/$(TOP).lef: $(BUILD)/stamps/abstract.stamp
+	@mkdir -p $(BUILD)/abstract $(BUILD)/logs
+	FLOW_INPUT=$(ABSTRACT_FROM) FLOW_OUTPUT=$@ \
+	$(PNR_RUN) flow/common/abstract_lef.tcl 2>&1 | tee $(BUILD)/logs/abstract_lef.log
+
+$(BUILD)/abstract/$(TOP)_%.lib: $(BUILD)/stamps/abstract.stamp
+	@mkdir -p $(BUILD)/abstract $(BUILD)/logs
+	FLOW_INPUT=$(ABSTRACT_FROM) FLOW_OUTPUT=$@ FLOW_CORNER=$* \
+	$(PNR_RUN) flow/common/abstract_lib.tcl 2>&1 | tee $(BUILD)/logs/abstract_$*.log
+
+abstract: $(BUILD)/abstract/$(TOP).lef $(foreach corner,$(CORNERS),$(BUILD)/abstract/$(TOP)_$(corner).lib)
+
+# Floorplan and scan targets of the placed level, by its own script
+CHECK_FROM ?= $(BUILD)/5_place.def
+check: $(CHECK_FROM)
+	FLOW_INPUT=$(CHECK_FROM) $(VIEW_RUN) flow/$(LEVEL)/check.tcl
+
+# Layout picture
+PICTURE_FROM ?= $(BUILD)/5_place.def
+PICTURE      ?= $(BUILD)/place.png
+picture: $(PICTURE_FROM)
+	FLOW_INPUT=$(PICTURE_FROM) FLOW_OUTPUT=$(PICTURE) \
+	$(VIEW_RUN) flow/common/picture.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,4 @@
+# Slice, at-speed capture mode
+
+set voqs_mode capture
+source constraints/voqs_slice.sdc

@@ -1,0 +1,4 @@
+# Slice, functional mode
+
+set voqs_mode func
+source constraints/voqs_slice.sdc

@@ -1,0 +1,4 @@
+# Slice, scan shift mode
+
+set voqs_mode shift
+source constraints/voqs_slice.sdc
