@@ -1,0 +1,146 @@
+# Top constraints shared by every mode
+# Units are the kit's Liberty units, ps and fF. Each mode file sets voqs_mode
+# and then reads this file.
+
+source /opt/signoff/sdc.tcl
+
+# Test pins by mode
+switch $voqs_mode {
+  func - bist {
+    # Functional clocking: the group muxes pass clk and fab_clk
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  capture {
+    # At-speed capture: test mode with shift off, so the muxes pass clk
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    # Scan shift: the muxes pass the delayed scan clocks
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  layout {
+    # Placement and repair leave both pins free, so scan paths get hold repair
+  }
+}
+
+# Clocks
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$voqs_mode eq "shift"} {
+  create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+
+  # Give each group mux output its own shift clock
+  # Group g follows scan_clk through g quarter-period delay steps, which the
+  # built tree times as propagated source latency. Before the tree the
+  # nominal stagger at the slow corner stands in for it.
+  for {set group 0} {$group < 4} {incr group} {
+    set mux_out [get_pins "u_test_controller.g_group\\\[$group\\\].u_mux.u_mux/Y"]
+    create_generated_clock -name scan_clk_group$group -source [get_ports scan_clk] \
+      -master_clock scan_clk -divide_by 1 $mux_out
+    if {!$tree_built} {
+      set_clock_latency -source [expr {$group * 1250}] [get_clocks scan_clk_group$group]
+    }
+  }
+
+  # Clock the fabric registers with group 0 during shift
+  create_generated_clock -name scan_clk_fabric -source [get_ports scan_clk] \
+    -master_clock scan_clk -divide_by 1 [get_pins u_test_controller.u_fab_mux.u_mux/Y]
+} else {
+  create_clock -name clk -period 851 [get_ports clk]
+  create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+}
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate typical-only views twice as much
+# The register files sit inside the slices, so at this level the query finds
+# them only in a flat run.
+set typical_only [get_lib_cells -quiet */fakeregfile_*]
+if {[llength $typical_only]} {
+  set_timing_derate -early -cell_delay 0.90 $typical_only
+  set_timing_derate -late -cell_delay 1.10 $typical_only
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port groups
+set grant_in     [get_ports {grant_valid* grant_data*}]
+set backlog_in   [get_ports {backlog_valid* backlog_data*}]
+set deq_in       [get_ports deq_ready*]
+set ahb_in       [get_ports {ahb_sel ahb_addr* ahb_write ahb_trans* ahb_size* ahb_wdata* ahb_ready}]
+set scan_data_in [get_ports scan_in*]
+set core_out     [get_ports {grant_ready* backlog_ready* deq_valid* deq_data*}]
+set ahb_out      [get_ports {ahb_readyout ahb_resp ahb_rdata*}]
+set scan_out     [get_ports scan_out*]
+
+if {$voqs_mode eq "shift"} {
+  # Shift-mode ports
+  # The tester changes every input late in the shift cycle, after group 3
+  # has sampled, and reads scan_out in the first fifth of the next cycle.
+  set tester [list -clock scan_clk]
+  set shift_in [concat $grant_in $backlog_in $deq_in $ahb_in $scan_data_in]
+  set_input_delay {*}$tester -max 4300 $shift_in
+  set_input_delay {*}$tester -min 3900 $shift_in
+  set_output_delay {*}$tester -max 1000 [concat $core_out $ahb_out $scan_out]
+  set_output_delay {*}$tester -min 0 [concat $core_out $ahb_out $scan_out]
+} else {
+  # Credit grants, west edge
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 465 $grant_in
+  set_input_delay {*}$outside -min 0 $grant_in
+  set_output_delay {*}$outside -max 465 [get_ports grant_ready*]
+  set_output_delay {*}$outside -min 0 [get_ports grant_ready*]
+
+  # Backlog updates, east edge
+  set_input_delay {*}$outside -max 380 $backlog_in
+  set_input_delay {*}$outside -min 0 $backlog_in
+  set_output_delay {*}$outside -max 380 [get_ports backlog_ready*]
+  set_output_delay {*}$outside -min 0 [get_ports backlog_ready*]
+
+  # Dequeue commands, east edge
+  set_input_delay {*}$outside -max 380 $deq_in
+  set_input_delay {*}$outside -min 0 $deq_in
+  set_output_delay {*}$outside -max 380 [get_ports {deq_valid* deq_data*}]
+  set_output_delay {*}$outside -min 0 [get_ports {deq_valid* deq_data*}]
+
+  # Scan ports at speed
+  # They carry no function here but reach scan inputs and leave from a
+  # functional register, so they get 40% of the period like a slice pin.
+  set_input_delay {*}$outside -max 340 $scan_data_in
+  set_input_delay {*}$outside -min 0 $scan_data_in
+  set_output_delay {*}$outside -max 340 $scan_out
+  set_output_delay {*}$outside -min 0 $scan_out
+
+  # AHB-Lite, north edge, on the fabric clock
+  set fabric [at_mean_arrival fab_clk]
+  set_input_delay {*}$fabric -max 1000 $ahb_in
+  set_input_delay {*}$fabric -min 0 $ahb_in
+  set_output_delay {*}$fabric -max 1000 $ahb_out
+  set_output_delay {*}$fabric -min 0 $ahb_out
+
+  # Bound the crossings between the core and fabric clocks
+  # The request and acknowledge toggles pass two-flop synchronizers and the
+  # address, data and response are held until the toggle is seen, so one core
+  # period bounds the skew between bits and hold is not checked.
+  set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fab_clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
+  set_max_delay 851 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
+}
+
+# Bound the reset pins
+# Both are asserted asynchronously and enter two-flop synchronizers in both
+# clocks, so only the first stage's setup is bounded and hold is not checked.
+set_max_delay 851 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
+set_false_path -hold -from [get_ports {rst_n fab_rst_n}]

@@ -1,0 +1,6 @@
+# Top, layout constraints
+
+# Synthesis, placement and repair run with test_mode and scan_en free, so
+# the functional and scan paths are repaired together.
+set voqs_mode layout
+source constraints/voqs_top.sdc

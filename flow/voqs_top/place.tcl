@@ -1,0 +1,51 @@
+# Top placement
+
+source flow/common/open.tcl
+source flow/voqs_top/settings.tcl
+
+read_db $::env(FLOW_INPUT)
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffer every port next to its pin
+buffer_ports -inputs -outputs
+
+# Global placement, timed
+# The cells may stand only on the spine rows, so the density is the share of
+# the spine that a crowd of them may fill.
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Repair slew, load and wire length, then legalize
+# The lanes from the port registers run up to 370 um to the far column.
+repair_design
+detailed_placement
+improve_placement
+
+# Repair setup on the legal placement
+estimate_parasitics -placement
+repair_timing -setup
+
+# Give spare slack back as slower threshold flavours
+# Setup repair reaches for SLVT first, and the level may hold at most 25%
+# of its cells in that flavour.
+repair_timing -recover_power 100
+detailed_placement
+check_placement
+
+# Reports
+set reports $::env(FLOW_BUILD)/reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -corner SS -format full_clock_expanded \
+  > $reports/5_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner FF > $reports/5_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_electrical.rpt
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
