@@ -17,7 +17,6 @@ module voqs_dequeue_merge
   // Lane i serves pipeline i / SLICES of slice i % SLICES, so the
   // round-robin order visits every slice before the second pipelines.
   localparam int INPUTS     = SLICES * PIPELINES;
-  localparam int POINTER    = $clog2(INPUTS);
   localparam int SLOT       = $clog2(MERGE_DEPTH);
   localparam int COUNT_BITS = SLOT + 1;
   localparam int STAGES     = $clog2(INPUTS);
@@ -30,15 +29,14 @@ module voqs_dequeue_merge
   logic [INPUTS-1:0][MERGE_DEPTH-1:0][COMMAND_BITS-1:0] fifo;
   logic [INPUTS-1:0][SLOT-1:0]         read_slot;
   logic [INPUTS-1:0][SLOT-1:0]         write_slot;
-  logic [INPUTS-1:0][COUNT_BITS-1:0] fifo_count;
-  logic [INPUTS-1:0]                   fifo_nonempty;
 
-  // Round-robin pointer
-  logic [POINTER-1:0]                  input_pointer;
-
-  // Merge registers, one an output lane
-  logic [LANES-1:0]                    merge_valid;
-  logic [LANES-1:0][COMMAND_BITS-1:0]  merge_data;
+  // Pick stage state
+  // The waiting count holds the entries of a FIFO that are not yet picked.
+  // A picked entry stays in the FIFO until the move stage reads it.
+  logic [INPUTS-1:0][COUNT_BITS-1:0]   waiting;
+  logic [INPUTS-1:0]                   waiting_any;
+  logic [INPUTS-1:0]                   pointer_mask;
+  logic [INPUTS-1:0][LANES-1:0]        route;
 
   // Output skid buffers behind the port registers
   logic [LANES-1:0][1:0]               skid_count;
@@ -46,21 +44,20 @@ module voqs_dequeue_merge
   logic [LANES-1:0][COMMAND_BITS-1:0]  skid_second;
   logic [LANES-1:0][1:0]               output_count;
 
-  logic [INPUTS-1:0]                   lane_valid;
-  logic [INPUTS-1:0][COMMAND_BITS-1:0] lane_head;
-  logic [INPUTS-1:0]                   pointer_mask;
-  logic [INPUTS-1:0]                   pointer_mask_next;
+  logic [INPUTS-1:0]                   request;
+  logic [INPUTS-1:0][3:0]              rank;
   logic [3:0]                          offers;
-  logic [INPUTS-1:0][3:0]              including;
-  logic [INPUTS-1:0][3:0]              earlier;
+  logic [3:0]                          upper_offers;
+  logic [LANES-1:0]                    incoming;
   logic [LANES-1:0]                    lane_open;
   logic [LANES-1:0][3:0]               open_earlier;
   logic [3:0]                          open_total;
-  logic [LANES-1:0][INPUTS-1:0]        pick;
-  logic [INPUTS-1:0]                   selected;
-  logic [POINTER-1:0]                  input_pointer_next;
-  logic [LANES-1:0]                    merge_valid_next;
-  logic [LANES-1:0][COMMAND_BITS-1:0]  merge_data_next;
+  logic [INPUTS-1:0][LANES-1:0]        route_next;
+  logic [INPUTS-1:0]                   picked;
+  logic [INPUTS-1:0]                   pointer_mask_next;
+  logic [INPUTS-1:0]                   popped;
+  logic [INPUTS-1:0][COMMAND_BITS-1:0] lane_head;
+  logic [LANES-1:0][COMMAND_BITS-1:0]  arriving;
   logic [LANES-1:0]                    port_load;
 
   // Join two saturating thermometer counts
@@ -73,6 +70,11 @@ module voqs_dequeue_merge
       end
     end
     return total;
+  endfunction
+
+  // Step a FIFO slot, wrapping at the depth
+  function automatic logic [SLOT-1:0] next_slot(input logic [SLOT-1:0] slot);
+    return slot == SLOT'(MERGE_DEPTH - 1) ? '0 : slot + SLOT'(1);
   endfunction
 
   // Count the set bits up to each position, saturating at four
@@ -112,47 +114,53 @@ module voqs_dequeue_merge
     end
   end
 
-  // Offer the oldest command of each lane
-  // An empty FIFO passes the input register straight to the merge.
-  always_comb begin
+  // Write every command into its lane FIFO
+  always_ff @(posedge clk) begin
     for (int i = 0; i < INPUTS; i++) begin
-      lane_valid[i] = fifo_nonempty[i] || input_valid[i];
-      lane_head[i]  = fifo_nonempty[i] ? fifo[i][read_slot[i]] : input_data[i];
+      if (input_valid[i]) begin
+        fifo[i][write_slot[i]] <= input_data[i];
+      end
     end
   end
 
-  // Count earlier offers in round-robin order from the pointer
-  // Lanes at or after the pointer count only among themselves; lanes before
-  // it add every offer at or after the pointer. Counts are thermometer codes
-  // saturating at four (bit k set means more than k), so each join is an
-  // AND-OR and no rotation is needed.
+  // Pick stage
+
+  // Rank each request in round-robin order from the pointer
+  // A command in the input register can be picked in the cycle that it is
+  // written, because the move stage reads the FIFO a cycle later. Ranks are
+  // thermometer codes that saturate at four (bit k set means more than k).
   always_comb begin
     logic [INPUTS-1:0][3:0] upper_including;
     logic [INPUTS-1:0][3:0] all_including;
     logic [3:0]             upper_earlier;
     logic [3:0]             all_earlier;
-    upper_including = prefix_counts(lane_valid & pointer_mask);
-    all_including   = prefix_counts(lane_valid);
+    request         = waiting_any | input_valid;
+    upper_including = prefix_counts(request & pointer_mask);
+    all_including   = prefix_counts(request);
+    upper_offers    = upper_including[INPUTS-1];
     offers          = all_including[INPUTS-1];
     for (int i = 0; i < INPUTS; i++) begin
       upper_earlier = i == 0 ? 4'b0000 : upper_including[i-1];
       all_earlier   = i == 0 ? 4'b0000 : all_including[i-1];
       if (pointer_mask[i]) begin
-        earlier[i] = upper_earlier;
+        rank[i] = upper_earlier;
       end else begin
-        earlier[i] = join_counts(upper_including[INPUTS-1], all_earlier);
+        rank[i] = join_counts(upper_offers, all_earlier);
       end
-      including[i] = join_counts(earlier[i], {3'b000, lane_valid[i]});
     end
   end
 
   // Count the open output lanes in lane order
-  // A lane is open when its port register, skid buffer and merge register
-  // together hold at most two commands, because one more can arrive before
-  // the count sees the pins' ready.
+  // A lane is open when its port register, skid buffer and the move in
+  // flight together hold at most two commands, because the pick made now
+  // lands a cycle after that move.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      lane_open[j] = {1'b0, output_count[j]} + {2'b00, merge_valid[j]} <= 3'd2;
+      incoming[j] = 1'b0;
+      for (int i = 0; i < INPUTS; i++) begin
+        incoming[j] = incoming[j] || route[i][j];
+      end
+      lane_open[j] = {1'b0, output_count[j]} + {2'b00, incoming[j]} <= 3'd2;
     end
     open_total = 4'b0000;
     for (int j = 0; j < LANES; j++) begin
@@ -161,119 +169,97 @@ module voqs_dequeue_merge
     end
   end
 
-  // Pair the n-th offer with the n-th open output lane
+  // Pair the n-th request with the n-th open output lane
   always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      for (int i = 0; i < INPUTS; i++) begin
-        pick[j][i] = lane_open[j] && lane_valid[i] && earlier[i] == open_earlier[j];
+    for (int i = 0; i < INPUTS; i++) begin
+      for (int j = 0; j < LANES; j++) begin
+        route_next[i][j] = request[i] && lane_open[j] && rank[i] == open_earlier[j];
       end
-    end
-    selected = '0;
-    for (int j = 0; j < LANES; j++) begin
-      selected = selected | pick[j];
+      picked[i] = request[i] && (open_total & ~rank[i]) != 4'b0000;
     end
   end
 
-  // Move the commands through an AND-OR mux
+  // Move the pointer past the last lane served
+  // The pointer is held as a mask of the lanes at or after it, and an empty
+  // mask acts as a full one. The new mask is found from the ranks, without
+  // encoding the last lane served, to keep the loop short.
   always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      merge_valid_next[j] = pick[j] != '0;
-      merge_data_next[j]  = '0;
-      for (int i = 0; i < INPUTS; i++) begin
-        merge_data_next[j] = merge_data_next[j] | ({COMMAND_BITS{pick[j][i]}} & lane_head[i]);
+    logic [3:0] served;
+    logic       wrapped;
+    logic       beyond;
+    served  = offers & open_total;
+    wrapped = (served & ~upper_offers) != 4'b0000;
+    for (int i = 0; i < INPUTS; i++) begin
+      beyond = (served & ~rank[i]) == 4'b0000;
+      if (pointer_mask[i]) begin
+        pointer_mask_next[i] = wrapped || beyond;
+      end else begin
+        pointer_mask_next[i] = wrapped && beyond;
       end
     end
   end
 
-  // Advance the pointer past the last lane served
-  // The last one served is the offer whose count, itself included, equals the
-  // smaller of the offers and the open lanes (an AND of thermometer codes).
-  always_comb begin
-    logic [3:0]         served;
-    logic [POINTER-1:0] last;
-    served = offers & open_total;
-    last   = '0;
-    for (int i = 0; i < INPUTS; i++) begin
-      if (lane_valid[i] && including[i] == served && earlier[i] != served) begin
-        last = last | POINTER'(i);
-      end
-    end
-    if (served != 4'b0000) begin
-      input_pointer_next = last + POINTER'(1);
-    end else begin
-      input_pointer_next = input_pointer;
-    end
-    for (int i = 0; i < INPUTS; i++) begin
-      pointer_mask_next[i] = POINTER'(i) >= input_pointer_next;
-    end
-  end
-
-  // Write and read the lane FIFOs
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < INPUTS; i++) begin
-      if (input_valid[i] && !(!fifo_nonempty[i] && selected[i])) begin
-        fifo[i][write_slot[i]] <= input_data[i];
-      end
-    end
-  end
-
+  // Load the pick registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_slot     <= '0;
-      write_slot    <= '0;
-      fifo_count    <= '0;
-      fifo_nonempty <= '0;
+      waiting      <= '0;
+      waiting_any  <= '0;
+      pointer_mask <= '1;
+      route        <= '0;
     end else begin
       for (int i = 0; i < INPUTS; i++) begin
-        logic push;
-        logic pop;
-        push = input_valid[i] && !(!fifo_nonempty[i] && selected[i]);
-        pop  = fifo_nonempty[i] && selected[i];
-        if (push) begin
-          write_slot[i] <= write_slot[i] + SLOT'(1);
-        end
-        if (pop) begin
-          read_slot[i] <= read_slot[i] + SLOT'(1);
-        end
-        if (push && !pop) begin
-          fifo_count[i]    <= fifo_count[i] + COUNT_BITS'(1);
-          fifo_nonempty[i] <= 1'b1;
-        end else if (pop && !push) begin
-          fifo_count[i]    <= fifo_count[i] - COUNT_BITS'(1);
-          fifo_nonempty[i] <= fifo_count[i] != COUNT_BITS'(1);
-        end
+        logic [COUNT_BITS-1:0] held;
+        held = waiting[i] + COUNT_BITS'(input_valid[i]);
+        waiting[i]     <= held - COUNT_BITS'(picked[i]);
+        waiting_any[i] <= held > COUNT_BITS'(1) || (held == COUNT_BITS'(1) && !picked[i]);
       end
+      pointer_mask <= pointer_mask_next;
+      route        <= route_next;
     end
   end
 
-  // Return a credit for each command that leaves a lane
+  // Return a credit for each entry picked
+  // The entry is read in the next cycle, well before the credit can bring
+  // a new command, so the credit need not wait for the read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_deq_credit <= '0;
     end else begin
       for (int i = 0; i < INPUTS; i++) begin
-        slice_deq_credit[2*(i%SLICES) + i/SLICES] <= selected[i];
+        slice_deq_credit[2*(i%SLICES) + i/SLICES] <= picked[i];
       end
     end
   end
 
-  // Load the merge registers and pointer
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_valid   <= '0;
-      input_pointer <= '0;
-      pointer_mask  <= '1;
-    end else begin
-      merge_valid   <= merge_valid_next;
-      input_pointer <= input_pointer_next;
-      pointer_mask  <= pointer_mask_next;
+  // Move stage
+
+  // Read the picked lanes' oldest entries through an AND-OR mux
+  always_comb begin
+    for (int i = 0; i < INPUTS; i++) begin
+      popped[i]    = route[i] != '0;
+      lane_head[i] = fifo[i][read_slot[i]];
+    end
+    for (int j = 0; j < LANES; j++) begin
+      arriving[j] = '0;
+      for (int i = 0; i < INPUTS; i++) begin
+        arriving[j] = arriving[j] | ({COMMAND_BITS{route[i][j]}} & lane_head[i]);
+      end
     end
   end
 
+  // Advance the FIFO slots
   always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      if (merge_valid_next[j]) begin
-        merge_data[j] <= merge_data_next[j];
+    if (!rst_n) begin
+      read_slot  <= '0;
+      write_slot <= '0;
+    end else begin
+      for (int i = 0; i < INPUTS; i++) begin
+        if (input_valid[i]) begin
+          write_slot[i] <= next_slot(write_slot[i]);
+        end
+        if (popped[i]) begin
+          read_slot[i] <= next_slot(read_slot[i]);
+        end
       end
     end
   end
@@ -297,11 +283,11 @@ module voqs_dequeue_merge
         if (port_load[j]) begin
           if (skid_count[j] != 2'd0) begin
             deq_valid[j]  <= 1'b1;
-            skid_count[j] <= skid_count[j] - 2'd1 + {1'b0, merge_valid[j]};
+            skid_count[j] <= skid_count[j] - 2'd1 + {1'b0, incoming[j]};
           end else begin
-            deq_valid[j]  <= merge_valid[j];
+            deq_valid[j]  <= incoming[j];
           end
-        end else if (merge_valid[j]) begin
+        end else if (incoming[j]) begin
           skid_count[j] <= skid_count[j] + 2'd1;
         end
       end
@@ -313,8 +299,8 @@ module voqs_dequeue_merge
       if (port_load[j]) begin
         if (skid_count[j] != 2'd0) begin
           deq_data[j*COMMAND_BITS +: COMMAND_BITS] <= skid_first[j];
-        end else if (merge_valid[j]) begin
-          deq_data[j*COMMAND_BITS +: COMMAND_BITS] <= merge_data[j];
+        end else if (incoming[j]) begin
+          deq_data[j*COMMAND_BITS +: COMMAND_BITS] <= arriving[j];
         end
       end
     end
@@ -326,35 +312,43 @@ module voqs_dequeue_merge
       if (port_load[j] && skid_count[j] != 2'd0) begin
         if (skid_count[j] == 2'd2) begin
           skid_first[j] <= skid_second[j];
-          if (merge_valid[j]) begin
-            skid_second[j] <= merge_data[j];
+          if (incoming[j]) begin
+            skid_second[j] <= arriving[j];
           end
-        end else if (merge_valid[j]) begin
-          skid_first[j] <= merge_data[j];
+        end else if (incoming[j]) begin
+          skid_first[j] <= arriving[j];
         end
-      end else if (!port_load[j] && merge_valid[j]) begin
+      end else if (!port_load[j] && incoming[j]) begin
         if (skid_count[j] == 2'd0) begin
-          skid_first[j] <= merge_data[j];
+          skid_first[j] <= arriving[j];
         end else begin
-          skid_second[j] <= merge_data[j];
+          skid_second[j] <= arriving[j];
         end
       end
     end
   end
 
-  // Report when no command is held
-  assign empty = input_valid == '0 && fifo_nonempty == '0 && merge_valid == '0
-              && deq_valid == '0 && skid_count == '0;
+  // Register the empty flag for the BIST drain
+  // The flag trails the buffers by a cycle, which the drain's eight quiet
+  // cycles cover, and keeps the wide OR off the test controller's paths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= input_valid == '0 && waiting_any == '0 && route == '0
+            && deq_valid == '0 && skid_count == '0;
+    end
+  end
 
   // Check the FIFO and skid bounds
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int i = 0; i < INPUTS; i++) begin
-        assert (!(input_valid[i] && fifo_count[i] == COUNT_BITS'(MERGE_DEPTH) && !selected[i]))
+        assert (!(input_valid[i] && waiting[i] == COUNT_BITS'(MERGE_DEPTH)))
           else $error("merge: lane %0d FIFO overflow", i);
       end
       for (int j = 0; j < LANES; j++) begin
-        assert (!(!port_load[j] && merge_valid[j] && skid_count[j] == 2'd2))
+        assert (!(!port_load[j] && incoming[j] && skid_count[j] == 2'd2))
           else $error("merge: output %0d skid overflow", j);
       end
     end
