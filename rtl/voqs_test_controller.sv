@@ -170,7 +170,16 @@ module voqs_test_controller
     end
   end
 
-  assign bist_busy = bist_state != BIST_IDLE;
+  // Register the busy flag
+  // It crosses to the fabric clock, so it must come from one flop and not
+  // from a decode of the state.
+  always_ff @(posedge group_clk[0]) begin
+    if (!rst_n) begin
+      bist_busy <= 1'b0;
+    end else begin
+      bist_busy <= bist_state != BIST_IDLE;
+    end
+  end
 
   // Open the ports once every slice is ready and no BIST is running
   always_ff @(posedge group_clk[0]) begin
