@@ -43,8 +43,6 @@ module voqs_register_block
   input  logic [SLICES*32-1:0]          cfg_rdata
 );
 
-  logic        fab_side_rst_n;
-  logic        core_side_rst_n;
   logic [3:0]  status_fab;
 
   logic        fab_request;
@@ -63,10 +61,6 @@ module voqs_register_block
   logic        core_response;
   logic        core_error;
   logic [31:0] core_rdata;
-
-  // Reset both sides of the crossing with either reset
-  assign fab_side_rst_n  = fab_rst_n && core_rst_n_fab;
-  assign core_side_rst_n = rst_n && fab_rst_n_core;
 
   // Bring the status into the fabric clock
   // The bits are levels that change rarely, so each is synchronized alone.
@@ -106,7 +100,7 @@ module voqs_register_block
 
   voqs_register_crossing u_crossing (
     .fab_clk       (fab_clk),
-    .fab_rst_n     (fab_side_rst_n),
+    .fab_rst_n     (fab_rst_n),
     .fab_request   (fab_request),
     .fab_write     (fab_write),
     .fab_address   (fab_address),
@@ -115,7 +109,8 @@ module voqs_register_block
     .fab_error     (fab_error),
     .fab_rdata     (fab_rdata),
     .clk           (clk),
-    .rst_n         (core_side_rst_n),
+    .rst_n         (rst_n),
+    .fab_rst_n_core (fab_rst_n_core),
     .core_idle     (core_idle),
     .core_request  (core_request),
     .core_write    (core_write),

@@ -15,6 +15,7 @@ module voqs_register_crossing (
   // Core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        fab_rst_n_core,
   input  logic        core_idle,
   output logic        core_request,
   output logic        core_write,
@@ -64,7 +65,7 @@ module voqs_register_crossing (
     .RESET (1'b1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (fab_rst_n_core),
     .d     (request_toggle),
     .q     (request_sync)
   );
@@ -77,14 +78,20 @@ module voqs_register_crossing (
   assign core_address = held_address;
   assign core_wdata   = held_wdata;
 
-  // Answer only accesses started since the last reset
-  // The handler is not reset by the fabric reset, so a response to an older
-  // access can still arrive and is dropped here.
+  // Keep the toggles through a core reset
+  // Only the fabric reset returns both toggles to 0, on both sides. A core
+  // reset alone drops the access in progress and absorbs any request that
+  // arrives meanwhile, so the fabric side sees neither a false acknowledge
+  // nor, after the reset, a repeat of an access that it has already ended
+  // with ERROR.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fab_rst_n_core) begin
       request_seen       <= 1'b0;
       pending            <= 1'b0;
       acknowledge_toggle <= 1'b0;
+    end else if (!rst_n) begin
+      request_seen <= request_sync;
+      pending      <= 1'b0;
     end else begin
       if (core_request) begin
         request_seen <= request_sync;
