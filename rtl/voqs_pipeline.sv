@@ -651,7 +651,7 @@ module voqs_pipeline #(
     end
   end
 
-  // Invariants
+  // Check invariants, off while the reset is low or still unknown after power-up
   logic [5:0]       record_busy;
   logic [5:0][8:0]  record_busy_queue;
 
@@ -660,7 +660,7 @@ module voqs_pipeline #(
 
   for (genvar i = 0; i < 6; i++) begin : g_queue_check
     for (genvar j = i + 1; j < 6; j++) begin : g_pair
-      one_event_a_queue: assert property (@(posedge clk) disable iff (!rst_n)
+      one_event_a_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                           !(record_busy[i] && record_busy[j]
                                             && record_busy_queue[i] == record_busy_queue[j]))
         else $error("voqs_pipeline: two events in flight on queue %0d", record_busy_queue[i]);
@@ -669,20 +669,20 @@ module voqs_pipeline #(
 
   for (genvar i = 1; i <= 6; i++) begin : g_port_check
     for (genvar j = i + 1; j <= 6; j++) begin : g_pair
-      one_event_a_port: assert property (@(posedge clk) disable iff (!rst_n)
+      one_event_a_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                          !(port_valid[i] && port_valid[j]
                                            && port_queue[i][8:3] == port_queue[j][8:3]))
         else $error("voqs_pipeline: two events in flight on port %0d", port_queue[i][8:3]);
     end
   end
 
-  pop_of_ready_queue: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_of_ready_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                        !(port_valid[4] && port_kind[4][POP])
                                        || (ready_s4 && active_s4 && class_s4 == event_class_s4))
     else $error("voqs_pipeline: pop of queue %0d that is not ready or not on the wheel", port_queue[4]);
-  one_request: assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && cfg_open))
+  one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cfg_valid && cfg_open))
     else $error("voqs_pipeline: configuration request while another is open");
-  no_take_in_sweep: assert property (@(posedge clk) disable iff (!rst_n)
+  no_take_in_sweep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                      !sweep || (grant_take == '0 && backlog_take == '0))
     else $error("voqs_pipeline: ingress taken during the sweep");
 

@@ -45,10 +45,10 @@ module voqs_pipeline_fifo #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || flush)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush !== 1'b0)
                                 !(push && count == COUNT_BITS'(DEPTH) && !pop))
     else $error("voqs_pipeline_fifo: push into a full FIFO");
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || flush) !(pop && !head_valid))
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush !== 1'b0) !(pop && !head_valid))
     else $error("voqs_pipeline_fifo: pop from an empty FIFO");
 
 endmodule

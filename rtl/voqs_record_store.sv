@@ -105,9 +105,9 @@ module voqs_record_store (
 
     assign bist_rdata[b] = read_data[b];
 
-    one_read: assert property (@(posedge clk) disable iff (!rst_n) !(port_read_here && lane_read_here))
+    one_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(port_read_here && lane_read_here))
       else $error("voqs_record_store: two reads of bank %0d in one cycle", b);
-    one_write: assert property (@(posedge clk) disable iff (!rst_n) !(port_write_here && lane_write_here))
+    one_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(port_write_here && lane_write_here))
       else $error("voqs_record_store: two writes to bank %0d in one cycle", b);
   end
 

@@ -170,6 +170,6 @@ module voqs_slot_search (
   end
 
   // Slots leave the bitmap only at a walk start, which the first stage masks and the second kills
-  assert property (@(posedge clk) disable iff (!rst_n) !(scan_valid && !kill && any) || hit);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(scan_valid && !kill && any) || hit);
 
 endmodule

@@ -548,11 +548,11 @@ module voqs_wheel
              || (pop_enable && (start_pending || walk_active || pop_valid));
 
   // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) !walk_start || (!start_pending && !walk_active));
-  assert property (@(posedge clk) disable iff (!rst_n) !walk_start || nonempty[search_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) !walk_start || !place_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) rescale || settle || !lag_negative);
-  assert property (@(posedge clk) disable iff (!rst_n) !(start_pending && start_forward) || $past(write_nonempty));
-  assert property (@(posedge clk) disable iff (!rst_n) !advance || buffer_count != 2'd2);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !walk_start || (!start_pending && !walk_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !walk_start || nonempty[search_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !walk_start || !place_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rescale || settle || !lag_negative);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start_pending && start_forward) || $past(write_nonempty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !advance || buffer_count != 2'd2);
 
 endmodule
