@@ -35,6 +35,7 @@ module voqs_grant_ingress
   logic [LANES-1:0][ITEM_BITS-1:0] head_data;
   logic [LANES-1:0][3:0]           target;
   logic [LANES-1:0]                go;
+  logic [1:0]                      first_lane;
   logic [TARGETS-1:0][1:0]         taken;
   logic [TARGETS-1:0][1:0]         returned;
   logic [TARGETS-1:0][CREDIT_WIDTH-1:0] credit_next;
@@ -49,22 +50,37 @@ module voqs_grant_ingress
     end
   end
 
-  // Steer heads in lane order, at most two a pipeline and within its credit
+  // Steer heads from a rotating first lane, at most two a pipeline and within its credit
+  // A fixed lane order let newer items on low lanes pass an older item on a
+  // high lane for hundreds of cycles while its pipeline was backed up.
   always_comb begin
     logic [1:0] earlier;
+    logic [1:0] lane;
+    logic [1:0] other;
     go = '0;
-    for (int k = 0; k < LANES; k++) begin
+    for (int i = 0; i < LANES; i++) begin
+      lane    = first_lane + 2'(i);
       earlier = 2'd0;
-      for (int j = 0; j < k; j++) begin
-        if (go[j] && target[j] == target[k]) begin
+      for (int j = 0; j < i; j++) begin
+        other = first_lane + 2'(j);
+        if (go[other] && target[other] == target[lane]) begin
           earlier = earlier + 2'd1;
         end
       end
       case (earlier)
-        2'd0:    go[k] = head_valid[k] && credit[target[k]] != '0;
-        2'd1:    go[k] = head_valid[k] && credit[target[k]] > CREDIT_WIDTH'(1);
-        default: go[k] = 1'b0;
+        2'd0:    go[lane] = head_valid[lane] && credit[target[lane]] != '0;
+        2'd1:    go[lane] = head_valid[lane] && credit[target[lane]] > CREDIT_WIDTH'(1);
+        default: go[lane] = 1'b0;
       endcase
+    end
+  end
+
+  // Rotate the first lane every cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_lane <= '0;
+    end else begin
+      first_lane <= first_lane + 2'd1;
     end
   end
 
