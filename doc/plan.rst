@@ -267,6 +267,13 @@ cycle, it reads one port and sets ``NE = now`` if ``now - NE`` is not
 negative. It visits every port of a pipeline within about 16,400 cycles, far
 within the 2\ :sup:`30` cycles at which the signed compare would alias.
 
+A single port cannot send faster than its own round trip through the
+pipeline allows, whatever its rate. Two commands of one port are at least
+six cycles apart on the direct path, because the port stays blocked until
+its ``NE`` is written. On the wheel path the insert, the search and the walk
+add several cycles to that. A port shaped to a cost below that runs under its programmed rate
+and never above it. The block's throughput comes from many ports at once.
+
 Calendar wheel
 --------------
 
