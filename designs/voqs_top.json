@@ -57,7 +57,7 @@
       "+test=classes",
       "+test=hazards",
       "+test=merge",
-      "+test=horizon"
+      "+test=horizon", "+test=wheel", "+test=shaper"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,7 +31,7 @@ items are named by their check.
      - serious
      - At most one class of a port is on the wheel. The others wait in the
        port's class mask and are chosen round-robin when the port is served.
-     - ``voqs_top_tb +test=review_classes``, which checks each port's rate
+     - ``voqs_top_tb +test=classes``, which checks each port's rate
        and each class's share
    * - 2
      - Read-modify-writes of one record or one port overlapped, because the
@@ -43,7 +43,7 @@ items are named by their check.
      - Every event in flight is compared by queue and by port, and a second
        event for either waits until the first has written. The design waits
        and does not forward.
-     - ``voqs_top_tb +test=review_hazards``: back-to-back grants to one
+     - ``voqs_top_tb +test=hazards``: back-to-back grants to one
        queue, a grant and a pop of one queue, back-to-back commands on one
        fast port
    * - 3
@@ -57,7 +57,7 @@ items are named by their check.
        clears its bitmap bit, which detaches the list. A later insert starts
        a new list that is served after the walk, and never touches the walked
        one.
-     - ``voqs_top_tb +test=review_wheel``, which inserts into the due slot
+     - ``voqs_top_tb +test=wheel``, which inserts into the due slot
        in each cycle of a pop sequence
    * - 4
      - A grant burst could not drain at one command a pipeline a cycle. Each
@@ -78,7 +78,7 @@ items are named by their check.
      - One lane a pipeline into a single round-robin merge at the east end,
        by slice and then by pipeline. About 560 signals then pass the
        keep-out, 44% of the tracks beside it.
-     - ``voqs_top_tb +test=review_merge``, with traffic to one column and to
+     - ``voqs_top_tb +test=merge``, with traffic to one column and to
        three slices
    * - 6
      - With the lanes registered at each column, a grant for column 3 took
@@ -99,7 +99,7 @@ items are named by their check.
      - A time beyond the horizon goes to the last slot of the window, and
        the full 32-bit time decides at the pop. A scrub raises stale
        next-eligible times to the time base.
-     - ``voqs_top_tb +test=review_horizon``, with a slow port and large
+     - ``voqs_top_tb +test=horizon``, with a slow port and large
        budgets at several granularities. The time base takes 3.7 s to wrap,
        beyond any simulation, so the scrub's bound rests on the argument in
        the specification, section Port shaper.
@@ -169,7 +169,7 @@ items are named by their check.
      - serious
      - ``NE = max(now, NE) + cost``, with the cost rounded up. The scrub stays
        to keep stored times clear of the wrap.
-     - ``voqs_top_tb +test=review_shaper``
+     - ``voqs_top_tb +test=shaper``
    * - 14
      - The insert window was measured from the current slot. While the
        wheel lagged, a queue whose slot the search had passed waited a full
@@ -180,8 +180,8 @@ items are named by their check.
      - The window is measured from the served slot, for the insert and the
        search. A time at or before it goes into the served slot, and one
        beyond the horizon 255 slots after it.
-     - ``voqs_top_tb +test=review_wheel``, ``voqs_top_tb
-       +test=review_horizon``
+     - ``voqs_top_tb +test=wheel``, ``voqs_top_tb
+       +test=horizon``
    * - 15
      - A backlog update had no defined meaning, and the 32-bit record had no
        room for the queue's byte count next to its credit.
@@ -190,7 +190,7 @@ items are named by their check.
        it. The enqueue manager sends a new update after it has applied a
        command and the queue still holds data.
      - ``voqs_top_tb +test=workload``, whose reference model checks every
-       command's flag and budget, and ``voqs_top_tb +test=review_hazards``
+       command's flag and budget, and ``voqs_top_tb +test=hazards``
    * - 16
      - A reset asserted asynchronously reached the flops of a configuration
        write in flight at different times, so the core could take a partly

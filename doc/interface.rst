@@ -230,8 +230,8 @@ Rates
 Each port has an inverse rate ``R`` (1/256 core cycle a byte), a rate-valid
 bit and a next-eligible time ``NE``, all set by a RATE write except ``NE``.
 A port is eligible at time ``t`` (the time base) when its rate is valid and
-``t - NE``, as a signed 32-bit number, is not negative. ``NE`` is 0 after a
-core reset and after BIST. A command of ``budget`` bytes decided at time
+``t - NE``, as a signed 32-bit number, is not negative. After a core reset
+or a BIST, ``NE`` holds the time base at the sweep. A command of ``budget`` bytes decided at time
 ``t`` sets::
 
     cost = min(ceil(budget * R / 256), 2^30 - 1)
@@ -535,7 +535,8 @@ BIST tests all 80 macros and leaves the scheduler empty. To run it:
 #. Every slice then runs March C- on its ten macros at once, and sweeps them.
 #. STATUS reads bist_busy 0, bist_done 1 and core_ready 1, with bist_pass and
    BIST_FAIL giving the result.
-#. Write the rates again. Every balance, data flag, rate and ``NE`` is 0.
+#. Write the rates again. Every balance, data flag and rate is 0, and every
+   ``NE`` holds the time base at the sweep.
    GRANULARITY keeps its value.
 
 The March test runs these elements over every word (0 to 127, and 0 to 63

@@ -73,6 +73,10 @@ package voqs_model_pkg;
     // full ingress FIFOs of 16 taken at every other cycle plus the latency
     int     round_robin_slack = 96;
 
+    // A grant accepted this many cycles before the earliest possible decision
+    // has reached its record, so the budget must include it
+    int     grant_settle_cycles = 200;
+
     // Totals
     longint commands;
     longint grants;
@@ -110,10 +114,23 @@ package voqs_model_pkg;
       end
     endfunction
 
-    // Restart the time base count, at core reset release or BIST
+    // Restart the time base count at core reset release
     function void set_origin(longint cycle);
       origin = cycle;
       origin_high = 64'h7FFF_FFFF_FFFF;
+    endfunction
+
+    // Time base at a cycle, never later than the true value
+    function longint time_floor(longint cycle);
+      if (cycle <= origin_high)
+        return 0;
+      return cycle - origin_high;
+    endfunction
+
+    // The sweep after BIST writes the running time base into every NE
+    function void sweep_ports(longint now);
+      for (int p = 0; p < PORTS; p++)
+        next_eligible[p] = now;
     endfunction
 
     // Time base value from a 16-bit stamp seen at a cycle
@@ -185,7 +202,7 @@ package voqs_model_pkg;
       else begin
         credit_cycle = -1;
         value = 0;
-        foreach (grant_credit[queue][i]) begin
+        for (int i = 0; i < grant_credit[queue].size(); i++) begin
           value += grant_credit[queue][i];
           if (value > 0 && credit_cycle < 0)
             credit_cycle = grant_cycle[queue][i];
@@ -209,6 +226,7 @@ package voqs_model_pkg;
       int     found;
       longint since;
       int     other;
+      int     settled;
 
       queue    = command_queue(data);
       port     = queue >> 3;
@@ -248,8 +266,12 @@ package voqs_model_pkg;
         void'(update_cycle[queue].pop_front());
 
       // Budget from the balance after some grants in order
+      settled = 0;
+      while (settled < grant_cycle[queue].size() &&
+             grant_cycle[queue][settled] + grant_settle_cycles <= decided + origin)
+        settled++;
       found = -1;
-      for (count = 0; count <= grant_credit[queue].size(); count++) begin
+      for (count = settled; count <= grant_credit[queue].size(); count++) begin
         if (count > 0 && grant_cycle[queue][count-1] > latest)
           break;
         value = balance_after(queue, count);
@@ -315,6 +337,12 @@ package voqs_model_pkg;
     // Queues that still hold credit and wait for data
     function int needs_update(int queue);
       return credit_total(queue) > 0 && !fresh_update(queue) && rate_valid[queue >> 3];
+    endfunction
+
+    // Queues that hold credit and data and wait for their port to be eligible
+    function int waits_for_port(int queue, longint cycle);
+      return credit_total(queue) > 0 && fresh_update(queue) && rate_valid[queue >> 3] &&
+             next_eligible[queue >> 3] + 64 >= cycle - origin_high;
     endfunction
 
     // Every grant spent at the end

@@ -298,18 +298,22 @@ module voqs_slice_tb;
   // Spend all remaining credit, then check that nothing was lost
   task automatic drain_and_check();
     int sent;
+    int waiting;
     int low = SLICE_ID * 1024;
     for (int round = 0; round < 40; round++) begin
       wait_quiet(300);
       sent = 0;
+      waiting = 0;
       for (int q = low; q < low + 1024; q++)
         if (model.needs_update(q)) begin
           offer_update(q);
           sent++;
         end
-      if (sent == 0)
+        else if (model.waits_for_port(q, cycle))
+          waiting++;
+      if (sent == 0 && waiting == 0)
         break;
-      $display("[%0d] drain round %0d: %0d updates", cycle, round, sent);
+      $display("[%0d] drain round %0d: %0d updates, %0d queues wait for their port", cycle, round, sent, waiting);
     end
     wait_quiet(300);
     void'(model.check_idle(cycle, low, low + 1023));
@@ -411,7 +415,8 @@ module voqs_slice_tb;
     reset_slice();
     for (int port = 0; port < LOCAL_PORTS; port++)
       write_rate(port, 256);
-    $display("[%0d] classes: every class of every port backlogged, 64 cycles a command", cycle);
+    merge_drain_percent = 25;
+    $display("[%0d] classes: every class of every port backlogged, 64 cycles a command, merge taking 25%%", cycle);
     for (int round = 0; round < 3; round++)
       for (int port = 0; port < LOCAL_PORTS; port++)
         for (int c = 0; c < CLASSES; c++) begin
@@ -441,11 +446,34 @@ module voqs_slice_tb;
     drain_and_check();
   endtask
 
+  // Give an idle queue one grant and wait for its command
+  task automatic idle_grant(int queue, longint credit, output longint latency);
+    longint served;
+    longint start;
+    served = model.served[queue];
+    offer_update(queue);
+    wait_quiet(20);
+    offer_grant(queue, credit);
+    start = cycle;
+    while (model.served[queue] == served && cycle - start < 200)
+      @(posedge clk);
+    latency = model.served[queue] == served ? -1 : cycle - start;
+  endtask
+
   // Memory BIST from the top's request
   task automatic test_bist();
     longint start;
+    longint latency;
+    longint request_time;
+    int     stale_port = 101;
     reset_slice();
     write_all_rates(0, 4);
+
+    // Push a port's NE far ahead with the largest cost, for the sweep to clear
+    write_rate(stale_port, 24'hFF_FFFF);
+    idle_grant(local_queue(stale_port, 3), 500000, latency);
+    if (latency < 0)
+      fail($sformatf("bist: no command on port %0d before BIST", stale_port));
     for (int port = 0; port < LOCAL_PORTS; port += 3) begin
       offer_update(local_queue(port, 1));
       offer_grant(local_queue(port, 1), 500);
@@ -453,6 +481,7 @@ module voqs_slice_tb;
     wait_cycles(30);
 
     $display("[%0d] bist: request with traffic in flight", cycle);
+    request_time = time_now;
     bist_req = 1;
     while (!lanes_empty())
       @(posedge clk);
@@ -478,6 +507,7 @@ module voqs_slice_tb;
     bist_req = 0;
     wait_slice_ready();
     model.clear(cycle);
+    model.sweep_ports(request_time);
 
     // Rates are invalid until written again
     for (int port = 0; port < 4; port++) begin
@@ -493,6 +523,14 @@ module voqs_slice_tb;
     wait_quiet(200);
     if (model.served[local_queue(9, 2)] != 1)
       fail("bist: queue not served after its rate was written again");
+
+    // Check the sweep left the stale port eligible at once
+    write_rate(stale_port, 24'hFF_FFFF);
+    idle_grant(local_queue(stale_port, 3), 300, latency);
+    if (latency < 0)
+      fail($sformatf("bist: port %0d not eligible after the sweep", stale_port));
+    else
+      $display("[%0d] bist: port %0d served %0d cycles after its grant", cycle, stale_port, latency);
     drain_and_check();
   endtask
 

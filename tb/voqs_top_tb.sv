@@ -22,6 +22,14 @@ module voqs_top_tb;
   localparam int  LATENCY_LIMIT = 18;
   localparam int  THROUGHPUT_LIMIT = 3800;
 
+  // Inputs change at their external delays after the edge. A clock that
+  // reaches its flops through a mux or a buffer then never sees an input
+  // change at its own edge, in RTL or in a netlist.
+  localparam real GRANT_INPUT_NS     = 0.465;
+  localparam real BACKLOG_INPUT_NS   = 0.38;
+  localparam real DEQ_READY_INPUT_NS = 0.38;
+  localparam real AHB_INPUT_NS       = 1.0;
+
   // Clocks
   real  period_ns      = 0.851;
   real  fab_period_ns  = 2.5;
@@ -156,6 +164,7 @@ module voqs_top_tb;
   int          watch_queue = -1;
   longint      watch_accept;
   longint      watch_seen;
+  int          watch_stamp;
 
   // Hold check of the dequeue lanes
   logic [3:0]   deq_stalled;
@@ -238,7 +247,7 @@ module voqs_top_tb;
       fail($sformatf("cycle %0d: in core reset grant_ready %b backlog_ready %b deq_valid %b", cycle, grant_ready,
                      backlog_ready, deq_valid));
     if (rst_n && release_cycle >= 0 && cycle - release_cycle <= SWEEP_CYCLES &&
-        (grant_ready != 0 || backlog_ready != 0))
+        (grant_ready !== 4'h0 || backlog_ready !== 4'h0))
       fail($sformatf("cycle %0d: ready high %0d cycles after core reset release, inside the sweep", cycle,
                      cycle - release_cycle));
 
@@ -268,8 +277,10 @@ module voqs_top_tb;
     // Dequeue commands
     for (int k = 0; k < 4; k++) begin
       command = deq_data[48*k +: 48];
-      if (deq_valid[k] === 1'b1 && int'(command[47:35]) == watch_queue && watch_seen < 0)
+      if (deq_valid[k] === 1'b1 && int'(command[47:35]) == watch_queue && watch_seen < 0) begin
         watch_seen = cycle;
+        watch_stamp = command_stamp(command);
+      end
       if (deq_stalled[k] && (deq_valid[k] !== 1'b1 || command !== deq_stalled_data[48*k +: 48]) && rst_n &&
           reset_edges == 0)
         fail($sformatf("cycle %0d: dequeue lane %0d dropped or changed a command before it was taken", cycle, k));
@@ -305,11 +316,11 @@ module voqs_top_tb;
 
     // Drive the next transfers
     for (int k = 0; k < 4; k++) begin
-      grant_valid[k] <= grant_pending[k].size() != 0;
-      grant_data[32*k +: 32] <= grant_pending[k].size() != 0 ? grant_pending[k][0] : 32'h0;
-      backlog_valid[k] <= backlog_pending[k].size() != 0;
-      backlog_data[32*k +: 32] <= backlog_pending[k].size() != 0 ? backlog_pending[k][0] : 32'h0;
-      deq_ready[k] <= deq_ready_mask[k] && ($urandom_range(99) < deq_ready_percent);
+      grant_valid_next[k] = grant_pending[k].size() != 0;
+      grant_data_next[32*k +: 32] = grant_pending[k].size() != 0 ? grant_pending[k][0] : 32'h0;
+      backlog_valid_next[k] = backlog_pending[k].size() != 0;
+      backlog_data_next[32*k +: 32] = backlog_pending[k].size() != 0 ? backlog_pending[k][0] : 32'h0;
+      deq_ready_next[k] = deq_ready_mask[k] && ($urandom_range(99) < deq_ready_percent);
     end
 
     // Watchdog
@@ -317,6 +328,43 @@ module voqs_top_tb;
       fail($sformatf("watchdog: %s still running at cycle %0d", test_name, cycle));
       finish_bench();
     end
+  end
+
+  // Apply the inputs at their delays after the edge
+  logic [3:0]   grant_valid_next;
+  logic [127:0] grant_data_next;
+  logic [3:0]   backlog_valid_next;
+  logic [127:0] backlog_data_next;
+  logic [3:0]   deq_ready_next;
+
+  always @(posedge clk) begin
+    #(GRANT_INPUT_NS);
+    grant_valid = grant_valid_next;
+    grant_data = grant_data_next;
+  end
+
+  always @(posedge clk) begin
+    #(BACKLOG_INPUT_NS);
+    backlog_valid = backlog_valid_next;
+    backlog_data = backlog_data_next;
+    deq_ready = deq_ready_next;
+  end
+
+  logic         ahb_sel_next = 0;
+  logic [15:0]  ahb_addr_next = 0;
+  logic         ahb_write_next = 0;
+  logic [1:0]   ahb_trans_next = 0;
+  logic [2:0]   ahb_size_next = 3'd2;
+  logic [31:0]  ahb_wdata_next = 0;
+
+  always @(posedge fab_clk) begin
+    #(AHB_INPUT_NS);
+    ahb_sel = ahb_sel_next;
+    ahb_addr = ahb_addr_next;
+    ahb_write = ahb_write_next;
+    ahb_trans = ahb_trans_next;
+    ahb_size = ahb_size_next;
+    ahb_wdata = ahb_wdata_next;
   end
 
   // Print the bus with +trace
@@ -458,24 +506,51 @@ module voqs_top_tb;
                      timeout));
   endtask
 
+  // Make an idle queue ready with one grant and time its command. The offset
+  // is the bench cycle less the stamp, modulo 2^16, and stays put while the
+  // time base runs.
+  task automatic idle_grant(int queue, longint credit, output longint latency, output longint offset);
+    offer_update(queue);
+    wait_lanes_empty();
+    wait_cycles(40);
+    watch_queue = queue;
+    watch_accept = -1;
+    watch_seen = -1;
+    offer_grant(queue, credit);
+    wait_lanes_empty();
+    for (int w = 0; w < 200 && watch_seen < 0; w++)
+      @(posedge clk);
+    watch_queue = -1;
+    latency = -1;
+    offset = -1;
+    if (watch_seen >= 0) begin
+      latency = watch_seen - watch_accept;
+      offset = (watch_seen - longint'(watch_stamp)) & 64'hFFFF;
+    end
+  endtask
+
   // Spend all remaining credit, then check that nothing was lost
-  task automatic drain_and_check(int rounds = 40);
+  task automatic drain_and_check(int rounds = 40, int low = 0, int high = QUEUES - 1);
     int sent;
+    int waiting;
     for (int round = 0; round < rounds; round++) begin
       wait_quiet(300);
       sent = 0;
-      for (int q = 0; q < QUEUES; q++)
+      waiting = 0;
+      for (int q = low; q <= high; q++)
         if (model.needs_update(q)) begin
           offer_update(q);
           sent++;
         end
-      if (sent == 0)
+        else if (model.waits_for_port(q, cycle))
+          waiting++;
+      if (sent == 0 && waiting == 0)
         break;
-      $display("[%0d] drain round %0d: %0d updates", cycle, round, sent);
+      $display("[%0d] drain round %0d: %0d updates, %0d queues wait for their port", cycle, round, sent, waiting);
     end
     wait_quiet(300);
-    void'(model.check_idle(cycle));
-    model.check_drained();
+    void'(model.check_idle(cycle, low, high));
+    model.check_drained(low, high);
     $display("[%0d] drained: %0d commands, %0d grants, %0d updates", cycle, model.commands, model.grants,
              model.updates);
   endtask
@@ -565,18 +640,18 @@ module voqs_top_tb;
     @(posedge fab_clk);
     while (issue < ahb_ops.size() || data >= 0) begin
       if (issue < ahb_ops.size()) begin
-        ahb_sel   <= 1;
-        ahb_trans <= ahb_ops[issue].trans;
-        ahb_addr  <= ahb_ops[issue].addr;
-        ahb_write <= ahb_ops[issue].write;
-        ahb_size  <= ahb_ops[issue].size;
+        ahb_sel_next   = 1;
+        ahb_trans_next = ahb_ops[issue].trans;
+        ahb_addr_next  = ahb_ops[issue].addr;
+        ahb_write_next = ahb_ops[issue].write;
+        ahb_size_next  = ahb_ops[issue].size;
       end
       else begin
-        ahb_sel   <= 0;
-        ahb_trans <= 2'b00;
+        ahb_sel_next   = 0;
+        ahb_trans_next = 2'b00;
       end
       if (data >= 0)
-        ahb_wdata <= ahb_ops[data].wdata;
+        ahb_wdata_next = ahb_ops[data].wdata;
 
       @(posedge fab_clk);
       if (!fab_rst_n)
@@ -616,8 +691,8 @@ module voqs_top_tb;
         end
       end
     end
-    ahb_sel   <= 0;
-    ahb_trans <= 2'b00;
+    ahb_sel_next   = 0;
+    ahb_trans_next = 2'b00;
   endtask
 
   function automatic ahb_op_t ahb_op(bit write, logic [15:0] addr, logic [31:0] wdata = 0,
@@ -798,6 +873,7 @@ module voqs_top_tb;
     longint rates[$];
     int     queue;
     longint latency;
+    longint offset;
     longint worst = 0;
     int     trials = 0;
 
@@ -812,29 +888,17 @@ module voqs_top_tb;
 
     foreach (ports[i]) begin
       queue = ports[i] * CLASSES + $urandom_range(CLASSES - 1);
-      offer_update(queue);
-      wait_lanes_empty();
-      wait_cycles(40);
-
-      watch_queue = queue;
-      watch_accept = -1;
-      watch_seen = -1;
-      offer_grant(queue, 64 + $urandom_range(1400));
-      wait_lanes_empty();
-      for (int w = 0; w < 200 && watch_seen < 0; w++)
-        @(posedge clk);
-      if (watch_seen < 0) begin
+      idle_grant(queue, 64 + $urandom_range(1400), latency, offset);
+      if (latency < 0) begin
         fail($sformatf("latency: no command for queue %0d", queue));
         continue;
       end
-      latency = watch_seen - watch_accept;
       trials++;
       $display("[%0d] latency: slice %0d queue %0d: %0d cycles", cycle, queue >> 10, queue, latency);
       if (latency > worst)
         worst = latency;
       wait_cycles(10);
     end
-    watch_queue = -1;
 
     $display("FIGURE grant_latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT)
@@ -963,6 +1027,13 @@ module voqs_top_tb;
     for (int i = 0; i < count; i++)
       source_ports.push_back((i % 8) * 128 + $urandom_range(127));
   endtask
+
+  function automatic bit source_port_taken(int port);
+    foreach (source_ports[i])
+      if (source_ports[i] == port)
+        return 1;
+    return 0;
+  endfunction
 
   task automatic write_source_rates();
     longint rates[$];
@@ -1153,21 +1224,44 @@ module voqs_top_tb;
   task automatic test_bist();
     logic [31:0] rdata;
     logic        resp;
+    int          credit_port;
     int          credit_queue;
+    longint      credit_served;
+    int          stale_port;
+    int          stale_queue;
     int          queue;
     int          polls;
     longint      start;
     longint      request;
     longint      commands_before;
+    longint      latency;
+    longint      offset_before;
+    longint      offset_after;
 
     start_up();
     choose_source_ports(48);
     write_source_rates();
+
+    // Push a port's NE far ahead with the largest cost, for the sweep to clear
+    stale_port = 7 * 128 + 127;
+    while (source_port_taken(stale_port))
+      stale_port--;
+    stale_queue = stale_port * CLASSES + 4;
+    write_rate(stale_port, 24'hFF_FFFF);
+    idle_grant(stale_queue, 500000, latency, offset_before);
+    if (latency < 0)
+      fail($sformatf("BIST: no command for queue %0d before BIST", stale_queue));
+    $display("[%0d] bist: port %0d served with the largest cost", cycle, stale_port);
+
     source_on = 1;
     wait_cycles(300);
 
     // A queue with credit and no data, which BIST must clear
-    credit_queue = source_ports[5] * CLASSES + 7;
+    credit_port = stale_port - 1;
+    while (source_port_taken(credit_port))
+      credit_port--;
+    credit_queue = credit_port * CLASSES + 7;
+    write_rate(credit_port, 2);
     offer_grant(credit_queue, 1000);
     wait_cycles(20);
 
@@ -1186,7 +1280,7 @@ module voqs_top_tb;
     start = cycle;
     $display("[%0d] bist: ports held not ready", cycle);
 
-    // Status shows BIST busy and the core not ready, and core registers answer ERROR
+    // Check status, and ERROR from core registers while BIST runs
     repeat (4) @(posedge fab_clk);
     ahb_read(ADDR_STATUS, rdata, resp);
     if (resp !== 1'b0 || rdata[1:0] !== 2'b10)
@@ -1220,11 +1314,13 @@ module voqs_top_tb;
       fail($sformatf("BIST: ports not ready %0d cycles after the start", cycle - start));
     expect_read(ADDR_STATUS, 32'b1101, 32'hF);
 
-    // The time base restarts with the March test
+    // Clear the model but keep the time base, which runs on through BIST. The
+    // sweep left every NE at or after the time base of the request.
     release_commands(1);
     model.clear(cycle);
-    model.set_origin(request);
+    model.sweep_ports(model.time_floor(request));
     commands_before = model.commands;
+    credit_served = model.served[credit_queue];
 
     expect_read(ADDR_GRANULARITY, 32'd5, 32'hF);
     write_granularity(4);
@@ -1232,8 +1328,9 @@ module voqs_top_tb;
       expect_read(ADDR_BIST_FAIL + 16'(4 * s), 32'h0, 32'h3FF);
     for (int i = 0; i < 4; i++)
       expect_read(ADDR_RATE + 16'(4 * source_ports[i]), 32'h0, 32'h8000_0000);
+    expect_read(ADDR_RATE + 16'(4 * stale_port), 32'h0, 32'h8000_0000);
 
-    // Traffic before the rates are written gives no command
+    // Queue traffic before the rates are written
     $display("[%0d] bist: traffic before the rates are written", cycle);
     offer_update(credit_queue);
     for (int i = 0; i < 8; i++) begin
@@ -1243,12 +1340,25 @@ module voqs_top_tb;
     end
     wait_quiet(300);
     if (model.commands != commands_before)
-      fail("BIST: commands commands_before the rates were written again");
+      fail("BIST: commands before the rates were written again");
+
+    // Check the stale port is eligible at once and the stamps run on
+    $display("[%0d] bist: idle grant on port %0d after the sweep", cycle, stale_port);
+    write_rate(stale_port, 24'hFF_FFFF);
+    idle_grant(stale_queue, 300, latency, offset_after);
+    if (latency < 0 || latency > LATENCY_LIMIT)
+      fail($sformatf("BIST: port %0d not eligible after the sweep (latency %0d cycles)", stale_port, latency));
+    else if (offset_after - offset_before > LATENCY_LIMIT || offset_before - offset_after > LATENCY_LIMIT)
+      fail($sformatf("BIST: the time base moved by %0d cycles against the clock", offset_before - offset_after));
+    else
+      $display("[%0d] bist: command after %0d cycles, time base ran on (offset %0d before, %0d after)", cycle,
+               latency, offset_before, offset_after);
 
     $display("[%0d] bist: traffic after the rates are written", cycle);
     write_source_rates();
+    write_rate(credit_port, 2);
     wait_quiet(300);
-    if (model.served[credit_queue] != 0)
+    if (model.served[credit_queue] != credit_served)
       fail($sformatf("queue %0d kept its credit through BIST", credit_queue));
     source_on = 1;
     wait_cycles(400);
@@ -1259,14 +1369,6 @@ module voqs_top_tb;
 
   // Random-fill scan shift
   bit shift_active;
-
-  always @(posedge scan_clk)
-    if (shift_active) begin
-      if ($isunknown({scan_out, grant_ready, backlog_ready, deq_valid, ahb_readyout, ahb_resp}))
-        fail($sformatf("shift: unknown output (scan_out %h)", scan_out));
-      if (grant_ready !== 4'h0 || backlog_ready !== 4'h0)
-        fail("shift: a ready output rose");
-    end
 
   // Drive each chain's input half a period after its group's edge
   always @(posedge scan_clk)
@@ -1282,11 +1384,21 @@ module voqs_top_tb;
           end
         join_none
 
+  // Outputs carry no function in shift, and the chains leave random data in
+  // every register, the port registers among them. Only the return to
+  // function is checked: the reset entry window, then a block as after
+  // power-up.
   task automatic test_shift();
-    int shifts = 400;
+    int     shifts = 400;
+    int     port;
+    int     queue;
+    longint latency;
+    longint offset;
+
     start_up();
 
     $display("[%0d] shift: hold reset and stop the clocks", cycle);
+    deq_ready_mask = 4'h0;
     rst_n = 0;
     fab_rst_n = 0;
     wait_cycles(20);
@@ -1298,7 +1410,7 @@ module voqs_top_tb;
     scan_en = 1;
     #(10.0);
 
-    $display("shift: %0d cycles of random scan_in on 16 chains", shifts);
+    $display("[%0d] shift: %0d cycles of random scan_in on 16 chains", cycle, shifts);
     shift_active = 1;
     scan_on = 1;
     repeat (shifts) @(posedge scan_clk);
@@ -1311,7 +1423,10 @@ module voqs_top_tb;
     test_mode = 0;
     scan_in = 0;
 
-    $display("shift: back to function");
+    // Count the reset entry from the first edge of each restarted clock
+    $display("[%0d] shift: back to function with both resets low", cycle);
+    reset_edges = 0;
+    fab_reset_edges = 0;
     clk_on = 1;
     fab_on = 1;
     #(20.0);
@@ -1319,7 +1434,21 @@ module voqs_top_tb;
     @(negedge clk);
     rst_n = 1;
     wait_ready();
+    deq_ready_mask = 4'hF;
     expect_read(ADDR_ID, ID_VALUE);
+    repeat (4) @(posedge fab_clk);
+    expect_read(ADDR_STATUS, 32'h1, 32'hF);
+    expect_read(ADDR_GRANULARITY, 32'd4, 32'hF);
+
+    // Check that scheduling starts from a clean state
+    port = $urandom_range(PORTS - 1);
+    queue = port * CLASSES + $urandom_range(CLASSES - 1);
+    expect_read(ADDR_RATE + 16'(4 * port), 32'h0, 32'h8000_0000);
+    write_rate(port, 64);
+    idle_grant(queue, 200, latency, offset);
+    if (latency < 0 || latency > LATENCY_LIMIT)
+      fail($sformatf("shift: queue %0d gave no command in time after the shift (latency %0d)", queue, latency));
+    drain_and_check();
   endtask
 
   // Every class of every port backlogged on shaped ports
@@ -1388,7 +1517,6 @@ module voqs_top_tb;
     int     pair_ports[$];
     int     pop_ports[$];
     int     fast_ports[$];
-    int     slot_ports[$];
     int     flag_ports[$];
     int     queue;
     int     lane;
@@ -1410,11 +1538,6 @@ module voqs_top_tb;
       fast_ports.push_back(i * 128 + 110 + i);
       ports.push_back(fast_ports[i]);
       rates.push_back(16 * i);
-    end
-    for (int i = 0; i < 16; i++) begin
-      slot_ports.push_back(2 * 128 + 64 + i);
-      ports.push_back(slot_ports[i]);
-      rates.push_back(4 * (6 + i % 7));
     end
     for (int i = 0; i < 4; i++) begin
       flag_ports.push_back(7 * 128 + 120 + i);
@@ -1470,19 +1593,22 @@ module voqs_top_tb;
       wait_quiet(100);
     end
 
-    // Inserts into the slot being walked
-    $display("[%0d] hazards: inserts into the due slot while it is popped", cycle);
-    refill_credit = 64;
-    foreach (slot_ports[i])
-      for (int c = 0; c < CLASSES; c++) begin
-        offer_update(slot_ports[i] * CLASSES + c);
-        offer_grant(slot_ports[i] * CLASSES + c, 64);
-      end
-    refill_on = 1;
-    wait_cycles(800);
-    refill_on = 0;
-    wait_quiet(200);
-    void'(model.check_idle(cycle));
+    // Credit saturates at 2^24 - 1, which 32 full budgets and 31 bytes spend
+    queue = pair_ports[0] * CLASSES + 7;
+    served = model.served[queue];
+    $display("[%0d] hazards: 40 grants of 524287 bytes to queue %0d", cycle, queue);
+    for (int i = 0; i < 40; i++)
+      offer_grant(queue, 524287);
+    wait_lanes_empty();
+    wait_cycles(300);
+    for (int i = 0; i < 34; i++) begin
+      offer_update(queue);
+      wait_quiet(20);
+    end
+    wait_quiet(100);
+    if (model.served[queue] != served + 33)
+      fail($sformatf("queue %0d: %0d commands from a saturated balance, expected 33", queue,
+                     model.served[queue] - served));
 
     // Each command clears the has-data flag
     $display("[%0d] hazards: a second grant without a new update", cycle);
@@ -1605,8 +1731,6 @@ module voqs_top_tb;
     int     granularities[4] = '{0, 3, 8, 15};
     int     ports[$];
     longint rates[$];
-    int     port;
-    longint commands_before;
 
     start_up();
     late_bound = 64;
@@ -1635,10 +1759,87 @@ module voqs_top_tb;
     late_bound = 0;
     write_granularity(4);
 
-    // A port idle since reset may not burst above its rate
-    $display("[%0d] horizon: ports idle for %0d cycles", cycle, cycle - release_cycle);
+    // The wrap of the 32-bit time base lies 2^32 cycles away, out of reach here
+    $display("[%0d] horizon: time-base wrap not reached; idle ports rely on the scrub", cycle);
+    drain_and_check();
+  endtask
+
+  // Inserts into the served slot while it is walked, and a lagging wheel
+  task automatic test_wheel();
+    int     granularities[2] = '{0, 4};
+    int     ports[$];
+    longint rates[$];
+
+    start_up();
+
+    // Costs under a slot keep every insert in the slot being walked
+    $display("[%0d] wheel: inserts into the due slot while it is popped", cycle);
+    for (int i = 0; i < 16; i++) begin
+      ports.push_back(2 * 128 + 64 + i);
+      rates.push_back(4 * (6 + i % 7));
+    end
+    write_rates(ports, rates);
+    refill_credit = 64;
+    foreach (ports[i])
+      for (int c = 0; c < CLASSES; c++) begin
+        offer_update(ports[i] * CLASSES + c);
+        offer_grant(ports[i] * CLASSES + c, 64);
+      end
+    refill_on = 1;
+    wait_cycles(400);
+    late_bound = 1024;
+    wait_cycles(800);
+    late_bound = 0;
+    refill_on = 0;
+    wait_quiet(200);
+    void'(model.check_idle(cycle));
+    $display("[%0d] wheel: %0d errors so far", cycle, model.errors);
+
+    // One pipeline of 64 ports, costs from 128 to 1136 cycles, so the walks
+    // lag and at granularity 0 most times lie beyond the horizon. A queue that
+    // waits a turn of the wheel breaks the late bound of a quarter turn.
     ports.delete();
     rates.delete();
+    for (int p = 0; p < 64; p++) begin
+      ports.push_back(3 * 128 + p);
+      rates.push_back(512 + 64 * p);
+    end
+    write_rates(ports, rates);
+    foreach (granularities[i]) begin
+      $display("[%0d] wheel: granularity %0d, 64 ports of one pipeline backlogged", cycle, granularities[i]);
+      write_granularity(granularities[i]);
+      foreach (ports[k])
+        for (int c = 0; c < CLASSES; c++) begin
+          offer_update(ports[k] * CLASSES + c);
+          offer_grant(ports[k] * CLASSES + c, 64);
+        end
+      refill_on = 1;
+      wait_cycles(1500);
+      late_bound = (64 << granularities[i]) > 128 ? (64 << granularities[i]) : 128;
+      wait_cycles(2000);
+      late_bound = 0;
+      refill_on = 0;
+      wait_quiet(1200);
+      $display("[%0d] wheel: %0d errors so far, %0d of them late commands", cycle, model.errors, late_failures);
+    end
+    write_granularity(4);
+    drain_and_check();
+  endtask
+
+  // Idle ports, rounded-up costs, and costs at the horizon and at saturation
+  task automatic test_shaper();
+    int     ports[$];
+    longint rates[$];
+    int     small_rates[5] = '{1, 100, 255, 257, 383};
+    int     edge_port = 6 * 128 + 40;
+    int     full_port = PORTS - 1;
+    int     turn_port = 5 * 128 + 9;
+
+    start_up();
+    late_bound = 64;
+
+    // A port idle since reset may not burst above its rate
+    $display("[%0d] shaper: ports idle for %0d cycles", cycle, cycle - release_cycle);
     for (int k = 0; k < 4; k++) begin
       ports.push_back(k * 256 + 200);
       rates.push_back(16);
@@ -1654,9 +1855,69 @@ module voqs_top_tb;
       wait_cycles(2000);
     end
 
-    // The wrap of the 32-bit time base lies 2^32 cycles away, out of reach here
-    $display("[%0d] horizon: time-base wrap not reached; idle ports rely on the scrub", cycle);
-    drain_and_check();
+    // Budgets of a few bytes still cost a cycle or more
+    $display("[%0d] shaper: budgets of 1 to 8 bytes", cycle);
+    ports.delete();
+    rates.delete();
+    foreach (small_rates[i]) begin
+      ports.push_back(i * 128 + 77);
+      rates.push_back(small_rates[i]);
+    end
+    write_rates(ports, rates);
+    for (int round = 0; round < 3; round++) begin
+      foreach (ports[k])
+        for (int c = 0; c < CLASSES; c++) begin
+          offer_update(ports[k] * CLASSES + c);
+          offer_grant(ports[k] * CLASSES + c, 1 + (c + round) % 8);
+        end
+      wait_quiet(100);
+    end
+
+    // A cost just beyond the horizon of 4,080 cycles
+    $display("[%0d] shaper: cost of 4,102 cycles on port %0d", cycle, edge_port);
+    write_rate(edge_port, 700);
+    for (int c = 0; c < 3; c++) begin
+      offer_update(edge_port * CLASSES + c);
+      offer_grant(edge_port * CLASSES + c, 1500);
+    end
+
+    // The largest cost saturates, so the port's second class waits
+    $display("[%0d] shaper: saturated cost on port %0d", cycle, full_port);
+    write_rate(full_port, 24'hFF_FFFF);
+    offer_update(full_port * CLASSES);
+    offer_grant(full_port * CLASSES, 524287);
+    wait_quiet(100);
+    offer_update(full_port * CLASSES + 1);
+    offer_grant(full_port * CLASSES + 1, 10);
+    wait_cycles(9000);
+    late_bound = 0;
+    if (model.served[edge_port * CLASSES + 2] != 1)
+      fail($sformatf("port %0d: third class not served after two costs of 4,102 cycles", edge_port));
+    if (model.served[full_port * CLASSES + 1] != 0)
+      fail($sformatf("port %0d: served again after a saturated cost", full_port));
+
+    // Classes that waited for a valid rate are served in turn, and a class
+    // that comes back after its command waits for all of them
+    $display("[%0d] shaper: eight classes wait for the rate of port %0d", cycle, turn_port);
+    write_rate(turn_port, 768, 0);
+    for (int c = 0; c < CLASSES; c++) begin
+      offer_update(turn_port * CLASSES + c);
+      offer_grant(turn_port * CLASSES + c, 100);
+    end
+    wait_quiet(200);
+    write_rate(turn_port, 768, 1);
+    while (model.port_commands[turn_port] == 0)
+      @(posedge clk);
+    for (int c = 0; c < CLASSES; c++)
+      if (model.served[turn_port * CLASSES + c] != 0) begin
+        offer_update(turn_port * CLASSES + c);
+        offer_grant(turn_port * CLASSES + c, 100);
+      end
+    wait_cycles(3200);
+    if (model.port_commands[turn_port] != 9)
+      fail($sformatf("port %0d: %0d commands for nine backlogged classes", turn_port,
+                     model.port_commands[turn_port]));
+    drain_and_check(40, 0, full_port * CLASSES - 1);
   endtask
 
   // ---------------------------------------------------------------
@@ -1697,6 +1958,8 @@ module voqs_top_tb;
       "hazards":  test_hazards();
       "merge":    test_merge();
       "horizon":  test_horizon();
+      "wheel":    test_wheel();
+      "shaper":   test_shaper();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
