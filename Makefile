@@ -21,7 +21,8 @@ TOP          := $(shell python3 flow/common/design_files.py $(DESIGN) top)
 RTL_FILES    := $(shell python3 flow/common/design_files.py $(DESIGN) files)
 LAYOUT_SDC   := constraints/$(LEVEL)_layout.sdc
 SDC_FILES    := $(wildcard constraints/$(LEVEL)*.sdc)
-COMMON_TCL   := flow/common/open.tcl flow/common/lefs.tcl flow/common/scan_swap.tcl
+COMMON_TCL   := flow/common/open.tcl flow/common/lefs.tcl flow/common/scan_swap.tcl flow/common/scan_chain.tcl \
+                flow/common/reports.tcl
 LEVEL_TCL    := $(wildcard flow/$(LEVEL)/settings.tcl)
 MACRO_VIEWS   = $(sort $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS_SS) $(FLOW_MACRO_LIBS_FF))
 
@@ -36,7 +37,7 @@ export FLOW_MACRO_LIBS_SS
 export FLOW_MACRO_LIBS_FF
 export FLOW_MACRO_LIBS_TT
 
-.PHONY: all synth floorplan pdn scan place abstract check picture clean FORCE
+.PHONY: all synth floorplan pdn scan place stitch cts groute route fill eco finish gds abstract check picture clean FORCE
 all: place
 
 # Synthesis
@@ -71,11 +72,33 @@ $(eval $(call stage,2,floorplan,$(BUILD)/1_synth.v))
 $(eval $(call stage,3,pdn,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage,4,scan,$(BUILD)/3_pdn.odb))
 $(eval $(call stage,5,place,$(BUILD)/4_scan.odb))
+$(eval $(call stage,6,stitch,$(BUILD)/5_place.odb))
+$(eval $(call stage,7,cts,$(BUILD)/6_stitch.odb))
+$(eval $(call stage,8,groute,$(BUILD)/7_cts.odb))
+$(eval $(call stage,9,route,$(BUILD)/8_groute.odb))
+$(eval $(call stage,10,fill,$(BUILD)/9_route.odb))
+$(eval $(call stage,11,eco,$(BUILD)/10_fill.odb))
+$(eval $(call stage,12,finish,$(BUILD)/11_eco.odb))
+
+# Layout stream: the final DEF with the cells' own layouts
+# The register files have no layout and stay black boxes with their pins.
+KLAYOUT         ?= klayout
+GDS_CELLS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeregfile_.*
+GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_MACRO_LEFS)
+
+$(BUILD)/12_finish.gds: $(BUILD)/12_finish.odb flow/common/gds.py
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(BUILD)/12_finish.def -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd output=$@ 2>&1 | tee $(BUILD)/logs/12_gds.log
+
+gds: $(BUILD)/12_finish.gds
 
 # Abstract for the level above: LEF and one timing view a corner
 # Each corner is written in a session of its own, because a session with
 # several corners gives every view the slow clock-to-output.
-ABSTRACT_FROM ?= $(BUILD)/5_place.odb
+ABSTRACT_FROM ?= $(BUILD)/12_finish.odb
 CORNERS       := SS FF TT
 
 $(BUILD)/stamps/abstract.stamp: $(ABSTRACT_FROM) FORCE
@@ -94,8 +117,11 @@ $(BUILD)/abstract/$(TOP)_%.lib: $(BUILD)/stamps/abstract.stamp
 
 abstract: $(BUILD)/abstract/$(TOP).lef $(foreach corner,$(CORNERS),$(BUILD)/abstract/$(TOP)_$(corner).lib)
 
-# Floorplan and scan targets of the placed level, by its own script
-CHECK_FROM ?= $(BUILD)/5_place.def
+# A stage writes its DEF beside its database
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+# Floorplan and scan targets of the placed and stitched level, by its own script
+CHECK_FROM ?= $(BUILD)/6_stitch.def
 check: $(CHECK_FROM)
 	FLOW_INPUT=$(CHECK_FROM) $(VIEW_RUN) flow/$(LEVEL)/check.tcl
 

@@ -4,8 +4,8 @@ design = "designs/voqs_slice.json"
 
 [files]
 synth = "build/voqs_slice/1_synth.v"
-def = "build/voqs_slice/8_finish.def"
-gds = "build/voqs_slice/8_finish.gds"
+def = "build/voqs_slice/12_finish.def"
+gds = "build/voqs_slice/12_finish.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

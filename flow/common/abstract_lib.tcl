@@ -6,10 +6,18 @@ source flow/common/open.tcl
 
 set corner $::env(FLOW_CORNER)
 read_db $::env(FLOW_INPUT)
+source $platform/setRC.tcl
+
+# Time a routed level on its extracted wires and built tree, else on estimates
+set spef [file rootname $::env(FLOW_INPUT)].spef
+set ::clock_tree_built [file exists $spef]
 set ::timing_view 1
 read_sdc constraints/$::env(FLOW_LEVEL)_func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name ${top}_$corner $::env(FLOW_OUTPUT)
 puts "abstract: wrote $::env(FLOW_OUTPUT)"

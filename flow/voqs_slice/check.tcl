@@ -200,6 +200,100 @@ foreach inst [$block getInsts] {
 verdict [expr {$enable_port ne "NULL" && $stray_enables == 0}] \
   "every scan enable driven by scan_en ($stray_enables not)"
 
+# Trace the scan chains from scan_in to scan_out
+# A chain may pass buffers and inverters between flops, and every flop
+# inverts (QN), so each chain's parity is counted. The chains must hold every
+# scan flop, differ in length by at most one percent, and not end on a
+# synchronizer's first stage.
+proc chain_step {net} {
+  set found {}
+  set inversions {}
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net parity
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found port:[$bterm getName]
+        lappend inversions $parity
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found $inst
+        lappend inversions $parity
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {$parity ^ ($kind in {INV CKINV})}]]
+        }
+      }
+    }
+  }
+  list $found $inversions
+}
+
+set chain_lengths {}
+set chained 0
+foreach chain {0 1} {
+  set in_port [$block findBTerm scan_in\[$chain\]]
+  set net [expr {$in_port eq "NULL" ? "NULL" : [$in_port getNet]}]
+  set length 0
+  set parity 0
+  set fault ""
+  set last ""
+  array unset seen
+  while {$fault eq ""} {
+    if {$net eq "NULL"} {
+      set fault "open after $length flops"
+      break
+    }
+    lassign [chain_step $net] found inversions
+    if {[llength $found] != 1} {
+      set fault "[llength $found] loads after $length flops ([lrange $found 0 2])"
+      break
+    }
+    set parity [expr {$parity ^ [lindex $inversions 0]}]
+    set next [lindex $found 0]
+    if {[string match port:* $next]} {
+      if {$next ne "port:scan_out\[$chain\]"} {
+        set fault "ends on [string range $next 5 end]"
+      }
+      break
+    }
+    if {[info exists seen($next)]} {
+      set fault "loops at [$next getName]"
+      break
+    }
+    set seen($next) 1
+    incr length
+    set parity [expr {!$parity}]
+    set last [$next getName]
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$fault eq "" && [string match *sync* $last]} {
+    set fault "ends on the synchronizer stage $last"
+  }
+  if {$fault eq ""} {
+    set text "$length flops, [expr {$parity ? "inverting" : "not inverting"}]"
+  } else {
+    set text "broken: $fault"
+  }
+  verdict [expr {$fault eq ""}] "chain $chain from scan_in\[$chain\] to scan_out\[$chain\], $text"
+  lappend chain_lengths $length
+  incr chained $length
+}
+verdict [expr {$chained == $scan_flops}] "every scan flop on a chain ($chained of $scan_flops)"
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+verdict [expr {$longest - [tcl::mathfunc::min {*}$chain_lengths] <= max(1, $longest / 100)}] \
+  "chains balanced ([join $chain_lengths { and }] flops)"
+
 if {$failures > 0} {
   puts "check: $failures targets missed in $layout"
   exit 1

@@ -76,7 +76,7 @@ if {[lsort [array names columns]] ne {0,inner 0,outer 1,inner 1,outer}} {
   error "expected two pipelines of two macro columns, found [lsort [array names columns]]"
 }
 set macro_width [expr {double([[[lindex $columns(0,outer) 0] getMaster] getWidth]) / $dbu}]
-set inner_west [expr {floor(($center - $macro_width) / $site_width) * $site_width}]
+set inner_west [expr {floor(($center - $macro_width - $inner_column_gap) / $site_width) * $site_width}]
 set inner_east [expr {ceil($center / $site_width) * $site_width}]
 set outer_east [expr {floor(($core_right - $macro_width) / $site_width) * $site_width}]
 

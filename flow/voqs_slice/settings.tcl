@@ -15,6 +15,11 @@ set macro_gap    0.54
 set macro_halo_x 1.0
 set macro_halo_y 0.54
 
+# The inner columns stand 0.35 um apart, because the west one's pins then
+# clear the M5 strap pair by 0.44 um. At 0.17 um the router left some 650
+# violations along that pin edge.
+set inner_column_gap 0.35
+
 # Pins in the middle of the north edge, which faces the spine
 set pin_span   56.0
 set pin_layers {M3 M5}
@@ -26,3 +31,32 @@ set clock_layers  M4-M6
 # Placement
 set place_density 0.70
 set tap_distance  25
+
+# Scan chains
+# Bands of about 2.4 um balance each band's climb against the sideways steps
+# inside it, for some 3,900 flops over a 49 x 146 um half of the core.
+set scan_band_width 2.4
+
+# Clock tree
+# The register files are clocked ahead of the flops to cover most of their
+# 50 ps hold, at the cost of that much setup into them.
+set clock_max_skew      20
+set macro_clock_advance 60
+
+# Timing repair
+# Hold is repaired 5 ps past zero, because the top's flat timing reads hold
+# inside a block a few ps worse than the block does alone.
+set hold_margin 5
+set macro_clock_buffers {
+  BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+}
+
+# Fill
+# Plain fillers of every flavour, because a gap takes the flavour of its
+# neighbours, and decap cells placed after routing can break spacing to the
+# wires.
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
