@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS for setup and at FF
+for hold unless the row says otherwise. Placement rows use ideal clocks and
+estimated wires. Routed rows use extracted wires.
+
+=====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
+record                 level   commit    stage      setup WNS   TNS    worst hold   overflow  router DRC  area
+=====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
+slice_sizing           slice   <2a2be3c  synthesis  +2 ps est.  n/a    n/a          n/a       n/a         40,028 cells
+slice_placement        slice   d406721   place      0 (+33 ps)  0      +1.4 ps      n/a       n/a         65.1%
+slice_clock_tree       slice   efe6e1f   cts        0 (+21 ps)  0      +7.3 ps      n/a       n/a         9,345 um2
+slice_route            slice   efe6e1f   finish     0 (+18 ps)  0      +10.3 ps     0         0           9,391 um2, 66.3%
+=====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
