@@ -141,6 +141,8 @@ module voqs_top_tb;
 
   logic [31:0] grant_pending [4][$];
   logic [31:0] backlog_pending [4][$];
+  longint      grant_taken [4];
+  longint      backlog_taken [4];
   bit          busy [QUEUES];
   int          busy_count;
   logic [3:0]  deq_ready_mask = 4'hF;
@@ -255,6 +257,7 @@ module voqs_top_tb;
     for (int k = 0; k < 4; k++)
       if (grant_valid[k] && grant_ready[k] === 1'b1) begin
         item = grant_data[32*k +: 32];
+        grant_taken[k]++;
         if (grant_pending[k].size() != 0)
           void'(grant_pending[k].pop_front());
         if (!discard && rst_n) begin
@@ -268,6 +271,7 @@ module voqs_top_tb;
     for (int k = 0; k < 4; k++)
       if (backlog_valid[k] && backlog_ready[k] === 1'b1) begin
         item = backlog_data[32*k +: 32];
+        backlog_taken[k]++;
         if (backlog_pending[k].size() != 0)
           void'(backlog_pending[k].pop_front());
         if (!discard && rst_n)
@@ -465,6 +469,25 @@ module voqs_top_tb;
       if (grant_pending[k].size() != 0 || backlog_pending[k].size() != 0)
         return 0;
     return 1;
+  endfunction
+
+  function automatic int queued_grants();
+    int total = 0;
+    for (int k = 0; k < 4; k++)
+      total += grant_pending[k].size();
+    return total;
+  endfunction
+
+  // Items waiting on the fullest lane of either bus
+  function automatic int longest_lane();
+    int longest = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (grant_pending[k].size() > longest)
+        longest = grant_pending[k].size();
+      if (backlog_pending[k].size() > longest)
+        longest = backlog_pending[k].size();
+    end
+    return longest;
   endfunction
 
   // Mark a queue as waiting for its command
@@ -1462,6 +1485,13 @@ module voqs_top_tb;
     longint least;
     longint most;
     longint expected;
+    longint port_least = -1;
+    longint port_most = 0;
+    longint grant_marks[4];
+    longint backlog_marks[4];
+    longint primed;
+    longint settled;
+    int     queue;
     int     ports[$];
     longint rates[$];
 
@@ -1475,14 +1505,44 @@ module voqs_top_tb;
     end
     write_rates(ports, rates);
 
+    // Prime the queues with the pipeline changing fastest, then the port, then
+    // the class. In queue order all four lanes would feed one pipeline at a
+    // time, and its grants to one port would each wait out the port hazard.
     $display("[%0d] classes: backlog all %0d queues, %0d cycles a command on every port", cycle, QUEUES, cost);
     refill_credit = credit;
-    for (int q = 0; q < QUEUES; q++) begin
-      offer_grant(q, credit, q % 4);
-      offer_update(q, (q + 1) % 4);
+    for (int k = 0; k < 4; k++) begin
+      grant_marks[k] = grant_taken[k] + grant_pending[k].size();
+      backlog_marks[k] = backlog_taken[k] + backlog_pending[k].size();
+    end
+    for (int i = 0; i < QUEUES; i++) begin
+      queue = (i % 16) << 9 | ((i / 16) % 64) << 3 | i / 1024;
+      offer_grant(queue, credit, i % 4);
+      offer_update(queue, (i + 1) % 4);
+      grant_marks[i % 4]++;
+      backlog_marks[(i + 1) % 4]++;
     end
     refill_on = 1;
-    wait_cycles(QUEUES / 4 + int'(cost));
+
+    // Wait for the pins to take the priming
+    primed = cycle;
+    for (int k = 0; k < 4; k++)
+      while ((grant_taken[k] < grant_marks[k] || backlog_taken[k] < backlog_marks[k]) && cycle - primed < 20000)
+        @(posedge clk);
+    $display("[%0d] classes: priming taken in %0d cycles, %0d refill grants queued behind it", cycle,
+             cycle - primed, queued_grants());
+    if (cycle - primed >= 20000)
+      fail($sformatf("classes: priming not taken after %0d cycles", cycle - primed));
+
+    // Open the window once a refill waits less than a cost on its lane. The
+    // refills of commands decided during the priming queue behind it, and a
+    // class whose refill comes late can miss its turn.
+    settled = cycle;
+    while (longest_lane() > cost && cycle - settled < 20000)
+      @(posedge clk);
+    $display("[%0d] classes: refills within a cost after %0d cycles", cycle, cycle - settled);
+    if (cycle - settled >= 20000)
+      fail($sformatf("classes: %0d refills still queued after %0d cycles", queued_grants(), cycle - settled));
+    wait_cycles(int'(cost));
 
     for (int q = 0; q < QUEUES; q++)
       start_served[q] = model.served[q];
@@ -1502,11 +1562,16 @@ module voqs_top_tb;
         if (served > most)
           most = served;
       end
+      if (port_least < 0 || count < port_least)
+        port_least = count;
+      if (count > port_most)
+        port_most = count;
       if (count < expected - 1 || count > expected + 1)
         fail($sformatf("port %0d: %0d commands in %0d cycles, its rate gives %0d", p, count, window, expected));
       if (most - least > 1)
         fail($sformatf("port %0d: class shares from %0d to %0d commands", p, least, most));
     end
+    $display("[%0d] classes: %0d to %0d commands a port, %0d expected", cycle, port_least, port_most, expected);
     drain_and_check();
   endtask
 
