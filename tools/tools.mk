@@ -16,3 +16,9 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads
 
 SIM_RUN     = $(SIM) sim
 EQCHECK_RUN = $(EQCHECK) --config
+
+# Simulation of a file list by the project's checks
+# The checks fill in {files}, {top} and {seed}. Netlists add the second
+# variable, which turns the cells' specify blocks off.
+SIM_CHECK_RUN     = $(SIM) sim -f {files} --top {top} --seed {seed}
+SIM_NETLIST_FLAGS = -nospecify
