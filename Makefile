@@ -95,6 +95,20 @@ $(BUILD)/12_finish.gds: $(BUILD)/12_finish.odb flow/common/gds.py
 
 gds: $(BUILD)/12_finish.gds
 
+# Hardened blocks' layouts, which a level's config.mk names in GDS_BLOCKS
+$(BUILD)/12_finish.gds: GDS_CELLS += $(GDS_BLOCKS)
+$(BUILD)/12_finish.gds: $(GDS_BLOCKS)
+
+# Shift clock group arrivals of a level, one corner a session
+.PHONY: groups
+GROUPS_FROM ?= $(BUILD)/12_finish.odb
+groups: $(GROUPS_FROM)
+	@mkdir -p $(BUILD)/reports
+	status=0; for corner in SS FF; do \
+	  FLOW_INPUT=$(GROUPS_FROM) FLOW_CORNER=$$corner $(PNR_RUN) flow/$(LEVEL)/shift_groups.tcl 2>&1 \
+	    | tee $(BUILD)/reports/groups_$$corner.txt | grep '^groups:' || status=1; \
+	done; exit $$status
+
 # Abstract for the level above: LEF and one timing view a corner
 # Each corner is written in a session of its own, because a session with
 # several corners gives every view the slow clock-to-output.
@@ -136,3 +150,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include flow/checks.mk
