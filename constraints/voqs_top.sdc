@@ -86,14 +86,37 @@ set scan_out     [get_ports scan_out*]
 
 if {$voqs_mode eq "shift"} {
   # Shift-mode ports
-  # The tester changes every input late in the shift cycle, after group 3
-  # has sampled, and reads scan_out in the first fifth of the next cycle.
+  # The tester changes every other input late in the shift cycle, after
+  # group 3 has sampled, and reads scan_out in the first fifth of the next
+  # cycle.
   set tester [list -clock scan_clk]
-  set shift_in [concat $grant_in $backlog_in $deq_in $ahb_in $scan_data_in]
+  set shift_in [concat $grant_in $backlog_in $deq_in $ahb_in]
   set_input_delay {*}$tester -max 4300 $shift_in
   set_input_delay {*}$tester -min 3900 $shift_in
+
+  # Drive each chain's input half a period after its group's edge
+  # Chain k starts in slice k/2, whose group is (k/2) mod 4, so the bit is
+  # held for a whole period around the edge that takes it. The timer pairs
+  # the edges before the group delays, which it counts as latency, so the
+  # drive time of groups 2 and 3 is given past the period, not wrapped.
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set group [expr {($chain / 2) % 4}]
+    set drive [expr {2500 + 1250 * $group}]
+    set_input_delay {*}$tester -max $drive [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$tester -min $drive [get_ports "scan_in\[$chain\]"]
+  }
   set_output_delay {*}$tester -max 1000 [concat $core_out $ahb_out $scan_out]
   set_output_delay {*}$tester -min 0 [concat $core_out $ahb_out $scan_out]
+
+  # Shift captures scan inputs alone
+  # With scan_en high every register loads its SI pin, so nothing is
+  # captured at a D pin of the top's scan flops. A slice's view times the D
+  # pins of its port registers at its functional inputs, which are not
+  # captured either. These paths cross groups a quarter period apart and
+  # would otherwise show setup and hold misses of whole quarter periods.
+  set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
+  set slices [get_cells -filter "ref_name == voqs_slice" *]
+  set_false_path -to [get_pins -of_objects $slices -filter "direction == input && name !~ scan_in* && name != clk"]
 } else {
   # Credit grants, west edge
   set outside [at_mean_arrival clk]

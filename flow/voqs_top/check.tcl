@@ -8,6 +8,7 @@ set aspect_tolerance 0.05
 set channel_limit 12.0
 set top_layer M7
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+set scan_enable_fanout 64
 
 set failures 0
 proc verdict {ok text} {
@@ -242,6 +243,75 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$pins > 0 && [llength $wrong] == 0}] \
   "grants west, backlog and dequeue east, the rest north ([llength $wrong] of $pins misplaced: [lrange $wrong 0 4])"
 verdict [expr {[llength $high] == 0}] "pins at or below $top_layer ([lrange $high 0 4])"
+
+# Trace each chain back from its scan_out pin
+# Chain i must run through top scan flops alone, on their SI pins, back to
+# scan_out[i mod 2] of slice i/2, and must not end on a synchronizer stage.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops 0
+  set last_flop ""
+  set reached ""
+  while {$net ne "NULL" && [llength [$net getITerms]] < 1000} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "voqs_slice"} {
+      set reached "[$inst getName]/[[$driver getMTerm] getName]"
+      break
+    } elseif {[string match SDF* $master]} {
+      if {$flops == 0} {
+        set last_flop [$inst getName]
+      }
+      incr flops
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  set wanted "g_slice\\\[[expr {$chain / 2}]\\\].u_slice/scan_out\[[expr {$chain % 2}]\]"
+  verdict [expr {$reached eq $wanted && $flops > 0 && ![string match *sync* $last_flop]}] \
+    "chain $chain from $wanted through $flops top flops to scan_out\[$chain\], last $last_flop"
+}
+
+# Check the scan enable tree
+# No net of it may carry more than a buffer tree's fanout.
+set widest 0
+set frontier [list [[$block findBTerm scan_en] getNet]]
+set levels 0
+while {[llength $frontier] > 0 && $levels < 64} {
+  set next {}
+  foreach net $frontier {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set frontier $next
+  incr levels
+}
+verdict [expr {$widest <= $scan_enable_fanout}] \
+  "scan_en tree of $levels levels, at most $widest loads a net (limit $scan_enable_fanout)"
 
 if {$failures > 0} {
   puts "check: $failures targets missed in $layout"

@@ -14,3 +14,9 @@ BLACKBOXES := voqs_slice
 
 # The top's floorplan targets differ from the slice's
 CHECK_TCL := flow/voqs_top/check.tcl
+
+# Thread count, pinned because the placer's result depends on it
+THREADS := 6
+
+# The slice's routed layout goes into the top's stream
+GDS_BLOCKS := build/voqs_slice/12_finish.gds

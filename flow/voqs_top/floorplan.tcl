@@ -37,9 +37,10 @@ puts "floorplan: die $die_width x $die_height um, spine from y $spine_bottom to 
 # Place the slices
 # Slice s stands in column s mod 4, so each column is one shift group. The
 # top row is mirrored so that every port edge faces the spine. Columns are
-# spread evenly over the core on the M5 pitch, so the slices' pins stay on
-# the top's tracks.
-set track 0.048
+# spread evenly over the core on a grid of 0.144 um, the common multiple of
+# the M3 and M5 pitches, so the slices' pins on both layers stay on the
+# top's tracks.
+set track 0.144
 set first_x [expr {ceil($core_left / $track) * $track}]
 set last_x [expr {floor(($core_right - $slice_width) / $track) * $track}]
 set slices 0
@@ -124,7 +125,17 @@ set_io_pin_constraint -region top:[expr {$center - 4}]-[expr {$center + 4}] \
 set_io_pin_constraint -region top:$north_start-[expr {$center - 5}] \
   -pin_names [get_ports {fab_clk fab_rst_n ahb_*}]
 set_io_pin_constraint -region top:[expr {$center + 5}]-$north_end \
-  -pin_names [get_ports {scan_clk test_mode scan_en scan_in* scan_out*}]
+  -pin_names [get_ports {scan_clk test_mode scan_en}]
+
+# Put each chain's pins above its slice's column
+# Chain k starts in slice k/2, and its top segment lies in the spine strip
+# nearest that slice. scan_in is timed at speed too, so its wire down to the
+# slice must not cross half the die as well.
+for {set chain 0} {$chain < 16} {incr chain} {
+  set column [lindex $columns [expr {($chain / 2) % 4}]]
+  set_io_pin_constraint -region top:[expr {$column + 10}]-[expr {$column + $slice_width - 10}] \
+    -pin_names [get_ports "scan_in\\\[$chain\\\] scan_out\\\[$chain\\\]"]
+}
 place_pins -hor_layers $side_layers -ver_layers $north_layers -min_distance 0.192
 
 report_design_area

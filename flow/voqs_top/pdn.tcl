@@ -24,6 +24,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Keep M5 and M6 out of the channels while the grid is built
 # The slices already block those layers over themselves, so these bars leave
 # the M5 and M6 straps in the spine alone.
+set slice_master [[ord::get_db] findMaster voqs_slice]
 set spine_bottom 1e9
 set spine_top -1e9
 set columns {}
@@ -41,14 +42,50 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -unique -integer -index 0 $columns]
 set core [$block getCoreArea]
+
+# Stop the bars two rows short of the spine
+# The spine's outer rails lie on the slices' edges, and their M2 to M5 vias
+# need the M5 straps to reach a little past the rail into the channel.
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set bars {}
 foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
-  foreach {bottom top} [list [$core yMin] $spine_bottom $spine_top [$core yMax]] {
+  foreach {bottom top} [list [$core yMin] [expr {$spine_bottom - $reach}] \
+                          [expr {$spine_top + $reach}] [$core yMax]] {
     foreach name {M5 M6} {
       lappend bars [odb::dbObstruction_create $block [$tech findLayer $name] \
         [lindex $west 1] $bottom [lindex $east 0] $top]
     }
   }
+}
+
+# Keep the spine's M5 straps back from the slices' pins
+# The pins on the port edge take their wires on M5 straight down into the
+# slice, and a strap that ends on the edge above a pin shuts it in. The bars
+# cover only the pin span, so the rails there still reach the straps beside.
+set pin_left 1e9
+set pin_right -1e9
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set pin_left [expr {min($pin_left, [$box xMin])}]
+  set pin_right [expr {max($pin_right, [$box xMax])}]
+}
+set pin_reach [expr {round($pin_clearance * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice_master} {
+    continue
+  }
+  set x [[$inst getBBox] xMin]
+  if {[$inst getOrient] eq "R0"} {
+    set edge_box [list $spine_bottom [expr {$spine_bottom + $pin_reach}]]
+  } else {
+    set edge_box [list [expr {$spine_top - $pin_reach}] $spine_top]
+  }
+  lappend bars [odb::dbObstruction_create $block [$tech findLayer M5] \
+    [expr {$x + $pin_left - $pin_reach}] [lindex $edge_box 0] \
+    [expr {$x + $pin_right + $pin_reach}] [lindex $edge_box 1]]
 }
 
 # Spine and die grid

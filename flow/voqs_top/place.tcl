@@ -8,6 +8,17 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep the shift clock cells as they are
+# The delay chains set the stagger of the shift groups, and in this mode
+# the timer sees them and the group muxes as data paths that repair would
+# remove or resize.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_test_controller.u_delay_* [$inst getName]]
+      || [string match u_test_controller.*_mux.u_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Buffer every port next to its pin
 buffer_ports -inputs -outputs
 
