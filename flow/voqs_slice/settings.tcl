@@ -60,3 +60,19 @@ set fill_cells {}
 foreach flavour {R L SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# Power grid
+# Core pairs of M5 straps come every 2.864 um, a pitch at which one offset
+# puts a pair within 0.35 um of each of the four row ends beside the macros.
+set core_strap_width    0.12
+set core_strap_spacing  0.072
+set core_strap_pitch    2.864
+set strap_end_clearance 0.03
+
+# Register files draw about 8 mW each, so three pairs of wide straps are
+# centred on each, and take the kit's wide M4 to M5 via. Straps of 0.12 um
+# get two cuts a rail and left the shaper at 3.2 mV even at 1.6 um.
+set macro_strap_width          0.216
+set macro_strap_spacing        0.072
+set macro_strap_pitch          2.4
+set macro_strap_edge_clearance 0.6
