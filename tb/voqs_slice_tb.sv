@@ -11,6 +11,7 @@ module voqs_slice_tb;
   localparam int INGRESS_CREDITS = 16;
   localparam int MERGE_CREDITS = 8;
   localparam int BURST_LIMIT = 95;
+  localparam int BIST_MIN_CYCLES = 256;
 
   real  period_ns = 0.851;
   logic clk = 0;
@@ -80,7 +81,7 @@ module voqs_slice_tb;
   voqs_model model;
   string     test_name;
   int        seed;
-  longint    cycle;
+  longint    cycle = 0;
   longint    watchdog_cycles = 120000;
   bit        time_running;
 
@@ -102,13 +103,18 @@ module voqs_slice_tb;
 
   logic [31:0] grant_pending [2][$];
   logic [31:0] backlog_pending [2][$];
-  int          grant_credits [2];
-  int          backlog_credits [2];
+  int          grant_credits [2] = '{INGRESS_CREDITS, INGRESS_CREDITS};
+  int          backlog_credits [2] = '{INGRESS_CREDITS, INGRESS_CREDITS};
   logic [47:0] merge_fifo [2][$];
   int          merge_drain_percent = 100;
-  longint      total_commands;
-  longint      last_command_cycle;
-  longint      pipeline_commands [2];
+  longint      total_commands = 0;
+  longint      last_command_cycle = 0;
+  longint      pipeline_commands [2] = '{0, 0};
+
+  // Reset tracking, in clk edges since rst_n fell
+  localparam int RESET_EDGES = 4;
+  int          reset_edges = 0;
+  bit          outputs_live = 0;
 
   function automatic int local_queue(int port, int class_id);
     return SLICE_ID * 1024 + port * CLASSES + class_id;
@@ -137,8 +143,23 @@ module voqs_slice_tb;
     if (time_running)
       time_now <= time_now + 1;
 
+    // Judge no output until the reset has acted. The outputs keep their
+    // power-up contents for three edges after rst_n falls, and the slice's
+    // own input register adds a fourth.
+    if (rst_n !== 1'b1)
+      reset_edges++;
+    else
+      reset_edges = 0;
+    if (reset_edges > RESET_EDGES) begin
+      outputs_live = 1;
+      if (deq_valid !== 2'b00 || slice_ready !== 1'b0)
+        fail($sformatf("cycle %0d: in reset deq_valid %b slice_ready %b", cycle, deq_valid, slice_ready));
+    end
+
     // Credits back from the ingress FIFOs
     for (int p = 0; p < 2; p++) begin
+      if (!outputs_live)
+        continue;
       grant_credits[p] += int'(grant_credit[2*p]) + int'(grant_credit[2*p+1]);
       backlog_credits[p] += int'(backlog_credit[2*p]) + int'(backlog_credit[2*p+1]);
       if (grant_credits[p] > INGRESS_CREDITS || backlog_credits[p] > INGRESS_CREDITS)
@@ -148,7 +169,7 @@ module voqs_slice_tb;
     // Commands into the merge FIFOs, one taken a cycle
     deq_credit <= 2'b00;
     for (int p = 0; p < 2; p++) begin
-      if (deq_valid[p] === 1'b1) begin
+      if (outputs_live && deq_valid[p] === 1'b1) begin
         command = deq_data[48*p +: 48];
         if (((command[47:35] >> 9) & 1) != p || (command[47:35] >> 10) != SLICE_ID)
           fail($sformatf("cycle %0d: pipeline %0d gave a command for queue %0d", cycle, p, command[47:35]));
@@ -460,11 +481,60 @@ module voqs_slice_tb;
     latency = model.served[queue] == served ? -1 : cycle - start;
   endtask
 
+  // Request BIST, start it once the slice is drained, and wait for the result
+  task automatic run_bist(bit done_before, output longint duration);
+    longint start;
+    longint request_time;
+    request_time = time_now;
+    bist_req = 1;
+    while (!lanes_empty())
+      @(posedge clk);
+    start = cycle;
+    while (slice_idle !== 1'b1 && cycle - start < 2000)
+      @(posedge clk);
+    if (slice_idle !== 1'b1)
+      fail("bist: slice never idle");
+    while (merge_fifo[0].size() != 0 || merge_fifo[1].size() != 0)
+      @(posedge clk);
+
+    // Check bist_done holds until the start pulse
+    for (int wait_count = 0; wait_count < 20; wait_count++) begin
+      @(negedge clk);
+      if (bist_done !== done_before)
+        fail($sformatf("bist: bist_done %b before bist_start, expected %b", bist_done, done_before));
+    end
+    bist_start = 1;
+    @(negedge clk);
+    bist_start = 0;
+    start = cycle;
+    while (bist_done !== 1'b0 && cycle - start < 4)
+      @(posedge clk);
+    if (bist_done !== 1'b0)
+      fail("bist: bist_start did not clear bist_done");
+    while (bist_done !== 1'b1 && cycle - start < 4000)
+      @(posedge clk);
+    duration = cycle - start;
+
+    // Check the March test and sweep took their time
+    if (bist_done !== 1'b1)
+      fail("bist: not done in 4000 cycles");
+    else if (duration < BIST_MIN_CYCLES)
+      fail($sformatf("bist: done after %0d cycles, too soon for March C- and the sweep", duration));
+    else if (bist_fail !== 10'b0)
+      fail($sformatf("bist: fail bits %b", bist_fail));
+    $display("[%0d] bist: done after %0d cycles, fail %b", cycle, duration, bist_fail);
+    bist_req = 0;
+    wait_slice_ready();
+    model.clear(cycle);
+    model.sweep_ports(request_time);
+  endtask
+
   // Memory BIST from the top's request
   task automatic test_bist();
     longint start;
     longint latency;
-    longint request_time;
+    longint first_cycles;
+    longint second_cycles;
     int     stale_port = 101;
     reset_slice();
     write_all_rates(0, 4);
@@ -481,33 +551,7 @@ module voqs_slice_tb;
     wait_cycles(30);
 
     $display("[%0d] bist: request with traffic in flight", cycle);
-    request_time = time_now;
-    bist_req = 1;
-    while (!lanes_empty())
-      @(posedge clk);
-    start = cycle;
-    while (slice_idle !== 1'b1 && cycle - start < 2000)
-      @(posedge clk);
-    if (slice_idle !== 1'b1)
-      fail("bist: slice never idle");
-    while (merge_fifo[0].size() != 0 || merge_fifo[1].size() != 0)
-      @(posedge clk);
-    @(negedge clk);
-    bist_start = 1;
-    @(negedge clk);
-    bist_start = 0;
-    start = cycle;
-    while (bist_done !== 1'b1 && cycle - start < 4000)
-      @(posedge clk);
-    if (bist_done !== 1'b1)
-      fail("bist: not done in 4000 cycles");
-    else if (bist_fail !== 10'b0)
-      fail($sformatf("bist: fail bits %b", bist_fail));
-    $display("[%0d] bist: done after %0d cycles, fail %b", cycle, cycle - start, bist_fail);
-    bist_req = 0;
-    wait_slice_ready();
-    model.clear(cycle);
-    model.sweep_ports(request_time);
+    run_bist(0, first_cycles);
 
     // Rates are invalid until written again
     for (int port = 0; port < 4; port++) begin
@@ -532,6 +576,14 @@ module voqs_slice_tb;
     else
       $display("[%0d] bist: port %0d served %0d cycles after its grant", cycle, stale_port, latency);
     drain_and_check();
+    if (bist_fail !== 10'b0)
+      fail($sformatf("bist: result not held, bist_fail %b", bist_fail));
+
+    // Run a second BIST, which must repeat the whole March test
+    $display("[%0d] bist: second run", cycle);
+    run_bist(1, second_cycles);
+    if (second_cycles != first_cycles)
+      fail($sformatf("bist: second run took %0d cycles, the first %0d", second_cycles, first_cycles));
   endtask
 
   // ---------------------------------------------------------------

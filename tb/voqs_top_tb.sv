@@ -105,7 +105,7 @@ module voqs_top_tb;
   voqs_model model;
   string     test_name;
   int        seed;
-  longint    cycle;
+  longint    cycle = 0;
   longint    watchdog_cycles;
 
   // Generate the clocks
@@ -149,9 +149,10 @@ module voqs_top_tb;
   int          deq_ready_percent = 100;
 
   // Reset tracking, in clk edges since the pin fell or rose
-  int          reset_edges;
+  int          reset_edges = 0;
   longint      release_cycle = -1;
-  bit          reset_seen;
+  bit          reset_seen = 0;
+  bit          reset_acted = 0;
   int          discard_edges = 3;
 
   // Measurement
@@ -159,8 +160,8 @@ module voqs_top_tb;
   longint      window_end;
   longint      window_commands;
   longint      slice_commands [8];
-  longint      total_commands;
-  longint      last_command_cycle;
+  longint      total_commands = 0;
+  longint      last_command_cycle = 0;
 
   // Latency watch
   int          watch_queue = -1;
@@ -173,11 +174,11 @@ module voqs_top_tb;
   logic [191:0] deq_stalled_data;
 
   // Closed loop: a new grant and update for every command
-  bit          refill_on;
+  bit          refill_on = 0;
   longint      refill_credit = 256;
 
   // Late-command bound for the directed runs, 0 when off
-  longint      late_bound;
+  longint      late_bound = 0;
   longint      late_failures;
 
   function automatic void fail(string message);
@@ -290,7 +291,8 @@ module voqs_top_tb;
         fail($sformatf("cycle %0d: dequeue lane %0d dropped or changed a command before it was taken", cycle, k));
       deq_stalled[k] = deq_valid[k] === 1'b1 && deq_ready[k] !== 1'b1;
       deq_stalled_data[48*k +: 48] = command;
-      if (deq_valid[k] === 1'b1 && deq_ready[k] === 1'b1) begin
+      // Commands before the first reset has acted come from power-up contents
+      if (reset_acted && deq_valid[k] === 1'b1 && deq_ready[k] === 1'b1) begin
         queue = int'(command[47:35]);
         hold_command(command);
         if (busy[queue]) begin
@@ -313,6 +315,7 @@ module voqs_top_tb;
 
     // Clear the model once the reset has reached every register
     if (!rst_n && reset_edges == discard_edges + 1) begin
+      reset_acted = 1;
       release_commands(1);
       model.clear(cycle);
       clear_traffic();
