@@ -245,13 +245,24 @@ if {$routed} {
       }
       set report $build/reports/${router_stage}_drc.rpt
       set log $build/logs/$router_stage.log
-      if {![file exists $report] || ![file exists $log]} {
-        lappend faults "no DRC report or log for $router_stage"
+      if {![file exists $log]} {
+        lappend faults "no log for $router_stage"
         continue
       }
       set channel [open $log]
-      set finished [regexp {DRT-0198} [read $channel]]
+      set text [read $channel]
       close $channel
+      set finished [regexp {DRT-0198} $text]
+
+      # Count no report for an ECO stage that changed nothing and routed nothing
+      if {[regexp {eco: no change} $text] && ![regexp {DRT-0194} $text]} {
+        lappend notes "$router_stage unchanged"
+        continue
+      }
+      if {![file exists $report]} {
+        lappend faults "no DRC report for $router_stage"
+        continue
+      }
       set channel [open $report]
       set count 0
       set unread 0

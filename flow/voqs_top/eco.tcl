@@ -78,6 +78,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   filler_placement $fill_cells
   global_connect
   check_placement
+} else {
+  puts "eco: no change, the routed top is kept"
 }
 
 write_db $::env(FLOW_OUTPUT).odb
