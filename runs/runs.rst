@@ -12,4 +12,6 @@ slice_sizing           slice   <2a2be3c  synthesis  +2 ps est.  n/a    n/a      
 slice_placement        slice   d406721   place      0 (+33 ps)  0      +1.4 ps      n/a       n/a         65.1%
 slice_clock_tree       slice   efe6e1f   cts        0 (+21 ps)  0      +7.3 ps      n/a       n/a         9,345 um2
 slice_route            slice   efe6e1f   finish     0 (+18 ps)  0      +10.3 ps     0         0           9,391 um2, 66.3%
+slice_grid             slice   9bcf705   finish     0 (+22 ps)  0      +10.1 ps     0         0           drop 0.278%
+top_route              top     f98eeb9   finish     0 (+16 ps)  0      +6.0 ps      0         0           125,370 um2
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
