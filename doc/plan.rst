@@ -584,8 +584,10 @@ keep-out                     x 84 to 124, y 155 to 195
 The grant ingress sits at the west end of the spine and the backlog ingress
 and the merge at its east end, next to their pins. The register block, the
 time base and the test controller sit in the spine below the channel between
-columns 1 and 2, and the AHB and test pins are on the north edge above that
-channel.
+columns 1 and 2, and the AHB pins are on the north edge above that channel.
+Each chain's ``scan_in`` and ``scan_out`` pins are on the north edge above its
+slice's column, which keeps the at-speed path from the pin to the slice
+within one period.
 
 Keep-out
 --------
@@ -647,10 +649,11 @@ Shift clock groups
 ------------------
 
 In shift, ``scan_clk`` reaches the four groups through delay chains of 0,
-1.25, 2.5 and 3.75 ns, set at SS. A chain step is about 19 HB4xp67 cells
-(67 ps each at SS). At FF the cell takes about 34 ps, so the FF stagger is
-about 0.63 ns a step, and the project's script reports it beside the SS
-figure. The specification's limits are a step of 1.25 ns within 15% at SS and
+1.25, 2.5 and 3.75 ns, set at SS. A chain step is 19, 19 and 18 HB4xp67
+cells. With the late derate a cell takes about 88 ps at SS in RVT and 65 ps
+in LVT, so the clock tree stage sets each cell's flavour to bring every step
+to 1.25 ns. At FF a step is about 0.54 to 0.59 of that, and the project's
+script reports it beside the SS figure. The specification's limits are a step of 1.25 ns within 15% at SS and
 at most 120 ps of skew inside a group.
 
 Scan chains cross only from a later group into an earlier one. A crossing from
