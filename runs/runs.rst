@@ -14,4 +14,6 @@ slice_clock_tree       slice   efe6e1f   cts        0 (+21 ps)  0      +7.3 ps  
 slice_route            slice   efe6e1f   finish     0 (+18 ps)  0      +10.3 ps     0         0           9,391 um2, 66.3%
 slice_grid             slice   9bcf705   finish     0 (+22 ps)  0      +10.1 ps     0         0           drop 0.278%
 top_route              top     f98eeb9   finish     0 (+16 ps)  0      +6.0 ps      0         0           125,370 um2
+clean_build            slice   4db65cf   finish     0 (+16 ps)  0      +10.5 ps     0         0           flow gate
+clean_build            top     4db65cf   finish     0 (+31 ps)  0      +6.5 ps      0         0           flow gate
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
