@@ -274,6 +274,13 @@ its ``NE`` is written. On the wheel path the insert, the search and the walk
 add several cycles to that. A port shaped to a cost below that runs under its programmed rate
 and never above it. The block's throughput comes from many ports at once.
 
+A slot begins up to 2\ :sup:`G` - 1 cycles before the times that it holds, so
+a queue can be popped before its ``NE``. It is then found not eligible and
+inserted again into the served slot, which costs port-lane events until its
+time comes. Rounding the slot up would avoid this, but it delays every command
+by up to a slot and cost fast ports up to a third of their rate in a directed
+run of the pipeline, so the slot is not rounded.
+
 Calendar wheel
 --------------
 
