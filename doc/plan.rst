@@ -278,8 +278,8 @@ A slot begins up to 2\ :sup:`G` - 1 cycles before the times that it holds, so
 a queue can be popped before its ``NE``. It is then found not eligible and
 inserted again into the served slot, which costs port-lane events until its
 time comes. Rounding the slot up would avoid this, but it delays every command
-by up to a slot and cost fast ports up to a third of their rate in a directed
-run of the pipeline, so the slot is not rounded.
+by up to a slot, which a fast port cannot make up, so the slot is not
+rounded.
 
 Calendar wheel
 --------------
