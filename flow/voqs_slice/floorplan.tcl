@@ -80,6 +80,20 @@ set inner_west [expr {floor(($center - $macro_width - $inner_column_gap) / $site
 set inner_east [expr {ceil($center / $site_width) * $site_width}]
 set outer_east [expr {floor(($core_right - $macro_width) / $site_width) * $site_width}]
 
+# Move the east column onto an M5 track
+# Its pins sit on its west edge, and with a track inside that edge the pin
+# vias come within the end-of-line keep-out of the macro's own M4 rails: on
+# a 92.07 um column the router left 600 violations there.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set east_dbu [expr {round($outer_east * $dbu)}]
+while {($east_dbu - $m5_origin) % $m5_pitch != 0} {
+  set east_dbu [expr {$east_dbu - $site_dbu}]
+}
+set outer_east [expr {double($east_dbu) / $dbu}]
+
 # Place the west pipeline with its pins facing east, then the east one
 stack_column $columns(0,outer) $core_left MY
 stack_column $columns(0,inner) $inner_west R0

@@ -3,9 +3,11 @@
 # Outline in um, portrait 1:1.5
 # Sized from the first synthesis: 40,028 cells of 5,505 um2, 6,064 um2 once
 # the flops are scan flops, with 2,715 um2 of register files, taps and port
-# buffers, at 63% of the core.
-set die_width   99.0
-set die_height  148.5
+# buffers, at 63% of the core. The clock tree and some 1,000 hold buffers
+# then took the routed core to 66.3% on a 99.0 x 148.5 um outline, so each
+# side is 2.6% longer to bring the routed core back to 63%.
+set die_width   101.52
+set die_height  152.28
 set core_margin 1.08
 
 # Macro columns
