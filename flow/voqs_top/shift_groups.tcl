@@ -45,6 +45,9 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(FLOW_BUILD)/reports/groups_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
