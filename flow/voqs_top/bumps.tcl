@@ -1,6 +1,6 @@
 # Bump sources for the grid analysis
 # Reads the grid of the DEF named by FLOW_INPUT and rewrites the generated
-# source list in signoff/voqs_top.toml.
+# source list in signoff/voqs_top.common.toml.
 
 source flow/common/lefs.tcl
 read_def $::env(FLOW_INPUT)
@@ -67,7 +67,7 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # Rewrite the generated part of the configuration
-set config signoff/voqs_top.toml
+set config signoff/voqs_top.common.toml
 set handle [open $config]
 set text [read $handle]
 close $handle
