@@ -91,7 +91,7 @@ GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 $(BUILD)/12_finish.gds: $(BUILD)/12_finish.odb flow/common/gds.py
 	$(KLAYOUT) -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd def_file=$(BUILD)/12_finish.def -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
-	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd output=$@ 2>&1 | tee $(BUILD)/logs/12_gds.log
+	  -rd blocks="$(GDS_BLOCKS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd output=$@ 2>&1 | tee $(BUILD)/logs/12_gds.log
 
 gds: $(BUILD)/12_finish.gds
 

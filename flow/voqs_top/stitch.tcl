@@ -60,6 +60,23 @@ for {set index 0} {$index < 16} {incr index} {
   set start $end
 }
 
+# Move the last core register that is no synchronizer stage to the chain end
+# scan_out is timed against clk in every mode, so a fab_clk register at the
+# end of a chain is a crossing into the port, and a synchronizer's first
+# stage there takes a path from the port.
+proc end_on_core_register {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index 0]
+    set clock_pin [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
+    set clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+    if {![string match *sync* [$inst getName]] && "clk" in $clocks} {
+      set flop [lindex $order $index]
+      return [linsert [lreplace $order $index $index] end $flop]
+    }
+  }
+  error "stitch: no core register can end the chain"
+}
+
 set chain_report [open $::env(FLOW_BUILD)/reports/6_stitch_chains.txt w]
 puts $chain_report "chain position flop x_um y_um inverted"
 set ties {}
@@ -70,7 +87,7 @@ foreach item $chains strip $strips {
   # Order the strip from the slice pin toward scan_out
   lassign [band_order $strip $scan_band_width] bands order
   set order [orient_order $order [list $slice_x $slice_y] [port_center $out_port]]
-  set order [end_off_synchronizers $order]
+  set order [end_on_core_register $order]
 
   set last [link_flops $slice_net $order $chain_report $chain]
   lappend ties [drive_port $out_port $last]
