@@ -118,7 +118,14 @@ if {$voqs_mode eq "shift"} {
   # would otherwise show setup and hold misses of whole quarter periods.
   set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
   set slices [get_cells -filter "ref_name == voqs_slice" *]
-  set_false_path -to [get_pins -of_objects $slices -filter "direction == input && name !~ scan_in* && name != clk"]
+  # Where the slices are linked flat from their netlists, these pins are
+  # hierarchical and end no path, so the paths are cut through them.
+  set slice_inputs [get_pins -of_objects $slices -filter "direction == input && name !~ scan_in* && name != clk"]
+  if {[llength [get_lib_cells -quiet */voqs_slice]]} {
+    set_false_path -to $slice_inputs
+  } else {
+    set_false_path -through $slice_inputs
+  }
 } else {
   # Credit grants, west edge
   set outside [at_mean_arrival clk]
