@@ -2,7 +2,7 @@
 
 # Every check runs on four threads at most, whatever the level's layout uses
 CHECK_THREADS ?= 4
-CHECK_TARGETS := gate scan-shift reset-outputs netlist-bist slvt-share
+CHECK_TARGETS := gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
 export SIM_CHECK_RUN
@@ -24,7 +24,7 @@ scan-shift:
 
 # Control outputs known after reset, on the RTL and the final netlist
 RESET_VIEWS_voqs_slice := rtl,netlist
-RESET_VIEWS_voqs_top   := rtl
+RESET_VIEWS_voqs_top   := rtl,netlist
 RESET_VIEWS ?= $(RESET_VIEWS_$(LEVEL))
 reset-outputs:
 	python3 scripts/reset_outputs.py $(LEVEL) --views $(RESET_VIEWS)
@@ -37,4 +37,37 @@ netlist-bist:
 slvt-share:
 	FLOW_INPUT=$(BUILD)/12_finish.odb $(PNR_RUN) scripts/slvt_share.tcl
 
-checks: gate scan-shift reset-outputs netlist-bist slvt-share
+checks: gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable
+
+# Flat timing of every mode and corner, the slices linked from their final netlist
+# The slice's abstract is not read: each instance gets the slice's netlist and
+# its own copy of the slice's parasitics.
+FLAT_MODES         ?= func shift capture bist
+FLAT_CORNERS       ?= SS FF
+FLAT_REPORTS       ?= $(BUILD)/reports
+FLAT_SLICE_NETLIST ?= build/voqs_slice/12_finish.v
+FLAT_SLICE_SPEF    ?= build/voqs_slice/12_finish.spef
+FLAT_TOP_NETLIST   ?= $(BUILD)/12_finish.v
+FLAT_TOP_SPEF      ?= $(BUILD)/12_finish.spef
+FLAT_MACRO_LIBS    ?= $(foreach macro,fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+FLAT_TIMEOUT       ?= 1200
+export FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_MACRO_LIBS FLAT_SDC
+
+flat:
+	@mkdir -p $(FLAT_REPORTS)
+	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_REPORTS)/flat_$${mode}_$$corner.log; \
+	  FLAT_MODE=$$mode FLOW_CORNER=$$corner FLAT_REPORT=$(FLAT_REPORTS)/flat_$${mode}_$$corner.txt \
+	    timeout $(FLAT_TIMEOUT) $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $$log | grep '^flat:'; \
+	  result=$${PIPESTATUS[0]}; \
+	  if [ $$result -ne 0 ] || ! grep -qE "^flat: $(LEVEL) $$mode $$corner (PASS|pending) " $$log; then \
+	    grep -qE "^flat: $(LEVEL) $$mode $$corner FAIL " $$log \
+	      || echo "flat: $(LEVEL) $$mode $$corner FAIL no verdict, exit $$result, see $$log"; \
+	    status=1; \
+	  fi; \
+	done; done; exit $$status
+
+# Scan enable tree and the functional inputs' endpoints in shift
+SCAN_ENABLE_FROM ?= $(BUILD)/12_finish.odb
+scan-enable:
+	FLOW_INPUT=$(SCAN_ENABLE_FROM) timeout $(FLAT_TIMEOUT) $(PNR_RUN) scripts/scan_enable.tcl
