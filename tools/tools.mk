@@ -22,3 +22,6 @@ EQCHECK_RUN = $(EQCHECK) --config
 # variable, which turns the cells' specify blocks off.
 SIM_CHECK_RUN     = $(SIM) sim -f {files} --top {top} --seed {seed}
 SIM_NETLIST_FLAGS = -nospecify
+
+# Equivalence of the final netlist with the RTL
+include tools/equiv.mk
