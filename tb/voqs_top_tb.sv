@@ -988,6 +988,16 @@ module voqs_top_tb;
     expect_error(1, 16'h0FFC);
     expect_error(0, 16'h2000);
     expect_error(1, 16'hFFFC);
+
+    // Writes to the read-only registers are ignored and answered OKAY
+    ahb_write_word(ADDR_ID, 32'h0, resp);
+    if (resp !== 1'b0)
+      fail("write to ID: ERROR response");
+    ahb_write_word(ADDR_STATUS, 32'hF, resp);
+    if (resp !== 1'b0)
+      fail("write to STATUS: ERROR response");
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_read(ADDR_STATUS, 32'h1, 32'hF);
     expect_read(ADDR_GRANULARITY, 32'd4, 32'hF);
 
     $display("[%0d] config: back-to-back accesses", cycle);
@@ -1136,6 +1146,33 @@ module voqs_top_tb;
     end
   endtask
 
+  // Start a core register access in the sweep, then reset the core again
+  // offset core cycles later. Either way the access ends with ERROR and has
+  // no effect.
+  task automatic reset_during_sweep_access(int offset);
+    bit    write;
+    string kind;
+    write = offset % 2;
+    kind = write ? "write" : "read";
+    pulse_core_reset();
+    repeat (4) @(posedge fab_clk);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(write, ADDR_GRANULARITY, 32'd9));
+    fork
+      ahb_execute();
+      begin
+        wait_cycles(offset);
+        #($urandom_range(800) / 1000.0);
+        pulse_core_reset();
+      end
+    join
+    if (!ahb_ops[0].done)
+      fail($sformatf("core reset %0d cycles into an access in the sweep: the access never ended", offset));
+    else if (ahb_ops[0].resp !== 1'b1)
+      fail($sformatf("core reset %0d cycles into a granularity %s in the sweep: OKAY, expected ERROR", offset,
+                     kind));
+  endtask
+
   task automatic test_resets();
     logic [31:0] rdata;
     logic        resp;
@@ -1168,6 +1205,12 @@ module voqs_top_tb;
     ahb_read(ADDR_GRANULARITY, rdata, resp);
     if (resp !== 1'b1)
       fail("granularity read in the first cycle after core reset: expected ERROR during the sweep");
+    check_after_core_reset();
+
+    // Another core reset while a sweep's ERROR answer crosses back
+    $display("[%0d] resets: core reset in each cycle of an access during the sweep", cycle);
+    for (int offset = 4; offset < 26; offset++)
+      reset_during_sweep_access(offset);
     check_after_core_reset();
 
     // Access during a long core reset
@@ -1414,8 +1457,11 @@ module voqs_top_tb;
   // every register, the port registers among them. Only the return to
   // function is checked: the reset entry window, then a block as after
   // power-up.
+  // A top chain is a slice chain of 3,886 flops and a top segment of about
+  // 609, so every chain holds random data after 4,600 shifts.
   task automatic test_shift();
-    int     shifts = 400;
+    int     shifts = 5600;
+    int     fill_shifts = 4600;
     int     port;
     int     queue;
     longint latency;
@@ -1439,9 +1485,16 @@ module voqs_top_tb;
     $display("[%0d] shift: %0d cycles of random scan_in on 16 chains", cycle, shifts);
     shift_active = 1;
     scan_on = 1;
-    repeat (shifts) @(posedge scan_clk);
+    for (int count = 1; count <= shifts; count++) begin
+      @(posedge scan_clk);
+      if (count % 1000 == 0)
+        $display("[%0d] shift: %0d shift cycles at %0.1f ns", cycle, count, $realtime);
+      if (count == fill_shifts)
+        $display("FIGURE shift_fill_ns %0d", longint'($realtime));
+    end
     scan_on = 0;
     wait (scan_clk == 0);
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
     shift_active = 0;
     #(10.0);
     scan_en = 0;
@@ -1586,6 +1639,7 @@ module voqs_top_tb;
     int     pop_ports[$];
     int     fast_ports[$];
     int     flag_ports[$];
+    int     order_ports[$];
     int     queue;
     int     lane;
     longint target;
@@ -1612,7 +1666,80 @@ module voqs_top_tb;
       ports.push_back(flag_ports[i]);
       rates.push_back(1);
     end
+    for (int i = 0; i < 16; i++) begin
+      order_ports.push_back((i / 2) * 128 + (i % 2 ? 124 : 58));
+      ports.push_back(order_ports[i]);
+      rates.push_back(0);
+      ports.push_back(order_ports[i] + 1);
+      rates.push_back(0);
+    end
     write_rates(ports, rates);
+
+    // A backlog update and a grant to one queue, up to four cycles apart
+    // either way, one queue in each pipeline
+    $display("[%0d] hazards: backlog update and grant to one queue a few cycles apart", cycle);
+    for (int offset = -4; offset < 4; offset++) begin
+      wait_lanes_empty();
+      wait_cycles(10);
+      foreach (order_ports[i])
+        if (offset >= 0)
+          offer_update(order_ports[i] * CLASSES + offset + 4, i % 4);
+        else
+          offer_grant(order_ports[i] * CLASSES + offset + 4, 200 + i, i % 4);
+      wait_cycles(offset < 0 ? -offset : offset);
+      foreach (order_ports[i])
+        if (offset >= 0)
+          offer_grant(order_ports[i] * CLASSES + offset + 4, 200 + i, i % 4);
+        else
+          offer_update(order_ports[i] * CLASSES + offset + 4, i % 4);
+    end
+    wait_quiet(100);
+    foreach (order_ports[i])
+      for (int c = 0; c < CLASSES; c++)
+        if (model.served[order_ports[i] * CLASSES + c] != 1)
+          fail($sformatf("queue %0d: %0d commands for one update and one grant", order_ports[i] * CLASSES + c,
+                         model.served[order_ports[i] * CLASSES + c]));
+
+    // The same with the port lane busy on a grant to the next port, so that
+    // the update takes the record lane. Four queues at a time keep each lane
+    // free for the second grant.
+    $display("[%0d] hazards: backlog update on the record lane and grant to one queue", cycle);
+    for (int offset = 1; offset < 4; offset++)
+      for (int group = 0; group < 4; group++) begin
+        wait_lanes_empty();
+        wait_cycles(10);
+        for (int i = 4 * group; i < 4 * group + 4; i++) begin
+          offer_grant((order_ports[i] + 1) * CLASSES + offset + 3, 50, i % 4);
+          offer_update(order_ports[i] * CLASSES + offset + 3, i % 4);
+        end
+        wait_cycles(offset);
+        for (int i = 4 * group; i < 4 * group + 4; i++)
+          offer_grant(order_ports[i] * CLASSES + offset + 3, 300 + i, i % 4);
+      end
+    wait_quiet(100);
+    foreach (order_ports[i])
+      for (int c = 4; c < 7; c++)
+        if (model.served[order_ports[i] * CLASSES + c] != 2)
+          fail($sformatf("queue %0d: %0d commands for one update and one grant behind another grant",
+                         order_ports[i] * CLASSES + c, model.served[order_ports[i] * CLASSES + c] - 1));
+
+    // Two backlog updates to a queue that holds credit, one to three cycles apart
+    $display("[%0d] hazards: two backlog updates to one queue a few cycles apart", cycle);
+    for (int gap = 1; gap < 4; gap++) begin
+      foreach (order_ports[i])
+        offer_grant(order_ports[i] * CLASSES + gap, 300 + i, i % 4);
+      wait_quiet(60);
+      foreach (order_ports[i])
+        offer_update(order_ports[i] * CLASSES + gap, i % 4);
+      wait_cycles(gap);
+      foreach (order_ports[i])
+        offer_update(order_ports[i] * CLASSES + gap, (i + 1) % 4);
+      wait_quiet(60);
+      foreach (order_ports[i])
+        if (model.served[order_ports[i] * CLASSES + gap] != 2)
+          fail($sformatf("queue %0d: %0d commands for one grant and two close updates",
+                         order_ports[i] * CLASSES + gap, model.served[order_ports[i] * CLASSES + gap] - 1));
+    end
 
     // Back-to-back grants to one queue
     $display("[%0d] hazards: back-to-back grants to one queue", cycle);
@@ -1791,6 +1918,34 @@ module voqs_top_tb;
     deq_ready_percent = 100;
     source_slices = 8'hFF;
     wait_served();
+
+    // Hold the dequeue pins not ready until every buffer on the way back to
+    // four pipelines is full
+    $display("[%0d] merge: dequeue pins not ready while four pipelines fill their buffers", cycle);
+    ports.delete();
+    rates.delete();
+    for (int s = 3; s < 8; s += 4)
+      for (int p = 0; p < 2; p++)
+        for (int j = 0; j < 3; j++) begin
+          ports.push_back(s * 128 + 64 * p + j);
+          rates.push_back(0);
+        end
+    write_rates(ports, rates);
+    deq_ready_mask = 4'h0;
+    commands_before = total_commands;
+    foreach (ports[i])
+      for (int c = 0; c < CLASSES; c++) begin
+        mark_busy(ports[i] * CLASSES + c);
+        offer_update(ports[i] * CLASSES + c, i % 4);
+        offer_grant(ports[i] * CLASSES + c, 100 + 8 * i + c, (i + c) % 4);
+      end
+    wait_lanes_empty();
+    wait_cycles(300);
+    if (total_commands != commands_before)
+      fail("merge: commands taken while the dequeue pins were not ready");
+    deq_ready_mask = 4'hF;
+    wait_served(2000);
+    $display("[%0d] merge: %0d commands after the pins became ready", cycle, total_commands - commands_before);
     drain_and_check();
   endtask
 
@@ -1799,6 +1954,9 @@ module voqs_top_tb;
     int     granularities[4] = '{0, 3, 8, 15};
     int     ports[$];
     longint rates[$];
+    longint start;
+    longint due[16];
+    longint worst;
 
     start_up();
     late_bound = 64;
@@ -1825,6 +1983,45 @@ module voqs_top_tb;
       wait_quiet(1100);
     end
     late_bound = 0;
+
+    // Going from granularity 15 to 0 leaves the served slot thousands of
+    // slots behind the time base, and every wheel must catch up at once. The
+    // queues of the slow ports above wait on their own wheels.
+    ports.delete();
+    rates.delete();
+    for (int s = 0; s < 8; s++)
+      for (int p = 0; p < 2; p++) begin
+        ports.push_back(s * 128 + (p ? 100 : 60));
+        rates.push_back(64);
+      end
+    write_rates(ports, rates);
+    $display("[%0d] horizon: granularity 15 to 0, then one port in each pipeline with a class due %0d cycles later",
+             cycle, command_cost(100, 64));
+    write_granularity(0);
+    foreach (ports[k])
+      for (int c = 1; c < 3; c++) begin
+        offer_update(ports[k] * CLASSES + c);
+        offer_grant(ports[k] * CLASSES + c, 100);
+      end
+    foreach (ports[k])
+      due[k] = -1;
+    start = cycle;
+    while (cycle - start < 1000) begin
+      @(posedge clk);
+      foreach (ports[k])
+        if (due[k] < 0 && model.port_commands[ports[k]] == 1)
+          due[k] = model.next_eligible[ports[k]];
+    end
+    worst = 0;
+    foreach (ports[k])
+      if (model.port_commands[ports[k]] != 2)
+        fail($sformatf("port %0d: %0d commands after the granularity change, expected 2", ports[k],
+                       model.port_commands[ports[k]]));
+      else if (model.last_time[ports[k]] - due[k] > worst)
+        worst = model.last_time[ports[k]] - due[k];
+    $display("[%0d] horizon: second classes served up to %0d cycles after they were due", cycle, worst);
+    if (worst > 64)
+      fail($sformatf("a second class served %0d cycles after it was due, after the granularity change", worst));
     write_granularity(4);
 
     // The wrap of the 32-bit time base lies 2^32 cycles away, out of reach here
@@ -1837,8 +2034,19 @@ module voqs_top_tb;
     int     granularities[2] = '{0, 4};
     int     ports[$];
     longint rates[$];
+    int     long_port = 5 * 128 + 10;
 
     start_up();
+
+    // A cost of 32,800 cycles, above 2^15, runs beside the rest of the run.
+    // The port's second class is due only at the end.
+    $display("[%0d] wheel: port %0d charged %0d cycles", cycle, long_port, command_cost(8200, 1024));
+    write_rate(long_port, 1024);
+    offer_update(long_port * CLASSES);
+    offer_grant(long_port * CLASSES, 8200);
+    wait_quiet(50);
+    offer_update(long_port * CLASSES + 1);
+    offer_grant(long_port * CLASSES + 1, 100);
 
     // Costs under a slot keep every insert in the slot being walked
     $display("[%0d] wheel: inserts into the due slot while it is popped", cycle);
@@ -1902,6 +2110,8 @@ module voqs_top_tb;
     int     edge_port = 6 * 128 + 40;
     int     full_port = PORTS - 1;
     int     turn_port = 5 * 128 + 9;
+    longint start;
+    longint due[14];
 
     start_up();
     late_bound = 64;
@@ -1985,6 +2195,49 @@ module voqs_top_tb;
     if (model.port_commands[turn_port] != 9)
       fail($sformatf("port %0d: %0d commands for nine backlogged classes", turn_port,
                      model.port_commands[turn_port]));
+
+    // The waiting class lies 1 to 7 classes after the served one, and the
+    // classes between hold credit without data. Skipping to one of them
+    // would charge its credit to the port. Each distance is tried in two
+    // pipelines.
+    $display("[%0d] shaper: a waiting class 1 to 7 classes after the served one", cycle);
+    ports.delete();
+    rates.delete();
+    for (int i = 0; i < 14; i++) begin
+      ports.push_back(i < 7 ? 3 * 128 + 20 + i : ((i + 4) % 8) * 128 + 84 + i);
+      rates.push_back(256);
+    end
+    write_rates(ports, rates, 0);
+    foreach (ports[i])
+      for (int c = 0; c < CLASSES; c++) begin
+        offer_grant(ports[i] * CLASSES + c, (c == 0 || c == i % 7 + 1) ? 100 : 400);
+        if (c == 0 || c == i % 7 + 1)
+          offer_update(ports[i] * CLASSES + c);
+      end
+    wait_quiet(100);
+    foreach (ports[i])
+      due[i] = -1;
+    fork
+      write_rates(ports, rates, 1);
+      begin
+        start = cycle;
+        while (cycle - start < 2000) begin
+          @(posedge clk);
+          foreach (ports[i])
+            if (due[i] < 0 && model.port_commands[ports[i]] == 1)
+              due[i] = model.next_eligible[ports[i]];
+        end
+      end
+    join
+    foreach (ports[i])
+      if (model.served[ports[i] * CLASSES + i % 7 + 1] != 1)
+        fail($sformatf("port %0d: class %0d not served after class 0", ports[i], i % 7 + 1));
+      else if (model.last_time[ports[i]] > due[i] + 64)
+        fail($sformatf("port %0d: class %0d served at time %0d, %0d cycles after it was due", ports[i], i % 7 + 1,
+                       model.last_time[ports[i]], model.last_time[ports[i]] - due[i]));
+    foreach (rates[d])
+      rates[d] = 0;
+    write_rates(ports, rates, 1);
     drain_and_check(40, 0, full_port * CLASSES - 1);
   endtask
 
