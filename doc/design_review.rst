@@ -114,8 +114,10 @@ items are named by their check.
        with the clocks low (made stricter in row 18). Chains cross only from
        a later group into an earlier one. The FF stagger of about 0.63 ns a
        step is reported.
-     - ``voqs_top_tb +test=shift``, ``make check-shift-clock`` at SS and FF,
-       ``make check-scan``, ``signoff slack`` for shift hold at both corners
+     - ``voqs_top_tb +test=shift``, ``make groups`` at SS and FF, ``make
+       check`` for the chains, ``make scan-shift`` on the final netlists,
+       ``make flat`` and ``signoff slack`` for shift hold at both corners,
+       all run on the final top (``runs/top_signoff.rst``)
    * - 9
      - Resets did not stop the ports, and the crossing could not be reset.
        A core reset alone with an AHB write pending held ``ahb_readyout`` low
@@ -151,6 +153,8 @@ items are named by their check.
        split 2.0% top and 0.4% slice. The bumps stay on the 50 um pitch that
        the requirements give.
      - ``signoff ir`` at both levels, in the functional and the shift case
+       (``runs/top_signoff.rst``). The top misses its share in the
+       functional case and is listed in ``signoff/pending``.
    * - 12
      - The macros' 50 ps hold (55 ps derated, plus 8 ps of uncertainty) would
        take about five buffers on each of 1,436 macro inputs a slice, 4,000
@@ -159,8 +163,9 @@ items are named by their check.
      - The macros are clocked about 60 ps ahead of the slice's flops, the
        budget has a repair line, and the slice outline is 91 x 137 um (top
        410 x 350 um).
-     - ``signoff slack`` for hold at SS and FF, ``make check-floorplan`` for
-       utilization after the clock tree
+     - ``signoff slack`` for hold at SS and FF, ``make check`` for placed
+       utilization and ``signoff placement`` for the final one
+       (``runs/slice_outline.rst``)
    * - 13
      - A port that had been idle kept its old next-eligible time and added
        each cost to it, so it sent back-to-back commands above its rate until
@@ -218,4 +223,4 @@ items are named by their check.
      - ``scan_clk`` and ``clk`` must both have been low for at least 10 ns
        before ``scan_en`` changes. The scan description and the shift
        simulation keep to this rule.
-     - ``voqs_top_tb +test=shift``, ``make check-shift-clock``
+     - ``voqs_top_tb +test=shift``, ``make groups``

@@ -548,6 +548,11 @@ um\ :sup:`2`) for the rest. Replace both with the synthesized figures.
 ``U`` is 0.63. That gives 11,570 um\ :sup:`2`, a core of 87 x 133 um and an
 outline of 91 x 137 um (1:1.51).
 
+The built slice has 41,552 synthesized cells, and its clock tree and hold
+buffers come after the placement that the formula sizes. Its outline is
+therefore 101.52 x 152.28 um, which puts the final core at 63.2% (62.1%
+placed), as recorded in ``runs/slice_outline.rst``.
+
 Each pipeline has two macro columns with its logic between them. The outer
 column, against the slice's side edge, holds the two record banks and the
 shaper (95.2 um). The inner column holds heads and tails and the links
@@ -577,6 +582,10 @@ cells, the plan's estimate, need about 6,050 um\ :sup:`2` at 63% (3,810
 um\ :sup:`2` of cells), and the spine outside the keep-out and its bands has
 about 21,200 um\ :sup:`2`. The top's size is therefore set by the slices and the
 spine, not by its own cells.
+
+With the built slice the top's outline is 452.08 x 380.56 um (1.188:1), and
+the table below scales with it. ``make check`` reports the places of the
+built top.
 
 ===========================  ============================================
 item                         place
@@ -701,7 +710,15 @@ the requirements' 1.8 mW a 128x64 and 1.2 mW a 64x64, and about 91 mW for
 the cells. This is an estimate until the workload's power is measured. Over
 0.14 mm\ :sup:`2` that is 1.6 W/mm\ :sup:`2`. In the checkerboard each VDD bump
 feeds about 5,000 um\ :sup:`2`, or about 12.5 mA. A slice draws about 27 mW
-(43 mA). In the shift case the macros are idle.
+(43 mA). In the shift case the macros' enables come from scan flops and
+toggle at random, so each macro is taken at an access every shift cycle, its
+full-rate power scaled by 200/1,175: 0.306 mW a 128x64 and 0.204 mW a 64x64.
+
+Note that sign-off adds these figures to the register files' own Liberty
+power, which gives each macro about 6.3 mW of clock power at 1.175 GHz.
+The measured slice draws 98.0 mW on the workload, of which 64.4 mW is that
+Liberty clock power, so the measured drops are well above what the
+specification's macro figures alone would give.
 
 Test
 ====
