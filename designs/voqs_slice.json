@@ -29,7 +29,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=burst", "+test=hazards", "+test=classes", "+test=horizon", "+test=bist"]
+    "plusargs": ["+test=burst", "+test=hazards", "+test=classes", "+test=horizon", "+test=bist", "+test=workload", "+test=shift", "+test=wheel", "+test=shaper", "+test=tracking"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/voqs_model_pkg.sv",
