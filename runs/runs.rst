@@ -16,4 +16,8 @@ slice_grid             slice   9bcf705   finish     0 (+22 ps)  0      +10.1 ps 
 top_route              top     f98eeb9   finish     0 (+16 ps)  0      +6.0 ps      0         0           125,370 um2
 clean_build            slice   4db65cf   finish     0 (+16 ps)  0      +10.5 ps     0         0           flow gate
 clean_build            top     4db65cf   finish     0 (+31 ps)  0      +6.5 ps      0         0           flow gate
+slice_outline          slice   ff80715   finish     0 (+21 ps)  0      +8.0 ps      0         0           63.2% final
+top_signoff            top     3cac95a   finish     0 (+5 ps)   0      +7.5 ps      0         0           drop 3.06% trial
+signoff_pass           slice   b127f25   sign-off   0 (+21 ps)  0      +8.0 ps      0         0           SIGNOFF PASS
+signoff_pass           top     b127f25   sign-off   0 (+5 ps)   0      +7.5 ps      0         0           DRC 3,205, drop 3.17%
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================

@@ -4,18 +4,24 @@ include = ["signoff/voqs_top.limits.toml", "signoff/voqs_top.common.toml"]
 [vars]
 slice_views = "build/voqs_slice/abstract"
 
-# Each slice counts with the power of its own shift case
 # The slice is hardened once and placed eight times
 [[macro]]
 name = "voqs_slice"
 lef = "$slice_views/voqs_slice.lef"
 gds = "build/voqs_slice/12_finish.gds"
 lib = { slow = "$slice_views/voqs_slice_SS.lib", typical = "$slice_views/voqs_slice_TT.lib", fast = "$slice_views/voqs_slice_FF.lib" }
-report = "build/signoff/voqs_slice_shift/report.json"
+# The slices shift too, so they are simulated from their final netlist
+model = ["build/voqs_slice/12_finish.v"]
 
 # Random data through all 16 chains at the shift clock, once every chain is full
 [power]
 mode = "shift"
+# Each slice draws the 21.7 mW of its own shift case (signoff/voqs_slice_shift.toml)
+macro_mw.voqs_slice = 21.72
 workload = "test=shift"
 from_ns = "shift_fill_ns"
 to_ns = "shift_end_ns"
+
+# The slices' netlists hold fill and tap cells, which have no logic
+[sim]
+models = ["sim/cells/physical.v"]

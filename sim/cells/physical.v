@@ -1,0 +1,23 @@
+// Physical-only cells
+
+// Fill and tap cells carry no logic, so each is an empty module
+module FILLER_ASAP7_75t_R;
+endmodule
+
+module FILLER_ASAP7_75t_L;
+endmodule
+
+module FILLER_ASAP7_75t_SL;
+endmodule
+
+module FILLERxp5_ASAP7_75t_R;
+endmodule
+
+module FILLERxp5_ASAP7_75t_L;
+endmodule
+
+module FILLERxp5_ASAP7_75t_SL;
+endmodule
+
+module TAPCELL_ASAP7_75t_R;
+endmodule
