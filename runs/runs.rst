@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is at SS for setup and at FF
+Each row is a run that decided something. ``signoff.csv`` is written by
+``signoff run --record`` and holds the figures that the next sign-off of
+each level is compared against. Slack is at SS for setup and at FF
 for hold unless the row says otherwise. Placement rows use ideal clocks and
 estimated wires. Routed rows use extracted wires.
 
