@@ -63,7 +63,7 @@ mutants                        27 of 30, 17 of 20 in control
 coverage                       99.5% of lines, 99.0% of branches
 power, workload window         834.8 mW, 813.1 mW of it in the eight slices
 IR drop, functional            3.17% VDD, 2.86% VSS, share 2.0% (missed)
-IR drop, shift                 TOP_SHIFT
+IR drop, shift                 0.680% (4.76 mV) at 184.2 mW, share 2.0%
 =============================  ===============================================
 
 In the shift case the slices are simulated from their final netlists, so
