@@ -81,8 +81,14 @@ module voqs_class_mask (
                     || (active[lane_read_port] && served_class[lane_read_port] == lane_read_class);
   end
 
-  served_class_not_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || clear !== 1'b0)
+  // synopsys translate_off
+  // Judge nothing before a reset has been seen, because the start state is random
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+
+  served_class_not_waiting: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || clear !== 1'b0)
                                              !(update && update_active && update_mask[update_class]))
     else $error("voqs_class_mask: the class on the wheel is also in the mask of port %0d", update_port);
+  // synopsys translate_on
 
 endmodule

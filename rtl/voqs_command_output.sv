@@ -61,11 +61,17 @@ module voqs_command_output (
     end
   end
 
-  credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 4'(MERGE_DEPTH))
+  // synopsys translate_off
+  // Judge nothing before a reset has been seen, because the start state is random
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+
+  credit_in_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit <= 4'(MERGE_DEPTH))
     else $error("voqs_command_output: merge credit above the lane depth");
-  send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !send || credit != 4'd0)
+  send_with_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !send || credit != 4'd0)
     else $error("voqs_command_output: command sent without merge credit");
-  no_lost_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 4'd8))
+  no_lost_command: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(push && count == 4'd8))
     else $error("voqs_command_output: command pushed into a full FIFO");
+  // synopsys translate_on
 
 endmodule

@@ -340,9 +340,14 @@ module voqs_dequeue_merge
     end
   end
 
+  // synopsys translate_off
+  // Judge nothing before a reset has been seen, because the start state is random
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+
   // Check the FIFO and skid bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int i = 0; i < INPUTS; i++) begin
         assert (!(input_valid[i] && waiting[i] == COUNT_BITS'(MERGE_DEPTH)))
           else $error("merge: lane %0d FIFO overflow", i);
@@ -353,5 +358,6 @@ module voqs_dequeue_merge
       end
     end
   end
+  // synopsys translate_on
 
 endmodule

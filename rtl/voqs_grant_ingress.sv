@@ -213,9 +213,14 @@ module voqs_grant_ingress
     end
   end
 
+  // synopsys translate_off
+  // Judge nothing before a reset has been seen, because the start state is random
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+
   // Check the credit bookkeeping
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int t = 0; t < TARGETS; t++) begin
         assert (credit_next[t] <= CREDIT_WIDTH'(INGRESS_DEPTH))
           else $error("ingress: credit of pipeline %0d above the FIFO depth", t);
@@ -226,5 +231,6 @@ module voqs_grant_ingress
       end
     end
   end
+  // synopsys translate_on
 
 endmodule

@@ -112,9 +112,14 @@ module voqs_ingress_fifo
 
   assign empty = !head_valid[0];
 
+  // synopsys translate_off
+  // Judge nothing before a reset has been seen, because the start state is random
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+
   // Check the credit and take rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(push_valid[1] && !push_valid[0]))
         else $error("ingress FIFO: second push without the first");
       assert (int'(count) + int'(push_count) <= DEPTH + int'(take_count))
@@ -123,5 +128,6 @@ module voqs_ingress_fifo
         else $error("ingress FIFO: take of an empty entry");
     end
   end
+  // synopsys translate_on
 
 endmodule

@@ -45,10 +45,16 @@ module voqs_pipeline_fifo #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush !== 1'b0)
+  // synopsys translate_off
+  // Judge nothing before a reset has been seen, because the start state is random
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || flush !== 1'b0)
                                 !(push && count == COUNT_BITS'(DEPTH) && !pop))
     else $error("voqs_pipeline_fifo: push into a full FIFO");
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush !== 1'b0) !(pop && !head_valid))
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || flush !== 1'b0) !(pop && !head_valid))
     else $error("voqs_pipeline_fifo: pop from an empty FIFO");
+  // synopsys translate_on
 
 endmodule
