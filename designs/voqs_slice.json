@@ -2,6 +2,7 @@
   "top": "voqs_slice",
   "files": [
     "rtl/voqs_pkg.sv",
+    "rtl/voqs_clock_gate.sv",
     "rtl/voqs_sram_128x64.sv",
     "rtl/voqs_sram_64x64.sv",
     "rtl/voqs_pipeline_fifo.sv",

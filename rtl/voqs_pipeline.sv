@@ -5,6 +5,7 @@ module voqs_pipeline #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [2:0]       slice_id,
 
   input  logic [1:0]       grant_head_valid,
@@ -266,6 +267,7 @@ module voqs_pipeline #(
   voqs_record_store u_record_store (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .sweep            (sweep),
     .sweep_address    (sweep_address),
     .port_read        (port_valid[1] && port_record[1]),
@@ -301,6 +303,7 @@ module voqs_pipeline #(
   voqs_port_shaper u_port_shaper (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .sweep              (sweep),
     .sweep_address      (sweep_address[5:0]),
     .sweep_time         (time_now),
@@ -620,6 +623,7 @@ module voqs_pipeline #(
   voqs_wheel u_wheel (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .sweep           (sweep),
     .sweep_addr      (sweep_address),
     .granularity     (granularity),
@@ -651,7 +655,12 @@ module voqs_pipeline #(
     end
   end
 
-  // Check invariants, off while the reset is low or still unknown after power-up
+  // synopsys translate_off
+  // Judge nothing before a reset has been seen, because the start state is random
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+
+  // Check invariants
   logic [5:0]       record_busy;
   logic [5:0][8:0]  record_busy_queue;
 
@@ -660,7 +669,7 @@ module voqs_pipeline #(
 
   for (genvar i = 0; i < 6; i++) begin : g_queue_check
     for (genvar j = i + 1; j < 6; j++) begin : g_pair
-      one_event_a_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      one_event_a_queue: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                           !(record_busy[i] && record_busy[j]
                                             && record_busy_queue[i] == record_busy_queue[j]))
         else $error("voqs_pipeline: two events in flight on queue %0d", record_busy_queue[i]);
@@ -669,21 +678,22 @@ module voqs_pipeline #(
 
   for (genvar i = 1; i <= 6; i++) begin : g_port_check
     for (genvar j = i + 1; j <= 6; j++) begin : g_pair
-      one_event_a_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      one_event_a_port: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                          !(port_valid[i] && port_valid[j]
                                            && port_queue[i][8:3] == port_queue[j][8:3]))
         else $error("voqs_pipeline: two events in flight on port %0d", port_queue[i][8:3]);
     end
   end
 
-  pop_of_ready_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_of_ready_queue: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                        !(port_valid[4] && port_kind[4][POP])
                                        || (ready_s4 && active_s4 && class_s4 == event_class_s4))
     else $error("voqs_pipeline: pop of queue %0d that is not ready or not on the wheel", port_queue[4]);
-  one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cfg_valid && cfg_open))
+  one_request: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(cfg_valid && cfg_open))
     else $error("voqs_pipeline: configuration request while another is open");
-  no_take_in_sweep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_take_in_sweep: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                      !sweep || (grant_take == '0 && backlog_take == '0))
     else $error("voqs_pipeline: ingress taken during the sweep");
+  // synopsys translate_on
 
 endmodule

@@ -3,6 +3,7 @@
 module voqs_port_shaper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Clear every word and every rate-valid flop
   input  logic        sweep,
@@ -65,19 +66,21 @@ module voqs_port_shaper (
   end
 
   voqs_sram_64x64 u_shaper (
-    .clk       (clk),
-    .ren       (read),
-    .raddr     (read_port),
-    .rdata     (read_data),
-    .wen       (write_enable),
-    .waddr     (write_address),
-    .wdata     (write_data),
-    .wmask     (write_mask),
-    .bist_en   (bist_en),
-    .bist_ren  (bist_ren),
-    .bist_wen  (bist_wen),
-    .bist_addr (bist_addr),
-    .bist_wdata(bist_wdata)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (read),
+    .ren               (read),
+    .raddr             (read_port),
+    .rdata             (read_data),
+    .wen               (write_enable),
+    .waddr             (write_address),
+    .wdata             (write_data),
+    .wmask             (write_mask),
+    .bist_en           (bist_en),
+    .bist_ren          (bist_ren),
+    .bist_wen          (bist_wen),
+    .bist_addr         (bist_addr),
+    .bist_wdata        (bist_wdata)
   );
 
   assign bist_rdata = read_data;

@@ -3,6 +3,7 @@
 module voqs_record_store (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Clear every word
   input  logic             sweep,
@@ -88,27 +89,35 @@ module voqs_record_store (
     end
 
     voqs_sram_128x64 u_bank (
-      .clk       (clk),
-      .ren       (read_enable),
-      .raddr     (read_address),
-      .rdata     (read_data[b]),
-      .wen       (write_enable),
-      .waddr     (write_address),
-      .wdata     (write_data),
-      .wmask     (write_mask),
-      .bist_en   (bist_en),
-      .bist_ren  (bist_ren),
-      .bist_wen  (bist_wen),
-      .bist_addr (bist_addr),
-      .bist_wdata(bist_wdata)
+      .clk               (clk),
+      .scan_en           (scan_en),
+      .read_clock_enable (read_enable),
+      .ren               (read_enable),
+      .raddr             (read_address),
+      .rdata             (read_data[b]),
+      .wen               (write_enable),
+      .waddr             (write_address),
+      .wdata             (write_data),
+      .wmask             (write_mask),
+      .bist_en           (bist_en),
+      .bist_ren          (bist_ren),
+      .bist_wen          (bist_wen),
+      .bist_addr         (bist_addr),
+      .bist_wdata        (bist_wdata)
     );
 
     assign bist_rdata[b] = read_data[b];
 
-    one_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(port_read_here && lane_read_here))
+    // synopsys translate_off
+    // Judge nothing before a reset has been seen, because the start state is random
+    bit reset_seen = 1'b0;
+    always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+
+    one_read: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(port_read_here && lane_read_here))
       else $error("voqs_record_store: two reads of bank %0d in one cycle", b);
-    one_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(port_write_here && lane_write_here))
+    one_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(port_write_here && lane_write_here))
       else $error("voqs_record_store: two writes to bank %0d in one cycle", b);
+    // synopsys translate_on
   end
 
   // Remember where each lane's word comes from

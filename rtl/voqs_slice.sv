@@ -199,6 +199,7 @@ module voqs_slice
       ) u_pipeline (
         .clk                (clk),
         .rst_n              (rst_n_q),
+        .scan_en            (scan_en),
         .slice_id           (slice_id_q),
         .grant_head_valid   (grant_head_valid[p]),
         .grant_head_data    (grant_head_data[p]),
@@ -269,11 +270,16 @@ module voqs_slice
   assign scan_out = '0;
 
   logic unused_test;
-  assign unused_test = ^{test_mode, scan_en, scan_in};
+  assign unused_test = ^{test_mode, scan_in};
+
+  // synopsys translate_off
+  // Judge nothing before a reset has been seen, because the start state is random
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || rst_n_q === 1'b0;
 
   // Check the steering rules of the top
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (reset_seen && rst_n_q) begin
       for (int p = 0; p < PIPELINES; p++) begin
         assert ($countones(grant_valid_q & match_lanes(grant_data_q, slice_id_q, 1'(p))) <= 2)
           else $error("slice: more than two grants for one pipeline");
@@ -282,6 +288,7 @@ module voqs_slice
       end
     end
   end
+  // synopsys translate_on
 
   function automatic logic [LANES-1:0] match_lanes(input logic [LANES-1:0][ITEM_BITS-1:0] data,
                                                    input logic [2:0] id,

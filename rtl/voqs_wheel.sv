@@ -5,6 +5,7 @@ module voqs_wheel
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sweep,
   input  logic [6:0]  sweep_addr,
   input  logic [3:0]  granularity,
@@ -371,20 +372,24 @@ module voqs_wheel
     end
   end
 
+  // Open the read clock on a placement or a finished search, because
+  // walk_start settles too late for the clock gate
   voqs_sram_128x64 u_heads (
-    .clk        (clk),
-    .ren        (heads_ren),
-    .raddr      (heads_raddr),
-    .rdata      (heads_rdata),
-    .wen        (heads_wen),
-    .waddr      (heads_waddr),
-    .wdata      (heads_wdata),
-    .wmask      (heads_wmask),
-    .bist_en    (bist_en),
-    .bist_ren   (bist_ren),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (place_valid || search_done),
+    .ren               (heads_ren),
+    .raddr             (heads_raddr),
+    .rdata             (heads_rdata),
+    .wen               (heads_wen),
+    .waddr             (heads_waddr),
+    .wdata             (heads_wdata),
+    .wmask             (heads_wmask),
+    .bist_en           (bist_en),
+    .bist_ren          (bist_ren),
+    .bist_wen          (bist_wen),
+    .bist_addr         (bist_addr),
+    .bist_wdata        (bist_wdata)
   );
 
   assign bist_rdata_heads = heads_rdata;
@@ -489,20 +494,24 @@ module voqs_wheel
     end
   end
 
+  // Open the read clock on every step of a walk, because the last-element
+  // check comes from the link just read and is too late for the clock gate
   voqs_sram_128x64 u_links (
-    .clk        (clk),
-    .ren        (advance && !element_last),
-    .raddr      (element[8:2]),
-    .rdata      (links_rdata),
-    .wen        (links_wen),
-    .waddr      (links_waddr),
-    .wdata      (links_wdata),
-    .wmask      (links_wmask),
-    .bist_en    (bist_en),
-    .bist_ren   (bist_ren),
-    .bist_wen   (bist_wen),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (advance),
+    .ren               (advance && !element_last),
+    .raddr             (element[8:2]),
+    .rdata             (links_rdata),
+    .wen               (links_wen),
+    .waddr             (links_waddr),
+    .wdata             (links_wdata),
+    .wmask             (links_wmask),
+    .bist_en           (bist_en),
+    .bist_ren          (bist_ren),
+    .bist_wen          (bist_wen),
+    .bist_addr         (bist_addr),
+    .bist_wdata        (bist_wdata)
   );
 
   assign bist_rdata_links = links_rdata;
@@ -547,12 +556,18 @@ module voqs_wheel
   assign busy = in_valid || place_valid || write_valid
              || (pop_enable && (start_pending || walk_active || pop_valid));
 
+  // synopsys translate_off
+  // Judge nothing before a reset has been seen, because the start state is random
+  bit reset_seen = 1'b0;
+  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+
   // Invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !walk_start || (!start_pending && !walk_active));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !walk_start || nonempty[search_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !walk_start || !place_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rescale || settle || !lag_negative);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start_pending && start_forward) || $past(write_nonempty));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !advance || buffer_count != 2'd2);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !walk_start || (!start_pending && !walk_active));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !walk_start || nonempty[search_slot]);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !walk_start || !place_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) rescale || settle || !lag_negative);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(start_pending && start_forward) || $past(write_nonempty));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !advance || buffer_count != 2'd2);
+  // synopsys translate_on
 
 endmodule

@@ -37,19 +37,33 @@ if {$clock_net eq "NULL"} {
   error "cts: no register clock net found"
 }
 
-# Take the register files off the clock net
+# Take the register files' clock gates off the clock net
 # The tree builder would balance them with the flops, so they get a branch of
-# their own once the register tree stands, and are clocked ahead of it.
+# their own once the register tree stands, and are clocked ahead of it. Each
+# register file has a gate on its read clock and one on its write clock.
 set macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
+  set gate [$iterm getInst]
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach load [[$output getNet] getITerms] {
+    set macro [$load getInst]
+    if {[[$macro getMaster] isBlock]} {
+      lappend macro_clock_pins $iterm
+      lappend macro_gates([$macro getName]) $iterm
+      lappend macro_sinks([$macro getName]) [$macro getName]/[[$load getMTerm] getName]
+    }
   }
 }
 foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
-puts "cts: [llength $macro_clock_pins] register file clock pins taken off [$clock_net getName]"
+puts "cts: [llength $macro_clock_pins] register file clock gates taken off [$clock_net getName]"
+if {[llength $macro_clock_pins] != 2 * [array size macro_gates]} {
+  error "cts: expected two clock gates on every register file"
+}
 
 # Build the register tree
 # Clock wires are estimated as M5, where the tree is routed, because the
@@ -103,19 +117,26 @@ foreach half [array names halves] {
 }
 
 # Put each register file's buffer two um off its pin edge, on the open side
+# The buffer drives the register file's two clock gates.
 set macro_buffers {}
-foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
-  set iterms [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
-  set box [[lindex $iterms 0] getBBox]
+foreach name [lsort [array names macro_gates]] {
+  set inst [$block findInst $name]
+  set box [[$inst findITerm [lindex [split [lindex $macro_sinks($name) 0] /] end]] getBBox]
   set macro_box [$inst getBBox]
   set pin_x [expr {[$box xMin] / $dbu}]
   set pin_y [expr {[$box yMin] / $dbu}]
   set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu ? -1 : 1}]
-  set pins [lmap iterm $iterms {string cat [$inst getName]/[[$iterm getMTerm] getName]}]
+  set pins [lmap iterm $macro_gates($name) {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set buffer_x [expr {$pin_x + 2.0 * $side}]
   set buffer [insert_buffer -buffer_cell [lindex $macro_clock_buffers end] \
-    -load_pins [get_pins $pins] -location [list [expr {$pin_x + 2.0 * $side}] $pin_y] \
+    -load_pins [get_pins $pins] -location [list $buffer_x $pin_y] \
     -buffer_name macro_clock -net_name macro_clock]
-  lappend macro_buffers [list $buffer [lindex $pins 0]]
+  lappend macro_buffers [list $buffer $name]
+
+  # Move the gates beside the buffer, so that they drive short wires
+  foreach iterm $macro_gates($name) {
+    [$iterm getInst] setLocation [expr {round($buffer_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -124,20 +145,47 @@ estimate_parasitics -placement
 set macro_target [expr {[mean_arrival $register_clocks max] - $macro_clock_advance}]
 puts [format "cts: register files aimed at %.1f ps at SS" $macro_target]
 
-# Size each register file's buffer to come nearest the aim
-foreach item $macro_buffers {
-  lassign $item buffer pin
+# Size each register file's buffer and gates to come nearest the aim
+# A gate drives 25 fF of macro clock pin, which the smallest gate took with a
+# 390 ps slew, so each gate is sized as well.
+proc nearest_gate {gate sink} {
   set best_cell {}
   set best_error 1e9
-  foreach cell $macro_clock_buffers {
-    replace_cell $buffer $cell
-    set error [expr {abs([get_property [get_pins $pin] arrival_max_rise] - $macro_target)}]
+  foreach cell $::macro_clock_gates {
+    replace_cell $gate $cell
+    set error [expr {abs([get_property [get_pins $sink] arrival_max_rise] - $::macro_target)}]
     if {$error < $best_error} {
       set best_error $error
       set best_cell $cell
     }
   }
-  replace_cell $buffer $best_cell
+  replace_cell $gate $best_cell
+  return [list $best_cell $best_error]
+}
+
+foreach item $macro_buffers {
+  lassign $item buffer name
+  set gates [lmap iterm $macro_gates($name) \
+    {get_cells -of_objects [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
+  set best_error 1e9
+  foreach cell $macro_clock_buffers {
+    replace_cell $buffer $cell
+    set error 0.0
+    set sizes {}
+    foreach gate $gates sink $macro_sinks($name) {
+      lassign [nearest_gate $gate $sink] size gate_error
+      lappend sizes $size
+      set error [expr {$error + $gate_error}]
+    }
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $cell $sizes]
+    }
+  }
+  replace_cell $buffer [lindex $best 0]
+  foreach gate $gates size [lindex $best 1] {
+    replace_cell $gate $size
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -145,8 +193,7 @@ estimate_parasitics -placement
 # Report the register files' clock advance, late at SS and early at FF
 foreach kind {max min} corner {SS FF} {
   set mean [mean_arrival $register_clocks $kind]
-  foreach iterm $macro_clock_pins {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  foreach name [concat {*}[lmap macro [lsort [array names macro_sinks]] {set macro_sinks($macro)}]] {
     set arrival [get_property [get_pins $name] arrival_${kind}_rise]
     puts [format "cts: %s %s clocked %.1f ps ahead of the registers (%.1f ps)" \
       $corner $name [expr {$mean - $arrival}] $mean]

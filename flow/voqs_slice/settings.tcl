@@ -53,6 +53,9 @@ set macro_clock_buffers {
   BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 }
+set macro_clock_gates {
+  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
 
 # Fill
 # Plain fillers of every flavour, because a gap takes the flavour of its
