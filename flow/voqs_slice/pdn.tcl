@@ -101,5 +101,48 @@ add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch {0.08 0.08}
 
 pdngen
 
+# Split the register file via pads
+# pdngen pads each M4 to M5 via out to the whole 0.096 um rail, and rule
+# M4.W.3 forbids an M4 width that is an even multiple of the 0.024 um minimum.
+# The via's two cuts move to the rail's outer tracks, each on a pad one track
+# high that stays inside the rail and on the M4 grid. The pads overhang the
+# strap by 0.011 um, the V4 enclosure that the manual asks for on two
+# opposite sides.
+set tech [ord::get_db_tech]
+set strap_half [expr {$macro_strap_width / 2}]
+set pad_half [expr {$strap_half + 0.011}]
+set rail_via [odb::dbVia_create $block via45_rail_pads]
+foreach {layer half low high} [list \
+  M4 $pad_half -0.048 -0.024  M4 $pad_half 0.024 0.048 \
+  V4 $strap_half -0.048 -0.024  V4 $strap_half 0.024 0.048 \
+  M5 $strap_half -0.048 0.048] {
+  odb::dbBox_create $rail_via [$tech findLayer $layer] [expr {round(-$half * $dbu)}] \
+    [expr {round($low * $dbu)}] [expr {round($half * $dbu)}] [expr {round($high * $dbu)}]
+}
+
+# Swap the rail vias
+set rail_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} {
+        continue
+      }
+      set rule [$via getViaGenerateRule]
+      if {$rule ne "NULL" && [$rule getName] eq "M5_M4widePWR0p864"} {
+        lappend rail_vias [list $swire $sbox]
+      }
+    }
+  }
+}
+foreach entry $rail_vias {
+  lassign $entry swire sbox
+  lassign [$sbox getViaXY] x y
+  set shape [$sbox getWireShapeType]
+  odb::dbSBox_destroy $sbox
+  odb::dbSBox_create $swire $rail_via $x $y $shape
+}
+puts "pdn: [llength $rail_vias] register file vias split onto two M4 pads"
+
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def
