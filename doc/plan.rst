@@ -661,6 +661,57 @@ buffers. The 60 ps comes out of the flop-to-macro setup paths and is added to
 the macro-to-flop paths that carry the 218 ps read delay. The pop loop runs
 from macro to macro and is not affected.
 
+Clock gating
+------------
+
+Clocks are gated wherever a bank of registers or a macro port loads under an
+enable. Every gate is a ``voqs_clock_gate`` (the kit's latch-based ICG), and
+``scan_en`` on its test enable opens it, so that shift sees a free-running
+clock. A gate's enable must be high in every cycle in which anything behind
+it changes, including a synchronous reset, a clear or a sweep. It is sampled
+earlier than a flop's data, because the gate sits ahead of its branch of the
+tree, so enables are built from registers through a few gates. Where the
+exact enable settles too late, the gate opens on an earlier superset of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - bank
+     - gates
+     - the gate opens on
+   * - each macro's read and write clock (SRAM wrappers)
+     - 20 a slice
+     - the port's enable. The wheel's heads read on a placement or a finished
+       search, and the links on every step of a walk, each a superset of the
+       macro's own read enable. In BIST, the BIST enables.
+   * - ingress FIFO entries
+     - 16 a FIFO
+     - the first push, at either of the two tail entries
+   * - output, wake and pop FIFO entries
+     - one an entry
+     - an item held (every entry shifts on a pop), a push into an empty FIFO
+       for the head, and a push into the last free entry for the tail
+   * - class mask, one row a port
+     - 64 a pipeline
+     - the row's update, the reset or the sweep's clear
+   * - top: merge input registers, lane FIFO entries, skid and output
+       registers
+     - 156
+     - the lane's valid and write slot, or the skid's fill
+   * - top: ingress port, skid and spine registers
+     - 32
+     - the port's ready and the skid's fill, and the spine register's head
+       valid
+   * - top: register block, crossing and AHB slave data registers
+     - 14
+     - the request or answer that loads them, and each reset
+
+The layout flow takes the macros' gates off the register tree, sizes each
+gate and its buffer to bring the macro clock 60 ps ahead of the flops, and
+places the gates at the macro's clock pins. The other gates are left to the
+tree builder, which balances the branches behind them.
+
 Shift clock groups
 ------------------
 

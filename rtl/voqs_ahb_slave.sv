@@ -6,6 +6,7 @@ module voqs_ahb_slave
   input  logic        fab_clk,
   input  logic        fab_rst_n,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // AHB-Lite
   input  logic        ahb_sel,
@@ -81,30 +82,25 @@ module voqs_ahb_slave
       state        <= IDLE;
       ahb_readyout <= 1'b0;
       ahb_resp     <= 1'b0;
-      ahb_rdata    <= '0;
-      address      <= '0;
     end else begin
       case (state)
         IDLE: begin
           ahb_readyout <= 1'b1;
           ahb_resp     <= 1'b0;
           if (transfer) begin
-            address <= ahb_addr[15:2];
             if (!legal) begin
               state        <= ERROR_FIRST;
               ahb_readyout <= 1'b0;
               ahb_resp     <= 1'b1;
-            end else if (local_register) begin
-              if (!ahb_write) begin
-                ahb_rdata <= ahb_addr == ADDR_ID ? ID_VALUE : {28'd0, status};
+            end else if (!local_register) begin
+              if (!core_rst_n) begin
+                state        <= ERROR_FIRST;
+                ahb_readyout <= 1'b0;
+                ahb_resp     <= 1'b1;
+              end else begin
+                state        <= ahb_write ? WRITE_DATA : WAIT_CORE;
+                ahb_readyout <= 1'b0;
               end
-            end else if (!core_rst_n) begin
-              state        <= ERROR_FIRST;
-              ahb_readyout <= 1'b0;
-              ahb_resp     <= 1'b1;
-            end else begin
-              state        <= ahb_write ? WRITE_DATA : WAIT_CORE;
-              ahb_readyout <= 1'b0;
             end
           end
         end
@@ -125,7 +121,6 @@ module voqs_ahb_slave
           end else if (response) begin
             state        <= IDLE;
             ahb_readyout <= 1'b1;
-            ahb_rdata    <= response_rdata;
           end
         end
 
@@ -134,6 +129,44 @@ module voqs_ahb_slave
           ahb_readyout <= 1'b1;
         end
       endcase
+    end
+  end
+
+  // Gate the address and read data registers
+  // The read data gate opens on any transfer or answer, a superset that
+  // leaves the legality and register decode to the data path.
+  logic address_clk;
+  logic rdata_clk;
+
+  voqs_clock_gate u_address_gate (
+    .clk       (fab_clk),
+    .enable    (!fab_rst_n || transfer),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  voqs_clock_gate u_rdata_gate (
+    .clk       (fab_clk),
+    .enable    (!fab_rst_n || transfer || (state == WAIT_CORE && response)),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (!fab_rst_n) begin
+      address <= '0;
+    end else if (transfer) begin
+      address <= ahb_addr[15:2];
+    end
+  end
+
+  always_ff @(posedge rdata_clk) begin
+    if (!fab_rst_n) begin
+      ahb_rdata <= '0;
+    end else if (transfer && legal && local_register && !ahb_write) begin
+      ahb_rdata <= ahb_addr == ADDR_ID ? ID_VALUE : {28'd0, status};
+    end else if (state == WAIT_CORE && core_rst_n && response && !response_error) begin
+      ahb_rdata <= response_rdata;
     end
   end
 

@@ -3,6 +3,7 @@
 module voqs_class_mask (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       clear,
 
   // Port lane read, result one cycle later, and the class after port_read_after that waits next
@@ -49,17 +50,38 @@ module voqs_class_mask (
     return after + 3'd1 + offset;
   endfunction
 
-  // Hold the state of each port
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      active <= '0;
-      served_class <= '0;
-      mask <= '0;
-    end else if (update) begin
-      active[update_port] <= update_active;
-      served_class[update_port] <= update_class;
-      mask[update_port] <= update_mask;
+  // Hold the state of each port, on a clock gated by its reset, clear or update
+  for (genvar p = 0; p < 64; p++) begin : g_port
+    logic       port_write;
+    logic       port_clk;
+    logic       row_active;
+    logic [2:0] row_class;
+    logic [7:0] row_mask;
+
+    assign port_write = update && update_port == 6'(p);
+
+    voqs_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!rst_n || clear || port_write),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      if (!rst_n || clear) begin
+        row_active <= 1'b0;
+        row_class <= '0;
+        row_mask <= '0;
+      end else if (port_write) begin
+        row_active <= update_active;
+        row_class <= update_class;
+        row_mask <= update_mask;
+      end
     end
+
+    assign active[p] = row_active;
+    assign served_class[p] = row_class;
+    assign mask[p] = row_mask;
   end
 
   // Read for the port lane

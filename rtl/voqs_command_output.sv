@@ -3,6 +3,7 @@
 module voqs_command_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [47:0] push_command,
   input  logic        deq_credit,
@@ -24,6 +25,7 @@ module voqs_command_output (
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .flush     (1'b0),
     .push      (push),
     .push_data (push_command),

@@ -5,6 +5,7 @@ module voqs_dequeue_merge
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
   input  logic [SLICES*PIPELINES-1:0]            slice_deq_valid,
   input  logic [SLICES*PIPELINES*COMMAND_BITS-1:0] slice_deq_data,
   output logic [SLICES*PIPELINES-1:0]            slice_deq_credit,
@@ -106,20 +107,52 @@ module voqs_dequeue_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < INPUTS; i++) begin
-      if (slice_deq_valid[2*(i%SLICES) + i/SLICES]) begin
-        input_data[i] <= slice_deq_data[(2*(i%SLICES) + i/SLICES)*COMMAND_BITS +: COMMAND_BITS];
+  // Gate each input register and each FIFO entry on its own load
+  // An input register's gate takes the slice's valid as it arrives, because
+  // nothing earlier tells of the command. It is the latest enable here.
+  for (genvar i = 0; i < INPUTS; i++) begin : g_lane
+    localparam int SOURCE = 2*(i%SLICES) + i/SLICES;
+
+    logic                    input_clk;
+    logic [COMMAND_BITS-1:0] input_command;
+
+    voqs_clock_gate u_input_gate (
+      .clk       (clk),
+      .enable    (slice_deq_valid[SOURCE]),
+      .scan_en   (scan_en),
+      .gated_clk (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      if (slice_deq_valid[SOURCE]) begin
+        input_command <= slice_deq_data[SOURCE*COMMAND_BITS +: COMMAND_BITS];
       end
     end
-  end
 
-  // Write every command into its lane FIFO
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < INPUTS; i++) begin
-      if (input_valid[i]) begin
-        fifo[i][write_slot[i]] <= input_data[i];
+    assign input_data[i] = input_command;
+
+    // Write every command into its lane FIFO
+    for (genvar k = 0; k < MERGE_DEPTH; k++) begin : g_entry
+      logic                    entry_write;
+      logic                    entry_clk;
+      logic [COMMAND_BITS-1:0] entry;
+
+      assign entry_write = input_valid[i] && write_slot[i] == SLOT'(k);
+
+      voqs_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (entry_write),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (entry_write) begin
+          entry <= input_data[i];
+        end
       end
+
+      assign fifo[i][k] = entry;
     end
   end
 
@@ -294,38 +327,72 @@ module voqs_dequeue_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
+  // Gate the port data and skid registers of each output lane
+  // Their exact loads depend on the ready pins, so the gates open on the
+  // registered skid count and incoming move alone.
+  for (genvar j = 0; j < LANES; j++) begin : g_output
+    logic                    port_clk;
+    logic                    first_clk;
+    logic                    second_clk;
+    logic [COMMAND_BITS-1:0] port_command;
+    logic [COMMAND_BITS-1:0] first_command;
+    logic [COMMAND_BITS-1:0] second_command;
+
+    voqs_clock_gate u_port_gate (
+      .clk       (clk),
+      .enable    (skid_count[j] != 2'd0 || incoming[j]),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    voqs_clock_gate u_first_gate (
+      .clk       (clk),
+      .enable    (skid_count[j] != 2'd0 || incoming[j]),
+      .scan_en   (scan_en),
+      .gated_clk (first_clk)
+    );
+
+    voqs_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (skid_count[j] != 2'd0 && incoming[j]),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
       if (port_load[j]) begin
         if (skid_count[j] != 2'd0) begin
-          deq_data[j*COMMAND_BITS +: COMMAND_BITS] <= skid_first[j];
+          port_command <= skid_first[j];
         end else if (incoming[j]) begin
-          deq_data[j*COMMAND_BITS +: COMMAND_BITS] <= arriving[j];
+          port_command <= arriving[j];
         end
       end
     end
-  end
 
-  // Keep skid entries in arrival order
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
+    // Keep skid entries in arrival order
+    always_ff @(posedge first_clk) begin
       if (port_load[j] && skid_count[j] != 2'd0) begin
         if (skid_count[j] == 2'd2) begin
-          skid_first[j] <= skid_second[j];
-          if (incoming[j]) begin
-            skid_second[j] <= arriving[j];
-          end
+          first_command <= skid_second[j];
         end else if (incoming[j]) begin
-          skid_first[j] <= arriving[j];
+          first_command <= arriving[j];
         end
-      end else if (!port_load[j] && incoming[j]) begin
-        if (skid_count[j] == 2'd0) begin
-          skid_first[j] <= arriving[j];
-        end else begin
-          skid_second[j] <= arriving[j];
-        end
+      end else if (!port_load[j] && incoming[j] && skid_count[j] == 2'd0) begin
+        first_command <= arriving[j];
       end
     end
+
+    always_ff @(posedge second_clk) begin
+      if (port_load[j] && skid_count[j] == 2'd2 && incoming[j]) begin
+        second_command <= arriving[j];
+      end else if (!port_load[j] && incoming[j] && skid_count[j] != 2'd0) begin
+        second_command <= arriving[j];
+      end
+    end
+
+    assign deq_data[j*COMMAND_BITS +: COMMAND_BITS] = port_command;
+    assign skid_first[j]                            = first_command;
+    assign skid_second[j]                           = second_command;
   end
 
   // Register the empty flag for the BIST drain

@@ -5,6 +5,7 @@ module voqs_grant_ingress
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           enable,
   input  logic [LANES-1:0]               in_valid,
   input  logic [LANES*ITEM_BITS-1:0]     in_data,
@@ -111,16 +112,7 @@ module voqs_grant_ingress
     end
   end
 
-  // Capture the pins
-  // The data register loads whenever ready is high, so the pin's valid only reaches one flop.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      if (in_ready[k]) begin
-        port_data[k] <= in_data[k*ITEM_BITS +: ITEM_BITS];
-      end
-    end
-  end
-
+  // Capture the pins' valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= '0;
@@ -129,23 +121,87 @@ module voqs_grant_ingress
     end
   end
 
-  // Update the skid buffers
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
+  // Hold each lane's items on gated clocks
+  // The skid and spine registers load on the late steering decision, so
+  // their gates open on the registered states that allow a load.
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic                 port_clk;
+    logic                 first_clk;
+    logic                 second_clk;
+    logic                 spine_clk;
+    logic [ITEM_BITS-1:0] port_item;
+    logic [ITEM_BITS-1:0] first_item;
+    logic [ITEM_BITS-1:0] second_item;
+    logic [ITEM_BITS-1:0] spine_item;
+
+    voqs_clock_gate u_port_gate (
+      .clk       (clk),
+      .enable    (in_ready[k]),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    voqs_clock_gate u_first_gate (
+      .clk       (clk),
+      .enable    (port_valid[k] || skid_count[k][1]),
+      .scan_en   (scan_en),
+      .gated_clk (first_clk)
+    );
+
+    voqs_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (port_valid[k] && skid_count[k] == 2'd1),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+    );
+
+    voqs_clock_gate u_spine_gate (
+      .clk       (clk),
+      .enable    (head_valid[k]),
+      .scan_en   (scan_en),
+      .gated_clk (spine_clk)
+    );
+
+    // Capture the pins
+    // The data register loads whenever ready is high, so the pin's valid only reaches one flop.
+    always_ff @(posedge port_clk) begin
+      if (in_ready[k]) begin
+        port_item <= in_data[k*ITEM_BITS +: ITEM_BITS];
+      end
+    end
+
+    // Update the skid buffer
+    always_ff @(posedge first_clk) begin
       if (skid_count[k] == 2'd0) begin
         if (port_valid[k] && !go[k]) begin
-          skid_first[k] <= port_data[k];
+          first_item <= port_data[k];
         end
       end else if (skid_count[k] == 2'd1) begin
         if (port_valid[k] && go[k]) begin
-          skid_first[k] <= port_data[k];
-        end else if (port_valid[k]) begin
-          skid_second[k] <= port_data[k];
+          first_item <= port_data[k];
         end
       end else if (go[k]) begin
-        skid_first[k] <= skid_second[k];
+        first_item <= skid_second[k];
       end
     end
+
+    always_ff @(posedge second_clk) begin
+      if (skid_count[k] == 2'd1 && port_valid[k] && !go[k]) begin
+        second_item <= port_data[k];
+      end
+    end
+
+    // Drive the spine
+    always_ff @(posedge spine_clk) begin
+      if (go[k]) begin
+        spine_item <= head_data[k];
+      end
+    end
+
+    assign port_data[k]                         = port_item;
+    assign skid_first[k]                        = first_item;
+    assign skid_second[k]                       = second_item;
+    assign spine_data[k*ITEM_BITS +: ITEM_BITS] = spine_item;
   end
 
   always_ff @(posedge clk) begin
@@ -187,14 +243,6 @@ module voqs_grant_ingress
       spine_valid <= '0;
     end else begin
       spine_valid <= go;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      if (go[k]) begin
-        spine_data[k*ITEM_BITS +: ITEM_BITS] <= head_data[k];
-      end
     end
   end
 

@@ -5,6 +5,7 @@ module voqs_ingress_fifo
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [1:0]                push_valid,
   input  logic [1:0][ITEM_BITS-1:0] push_data,
   output logic [1:0]                head_valid,
@@ -35,14 +36,38 @@ module voqs_ingress_fifo
   assign take_count = 2'(take[0]) + 2'(take[1]);
   assign next_count = count + (INDEX_BITS + 1)'(push_count) - (INDEX_BITS + 1)'(take_count);
 
-  // Write new items at the tail
-  always_ff @(posedge clk) begin
-    if (push_valid[0]) begin
-      entries[write_index] <= push_data[0];
+  // Write new items at the tail, each entry on a gated clock
+  // The gate opens on the first push alone for both entries at the tail,
+  // because the second push is decoded too late for it.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic                 tail;
+    logic                 first_write;
+    logic                 second_write;
+    logic                 entry_clk;
+    logic [ITEM_BITS-1:0] entry;
+
+    assign tail         = write_index == INDEX_BITS'(e)
+                          || write_index + INDEX_BITS'(1) == INDEX_BITS'(e);
+    assign first_write  = push_valid[0] && write_index == INDEX_BITS'(e);
+    assign second_write = push_valid[1] && write_index + INDEX_BITS'(1) == INDEX_BITS'(e);
+
+    voqs_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push_valid[0] && tail),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (first_write) begin
+        entry <= push_data[0];
+      end
+      if (second_write) begin
+        entry <= push_data[1];
+      end
     end
-    if (push_valid[1]) begin
-      entries[write_index + INDEX_BITS'(1)] <= push_data[1];
-    end
+
+    assign entries[e] = entry;
   end
 
   // Track the pointers and the fill level

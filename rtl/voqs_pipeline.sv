@@ -125,6 +125,7 @@ module voqs_pipeline #(
   ) u_pop_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .flush     (sweep),
     .push      (wheel_pop_valid && !pop_buffer_full),
     .push_data (wheel_pop_queue),
@@ -150,6 +151,7 @@ module voqs_pipeline #(
   ) u_wake_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .flush     (sweep),
     .push      (wake_push),
     .push_data (wake_push_queue),
@@ -343,6 +345,7 @@ module voqs_pipeline #(
   voqs_class_mask u_class_mask (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (sweep),
     .port_read_port (port_queue[2][8:3]),
     .port_read_class(port_queue[2][2:0]),
@@ -495,6 +498,7 @@ module voqs_pipeline #(
   voqs_command_output u_command_output (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (command_push),
     .push_command(command_value),
     .deq_credit  (deq_credit),

@@ -6,6 +6,7 @@ module voqs_pipeline_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       flush,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
@@ -35,14 +36,47 @@ module voqs_pipeline_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_index == COUNT_BITS'(i)) begin
-        entries[i] <= push_data;
-      end else if (pop && i < DEPTH - 1) begin
-        entries[i] <= entries[i + 1];
+  // Clock each entry only in the cycles that can change it
+  // Every entry but the last shifts on a pop, which comes late from the
+  // arbiter. Those entries open whenever the FIFO holds an item instead,
+  // because every user pops only a valid head.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_enable;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    if (i == DEPTH - 1) begin : g_tail_enable
+      assign entry_enable = push && count >= COUNT_BITS'(DEPTH - 1);
+    end else if (i == 0) begin : g_head_enable
+      assign entry_enable = head_valid || push;
+    end else begin : g_body_enable
+      assign entry_enable = head_valid;
+    end
+
+    voqs_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    if (i < DEPTH - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        if (push && write_index == COUNT_BITS'(i)) begin
+          entry <= push_data;
+        end else if (pop) begin
+          entry <= entries[i + 1];
+        end
+      end
+    end else begin : g_tail
+      always_ff @(posedge entry_clk) begin
+        if (push && write_index == COUNT_BITS'(i)) begin
+          entry <= push_data;
+        end
       end
     end
+
+    assign entries[i] = entry;
   end
 
   // synopsys translate_off

@@ -25,6 +25,9 @@ module voqs_register_block
   input  logic                          rst_n,
   input  logic                          fab_rst_n_core,
 
+  // Test
+  input  logic                          scan_en,
+
   // Core status and registers
   input  logic                          core_ready,
   input  logic                          bist_busy,
@@ -78,6 +81,7 @@ module voqs_register_block
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_n),
     .core_rst_n      (core_rst_n_fab),
+    .scan_en         (scan_en),
     .ahb_sel         (ahb_sel),
     .ahb_addr        (ahb_addr),
     .ahb_write       (ahb_write),
@@ -111,6 +115,7 @@ module voqs_register_block
     .clk           (clk),
     .rst_n         (rst_n),
     .fab_rst_n_core (fab_rst_n_core),
+    .scan_en       (scan_en),
     .core_idle     (core_idle),
     .core_request  (core_request),
     .core_write    (core_write),
@@ -147,12 +152,26 @@ module voqs_register_block
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
+  // Gate each slice's answer register on its valid, which comes straight
+  // from the slice because nothing earlier announces the answer
+  for (genvar s = 0; s < SLICES; s++) begin : g_answer
+    logic        answer_clk;
+    logic [31:0] answer;
+
+    voqs_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (cfg_rvalid[s]),
+      .scan_en   (scan_en),
+      .gated_clk (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
       if (cfg_rvalid[s]) begin
-        cfg_rdata_q[s] <= cfg_rdata[s*32 +: 32];
+        answer <= cfg_rdata[s*32 +: 32];
       end
     end
+
+    assign cfg_rdata_q[s] = answer;
   end
 
   // Serve one access at a time
@@ -166,7 +185,6 @@ module voqs_register_block
       cfg_valid     <= '0;
       core_response <= 1'b0;
       core_error    <= 1'b0;
-      core_rdata    <= '0;
       rate_slice    <= '0;
     end else begin
       bist_request  <= 1'b0;
@@ -176,7 +194,6 @@ module voqs_register_block
         HANDLER_IDLE: begin
           if (core_request) begin
             core_error <= 1'b0;
-            core_rdata <= '0;
             if (!core_ready) begin
               core_response <= 1'b1;
               core_error    <= 1'b1;
@@ -186,7 +203,6 @@ module voqs_register_block
               cfg_valid[core_address[9:7]] <= 1'b1;
             end else if (byte_address == ADDR_GRANULARITY) begin
               core_response <= 1'b1;
-              core_rdata    <= {28'd0, granularity};
               if (core_write) begin
                 granularity <= core_wdata[3:0];
               end
@@ -196,7 +212,6 @@ module voqs_register_block
             end else if (byte_address >= ADDR_BIST_FAIL
                          && byte_address < ADDR_BIST_FAIL + 16'(4 * SLICES)) begin
               core_response <= 1'b1;
-              core_rdata    <= 32'(bist_fail[fail_slice*MACROS_PER_SLICE +: MACROS_PER_SLICE]);
             end else begin
               core_response <= 1'b1;
               core_error    <= 1'b1;
@@ -208,15 +223,58 @@ module voqs_register_block
           if (cfg_rvalid_q[rate_slice]) begin
             handler       <= HANDLER_IDLE;
             core_response <= 1'b1;
-            core_rdata    <= cfg_rdata_q[rate_slice];
           end
         end
       endcase
     end
   end
 
+  // Load the read data on a clock gated by reset, a new access or a slice answer
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign rdata_load = !rst_n || (core_idle && core_request) || (!core_idle && cfg_rvalid_q[rate_slice]);
+
+  voqs_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (rdata_load),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!rst_n) begin
+      core_rdata <= '0;
+    end else if (handler == HANDLER_IDLE) begin
+      if (core_request) begin
+        if (core_ready && byte_address == ADDR_GRANULARITY) begin
+          core_rdata <= {28'd0, granularity};
+        end else if (core_ready && byte_address >= ADDR_BIST_FAIL
+                     && byte_address < ADDR_BIST_FAIL + 16'(4 * SLICES)) begin
+          core_rdata <= 32'(bist_fail[fail_slice*MACROS_PER_SLICE +: MACROS_PER_SLICE]);
+        end else begin
+          core_rdata <= '0;
+        end
+      end
+    end else if (cfg_rvalid_q[rate_slice]) begin
+      core_rdata <= cfg_rdata_q[rate_slice];
+    end
+  end
+
   // Hold the request fields on the slice bus
-  always_ff @(posedge clk) begin
+  logic request_load;
+  logic request_clk;
+
+  assign request_load = !rst_n || (core_idle && core_request);
+
+  voqs_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_load),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (!rst_n) begin
       cfg_write <= 1'b0;
       cfg_port  <= '0;

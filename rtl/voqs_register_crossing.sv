@@ -16,6 +16,7 @@ module voqs_register_crossing (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        fab_rst_n_core,
+  input  logic        scan_en,
   input  logic        core_idle,
   output logic        core_request,
   output logic        core_write,
@@ -51,7 +52,19 @@ module voqs_register_crossing (
     end
   end
 
-  always_ff @(posedge fab_clk) begin
+  // Gate the held fields on the request
+  // The request is decoded from the bus pins, which is late for a gate, but
+  // the fabric clock's period leaves ample room for it.
+  logic request_clk;
+
+  voqs_clock_gate u_request_gate (
+    .clk       (fab_clk),
+    .enable    (fab_request),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (fab_request) begin
       held_write   <= fab_write;
       held_address <= fab_address;
@@ -103,7 +116,17 @@ module voqs_register_crossing (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the answer for the fabric side
+  logic answer_clk;
+
+  voqs_clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (core_response && pending),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (core_response && pending) begin
       held_error <= core_error;
       held_rdata <= core_rdata;

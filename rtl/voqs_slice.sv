@@ -175,6 +175,7 @@ module voqs_slice
       voqs_ingress_fifo u_grant_fifo (
         .clk        (clk),
         .rst_n      (rst_n_q),
+        .scan_en    (scan_en),
         .push_valid (grant_push_valid[p]),
         .push_data  (grant_push_data[p]),
         .head_valid (grant_head_valid[p]),
@@ -186,6 +187,7 @@ module voqs_slice
       voqs_ingress_fifo u_backlog_fifo (
         .clk        (clk),
         .rst_n      (rst_n_q),
+        .scan_en    (scan_en),
         .push_valid (backlog_push_valid[p]),
         .push_data  (backlog_push_data[p]),
         .head_valid (backlog_head_valid[p]),

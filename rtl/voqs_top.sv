@@ -154,6 +154,7 @@ module voqs_top
   voqs_grant_ingress u_grant_ingress (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (core_ready),
     .in_valid      (grant_valid),
     .in_data       (grant_data),
@@ -168,6 +169,7 @@ module voqs_top
   voqs_grant_ingress u_backlog_ingress (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (core_ready),
     .in_valid      (backlog_valid),
     .in_data       (backlog_data),
@@ -182,6 +184,7 @@ module voqs_top
   voqs_dequeue_merge u_dequeue_merge (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .slice_deq_valid  (slice_deq_valid),
     .slice_deq_data   (slice_deq_data),
     .slice_deq_credit (slice_deq_credit),
@@ -214,6 +217,7 @@ module voqs_top
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .fab_rst_n_core (fab_rst_n_core),
+    .scan_en        (scan_en),
     .core_ready     (core_ready),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
