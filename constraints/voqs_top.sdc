@@ -117,6 +117,11 @@ if {$voqs_mode eq "shift"} {
   # captured either. These paths cross groups a quarter period apart and
   # would otherwise show setup and hold misses of whole quarter periods.
   set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
+
+  # Nor is anything captured at a clock gate's enable, because scan_en holds
+  # every gate open through its test enable. The AHB inputs reach the
+  # crossing's gates a quarter period late in the fabric group otherwise.
+  set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
   set slices [get_cells -filter "ref_name == voqs_slice" *]
   # Where the slices are linked flat from their netlists, these pins are
   # hierarchical and end no path, so the paths are cut through them.

@@ -113,13 +113,19 @@ proc source_of {net} {
   return $answer
 }
 
-# Scan enable pins of the scan flops, and of the slices at the top
+# Scan enable pins of the scan flops and clock gates, and of the slices at the top
+# The shift constraints cut the paths into a gate's enable, which holds only
+# where scan_en drives the gate's test enable.
 set sinks {}
 set slice_pins 0
+set gate_pins 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match SDF* [$master getName]]} {
     lappend sinks [$inst findITerm SE]
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend sinks [$inst findITerm SE]
+    incr gate_pins
   } elseif {[$master getName] eq "voqs_slice"} {
     lappend sinks [$inst findITerm scan_en]
     incr slice_pins
@@ -158,11 +164,10 @@ if {[llength $exceptions] > 20} {
   puts "scan-enable:   and [expr {[llength $exceptions] - 20}] more"
 }
 verdict [expr {[llength $sinks] > 0 && [llength $exceptions] == 0}] \
-  "$level: [llength $sinks] scan enable pins[expr {$slice_pins ? " ($slice_pins of them slice pins)" : ""}], [llength $exceptions] not driven from scan_en through buffers or inverter pairs, $paired through inverter pairs, at most $deepest cells deep"
+  "$level: [llength $sinks] scan enable pins ($gate_pins of them clock gates'[expr {$slice_pins ? ", $slice_pins slice pins" : ""}]), [llength $exceptions] not driven from scan_en through buffers or inverter pairs, $paired through inverter pairs, at most $deepest cells deep"
 
 # Name the other loads of the tree
-# These are expected at the test controller and clock gates, and are listed
-# for review only.
+# These are expected at the test controller, and are listed for review only.
 set port [$block findBTerm scan_en]
 if {$port ne "NULL" && [$port getNet] ne "NULL"} {
   set queue [list [$port getNet]]
@@ -181,7 +186,7 @@ if {$port ne "NULL" && [$port getNet] ne "NULL"} {
             lappend queue [$output getNet]
           }
         }
-      } elseif {!([string match SDF* [$master getName]] && $pin eq "SE")
+      } elseif {!([regexp {^(SDF|ICG)} [$master getName]] && $pin eq "SE")
                 && !([$master getName] eq "voqs_slice" && $pin eq "scan_en")} {
         regsub {_ASAP7_75t_\w+$} [$master getName] {} family
         lappend tree_loads($family/$pin) [$inst getName]
