@@ -104,9 +104,9 @@ module voqs_class_mask (
   end
 
   // synopsys translate_off
-  // Judge nothing before a reset has been seen, because the start state is random
+  // Judge nothing until a reset follows power-up or a scan shift, which leave random state
   bit reset_seen = 1'b0;
-  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+  always @(posedge clk) reset_seen <= (reset_seen || rst_n === 1'b0) && scan_en !== 1'b1;
 
   served_class_not_waiting: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || clear !== 1'b0)
                                              !(update && update_active && update_mask[update_class]))

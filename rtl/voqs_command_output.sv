@@ -64,9 +64,9 @@ module voqs_command_output (
   end
 
   // synopsys translate_off
-  // Judge nothing before a reset has been seen, because the start state is random
+  // Judge nothing until a reset follows power-up or a scan shift, which leave random state
   bit reset_seen = 1'b0;
-  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+  always @(posedge clk) reset_seen <= (reset_seen || rst_n === 1'b0) && scan_en !== 1'b1;
 
   credit_in_range: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit <= 4'(MERGE_DEPTH))
     else $error("voqs_command_output: merge credit above the lane depth");

@@ -138,9 +138,9 @@ module voqs_ingress_fifo
   assign empty = !head_valid[0];
 
   // synopsys translate_off
-  // Judge nothing before a reset has been seen, because the start state is random
+  // Judge nothing until a reset follows power-up or a scan shift, which leave random state
   bit reset_seen = 1'b0;
-  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+  always @(posedge clk) reset_seen <= (reset_seen || rst_n === 1'b0) && scan_en !== 1'b1;
 
   // Check the credit and take rules
   always_ff @(posedge clk) begin

@@ -80,9 +80,9 @@ module voqs_pipeline_fifo #(
   end
 
   // synopsys translate_off
-  // Judge nothing before a reset has been seen, because the start state is random
+  // Judge nothing until a reset follows power-up or a scan shift, which leave random state
   bit reset_seen = 1'b0;
-  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+  always @(posedge clk) reset_seen <= (reset_seen || rst_n === 1'b0) && scan_en !== 1'b1;
 
   no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || flush !== 1'b0)
                                 !(push && count == COUNT_BITS'(DEPTH) && !pop))

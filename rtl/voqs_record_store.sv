@@ -109,9 +109,9 @@ module voqs_record_store (
     assign bist_rdata[b] = read_data[b];
 
     // synopsys translate_off
-    // Judge nothing before a reset has been seen, because the start state is random
+    // Judge nothing until a reset follows power-up or a scan shift, which leave random state
     bit reset_seen = 1'b0;
-    always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+    always @(posedge clk) reset_seen <= (reset_seen || rst_n === 1'b0) && scan_en !== 1'b1;
 
     one_read: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(port_read_here && lane_read_here))
       else $error("voqs_record_store: two reads of bank %0d in one cycle", b);

@@ -169,13 +169,4 @@ module voqs_slot_search (
     end
   end
 
-  // synopsys translate_off
-  // Judge nothing before a reset has been seen, because the start state is random
-  bit reset_seen = 1'b0;
-  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
-
-  // Slots leave the bitmap only at a walk start, which the first stage masks and the second kills
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(scan_valid && !kill && any) || hit);
-  // synopsys translate_on
-
 endmodule

@@ -557,9 +557,9 @@ module voqs_wheel
              || (pop_enable && (start_pending || walk_active || pop_valid));
 
   // synopsys translate_off
-  // Judge nothing before a reset has been seen, because the start state is random
+  // Judge nothing until a reset follows power-up or a scan shift, which leave random state
   bit reset_seen = 1'b0;
-  always @(posedge clk) reset_seen <= reset_seen || rst_n === 1'b0;
+  always @(posedge clk) reset_seen <= (reset_seen || rst_n === 1'b0) && scan_en !== 1'b1;
 
   // Invariants
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !walk_start || (!start_pending && !walk_active));
@@ -568,6 +568,10 @@ module voqs_wheel
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) rescale || settle || !lag_negative);
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(start_pending && start_forward) || $past(write_nonempty));
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !advance || buffer_count != 2'd2);
+
+  // Slots leave the bitmap only at a walk start, which the search's first stage masks and its second kills
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+                  !(u_search.scan_valid && !u_search.kill && u_search.any) || u_search.hit);
   // synopsys translate_on
 
 endmodule
