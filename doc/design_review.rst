@@ -153,8 +153,9 @@ items are named by their check.
        split 2.0% top and 0.4% slice. The bumps stay on the 50 um pitch that
        the requirements give.
      - ``signoff ir`` at both levels, in the functional and the shift case
-       (``runs/top_signoff.rst``). The top misses its share in the
-       functional case and is listed in ``signoff/pending``.
+       (``runs/top_signoff.rst``, ``runs/clock_gating.rst``). The top missed
+       its share in the functional case until the register files' clocks
+       were gated; both levels now meet their shares in both cases.
    * - 12
      - The macros' 50 ps hold (55 ps derated, plus 8 ps of uncertainty) would
        take about five buffers on each of 1,436 macro inputs a slice, 4,000

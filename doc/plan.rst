@@ -30,7 +30,10 @@ local queue    ``q[8:0]``     queue within the pipeline, 512 a pipeline
 The block is built at full size from its first synthesis: eight slices of two
 pipelines, 80 SRAM macros and about 320,000 cells. The sizing parameter
 ``PIPELINES`` (pipelines a slice) is 2, and the RTL stops at elaboration for
-any other value. What the block shows at its ports and registers is given in
+any other value. Synthesized at commit ``93b974d``, the block has 375,831
+cells, eight slices of 42,075 and a top of 39,231, which is 17% over the
+estimate; one pipeline a slice would halve the slices, so ``PIPELINES``
+stays at 2 (section Budgets). What the block shows at its ports and registers is given in
 the interface specification.
 
 Levels and units
@@ -548,7 +551,8 @@ um\ :sup:`2`) for the rest. Replace both with the synthesized figures.
 ``U`` is 0.63. That gives 11,570 um\ :sup:`2`, a core of 87 x 133 um and an
 outline of 91 x 137 um (1:1.51).
 
-The built slice has 41,552 synthesized cells, and its clock tree and hold
+The built slice has 42,075 synthesized cells (commit ``93b974d``, with its
+clock gates), and its clock tree and hold
 buffers come after the placement that the formula sizes. Its outline is
 therefore 101.52 x 152.28 um, which puts the final core at 63.2% (62.1%
 placed), as recorded in ``runs/slice_outline.rst``.
@@ -766,10 +770,14 @@ toggle at random, so each macro is taken at an access every shift cycle, its
 full-rate power scaled by 200/1,175: 0.306 mW a 128x64 and 0.204 mW a 64x64.
 
 Note that sign-off adds these figures to the register files' own Liberty
-power, which gives each macro about 6.3 mW of clock power at 1.175 GHz.
-The measured slice draws 98.0 mW on the workload, of which 64.4 mW is that
-Liberty clock power, so the measured drops are well above what the
-specification's macro figures alone would give.
+power, which charges each macro about 6.3 mW of clock power at 1.175 GHz
+when its clocks run free. With every macro clock gated by its port's enable
+(section Clock gating), the measured slice draws 49.2 mW on the workload: 17.8
+mW of the register files' Liberty power, 16.8 mW of the specification's macro
+figures and 14.5 mW in the cells. The top draws 398.5 mW with the eight
+slices at that figure. These figures come from the whole sign-off of both
+levels at commit ``93b974d`` (``runs/clock_gating.rst``), and are estimates,
+since the register files' views are typical only.
 
 Test
 ====
@@ -793,14 +801,19 @@ specification, section Memory BIST.
 Budgets
 =======
 
-===========  ===================  ==============================================================
-level        cells (estimate)     of which
-===========  ===================  ==============================================================
-slice        36,000               two pipelines of about 13,000, 6,000 shared, about 4,000 of
-                                  hold and timing repair
-top          30,000               ingress 4,000, spine 5,000, merge 10,000, register block and
-                                  time base 6,000, test and reset 2,000, tree and repair 3,000
-===========  ===================  ==============================================================
+===========  ===================  ===========  ==================================================
+level        cells (estimate)     synthesized  of which (estimate)
+===========  ===================  ===========  ==================================================
+slice        36,000               42,075       two pipelines of about 13,000, 6,000 shared, about
+                                               4,000 of hold and timing repair
+top          30,000               39,231       ingress 4,000, spine 5,000, merge 10,000, register
+                                               block and time base 6,000, test and reset 2,000,
+                                               tree and repair 3,000
+===========  ===================  ===========  ==================================================
+
+The synthesized counts are from commit ``93b974d`` and are read by the
+whole sign-off of each level (``runs/signoff.csv``); tree and repair cells
+come after synthesis and are not in them.
 
 Slice ports are registered on both sides, so each side of a slice boundary
 gets 40% of the period (340 ps) and the wire between them 20%. The slice is
@@ -825,3 +838,14 @@ figure                          limit     measured by
 ``burst_drain_pct``             >= 95     slice bench, commands in a grant burst as a share of two
                                           a cycle
 ==============================  ========  ========================================================
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``93b974d``: every file under ``rtl/`` and the
+design descriptions under ``designs/`` stand as they are there. At that
+commit both levels were built from synthesis to GDS and passed a whole
+sign-off in every mode (``runs/clock_gating.rst``). A later change to the RTL
+needs a reason from a report, a review or a failing test, and its commit
+message names that reason. Changes to the testbench, the constraints and the
+layout flow are not held by the freeze.

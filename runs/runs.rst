@@ -22,4 +22,6 @@ slice_outline          slice   ff80715   finish     0 (+21 ps)  0      +8.0 ps  
 top_signoff            top     3cac95a   finish     0 (+5 ps)   0      +7.5 ps      0         0           drop 3.06% trial
 signoff_pass           slice   b127f25   sign-off   0 (+21 ps)  0      +8.0 ps      0         0           SIGNOFF PASS
 signoff_pass           top     b127f25   sign-off   0 (+5 ps)   0      +7.5 ps      0         0           DRC 3,205, drop 3.17%
+clock_gating           slice   93b974d   sign-off   0 (+26 ps)  0      +9.5 ps      0         0           SIGNOFF PASS
+clock_gating           top     93b974d   sign-off   0 (+2 ps)   0      +7.3 ps      0         0           SIGNOFF PASS
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
