@@ -30,7 +30,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=burst", "+test=hazards", "+test=classes", "+test=horizon", "+test=bist", "+test=workload", "+test=shift", "+test=wheel", "+test=shaper", "+test=tracking"]
+    "plusargs": ["+test=burst", "+test=hazards", "+test=classes", "+test=horizon", "+test=bist", "+test=workload", "+test=shift", "+test=wheel", "+test=shaper", "+test=tracking", "+test=stall"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/voqs_model_pkg.sv",

@@ -1179,6 +1179,108 @@ module voqs_slice_tb;
     late_bound = 0;
   endtask
 
+  // The merge stops for longer than a turn of the wheel. A walk of six
+  // queues in slot 2 is held, the search has found slot 8 and waits for the
+  // walk, and the current slot comes round behind the served one. Slot 20
+  // holds two more queues. Once the merge takes commands again, the queues
+  // that fell due during the stall must be served at once and never wait a
+  // turn. The queues that fill the output path carry credits near the top
+  // of the 19-bit field, which sit in the grant FIFOs through the stall.
+  task automatic test_stall();
+    int     wheel_ports[10] = '{8, 9, 10, 11, 12, 13, 14, 15, 16, 17};
+    int     wheel_slots[10] = '{2, 2, 2, 2, 2, 2, 8, 8, 20, 20};
+    int     slot_cycles = 16;
+    int     turn_cycles = 256 * 16;
+    int     fill_ports = 20;
+    int     served_limit = 256;
+    int     port;
+    int     queue;
+    longint latency;
+    longint delay;
+    longint base;
+    longint target;
+
+    reset_slice();
+    for (int p = 0; p < 2; p++) begin
+      foreach (wheel_ports[k])
+        write_rate(64 * p + wheel_ports[k], 256);
+      for (int k = 0; k <= fill_ports; k++)
+        write_rate(64 * p + 24 + k, 0);
+    end
+
+    // Measure the direct path from the grant to its decision
+    idle_grant(local_queue(24, 0), 100, latency);
+    if (latency < 0)
+      fail("stall: no command for the first idle grant");
+    delay = model.last_time[SLICE_ID * LOCAL_PORTS + 24] - (grant_driven[local_queue(24, 0)] - model.origin);
+
+    // Start from a turn of the wheel at least 700 cycles ahead
+    base = (longint'(time_now) / turn_cycles + 1) * turn_cycles;
+    if (base - time_now < 700)
+      base += turn_cycles;
+    $display("[%0d] stall: turn of the wheel from time %0d, direct path %0d cycles", cycle, base, delay);
+    for (int p = 0; p < 2; p++)
+      foreach (wheel_ports[k])
+        offer_update(local_queue(64 * p + wheel_ports[k], 0));
+    while (time_now < base - 620)
+      @(negedge clk);
+
+    // Set each port's NE to the middle of its slot with one direct command
+    foreach (wheel_ports[k]) begin
+      for (int p = 0; p < 2; p++) begin
+        target = base + wheel_slots[k] * slot_cycles + slot_cycles / 2;
+        offer_grant(local_queue(64 * p + wheel_ports[k], 0), target - (cycle + 1 - model.origin + delay));
+      end
+      wait_cycles(4);
+      @(negedge clk);
+    end
+    wait_cycles(40);
+    foreach (wheel_ports[k])
+      for (int p = 0; p < 2; p++) begin
+        port = SLICE_ID * LOCAL_PORTS + 64 * p + wheel_ports[k];
+        if ((model.next_eligible[port] - base) / slot_cycles != wheel_slots[k])
+          fail($sformatf("stall: port %0d eligible at %0d, outside slot %0d", port, model.next_eligible[port],
+                         wheel_slots[k]));
+      end
+
+    // Put the second class of each port on the wheel at its NE
+    foreach (wheel_ports[k])
+      for (int p = 0; p < 2; p++) begin
+        queue = local_queue(64 * p + wheel_ports[k], 1);
+        offer_update(queue);
+        offer_grant(queue, 100);
+      end
+    while (time_now < base - 300)
+      @(negedge clk);
+
+    // Stop the merge and fill the output path before slot 2 comes
+    $display("[%0d] stall: merge stopped, output path filled with credits near 2^19", cycle);
+    merge_drain_percent = 0;
+    for (int k = 1; k <= fill_ports; k++)
+      for (int p = 0; p < 2; p++) begin
+        queue = local_queue(64 * p + 24 + k, k % CLASSES);
+        offer_update(queue);
+        offer_grant(queue, 524287 - $urandom_range(4095));
+      end
+
+    // Release it once the current slot has come round past slot 20
+    while (time_now < base + turn_cycles + 40 * slot_cycles)
+      @(negedge clk);
+    merge_drain_percent = 100;
+    $display("[%0d] stall: merge released after %0d cycles", cycle, cycle - (base - 300 + model.origin));
+    wait_cycles(served_limit);
+
+    // Check every queue that fell due was served without waiting a turn
+    foreach (wheel_ports[k])
+      for (int p = 0; p < 2; p++) begin
+        queue = local_queue(64 * p + wheel_ports[k], 1);
+        if (model.served[queue] != 1)
+          fail($sformatf("stall: queue %0d due in slot %0d not served within %0d cycles of the release", queue,
+                         wheel_slots[k], served_limit));
+      end
+    drain_and_check();
+  endtask
+
   // ---------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------
@@ -1216,6 +1318,7 @@ module voqs_slice_tb;
       "wheel":    test_wheel();
       "shaper":   test_shaper();
       "tracking": test_tracking();
+      "stall":    test_stall();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
