@@ -1838,6 +1838,9 @@ module voqs_top_tb;
     longint burst_commands;
     longint commands_before;
     longint first;
+    int     port;
+    int     wake_queues[$];
+    longint wake_served[int];
 
     start_up();
     for (int j = 0; j < 64; j++)
@@ -1946,6 +1949,50 @@ module voqs_top_tb;
     deq_ready_mask = 4'hF;
     wait_served(2000);
     $display("[%0d] merge: %0d commands after the pins became ready", cycle, total_commands - commands_before);
+
+    // Give credit first, then send the updates with the dequeue pins not
+    // ready. Every pipeline gets more updates than its buffers take, so the
+    // updates that make a queue ready pile up behind the full merge.
+    $display("[%0d] merge: updates to credited queues in every pipeline while the pins are not ready", cycle);
+    ports.delete();
+    rates.delete();
+    wake_queues.delete();
+    for (int s = 0; s < 8; s++)
+      for (int p = 0; p < 2; p++)
+        for (int j = 12; j < 17; j++) begin
+          port = s * 128 + 64 * p + j;
+          if (!(model.rate_valid[port] && model.rate[port] == 0)) begin
+            ports.push_back(port);
+            rates.push_back(0);
+          end
+          for (int c = 0; c < CLASSES; c++)
+            if (model.credit_total(port * CLASSES + c) == 0 && !model.fresh_update(port * CLASSES + c))
+              wake_queues.push_back(port * CLASSES + c);
+        end
+    write_rates(ports, rates);
+    foreach (wake_queues[i])
+      offer_grant(wake_queues[i], 60 + i % 500, i % 4);
+    wait_lanes_empty();
+    wait_cycles(100);
+
+    deq_ready_mask = 4'h0;
+    commands_before = total_commands;
+    foreach (wake_queues[i]) begin
+      wake_served[i] = model.served[wake_queues[i]];
+      mark_busy(wake_queues[i]);
+      offer_update(wake_queues[i], (i + 1) % 4);
+    end
+    wait_cycles(400);
+    if (total_commands != commands_before)
+      fail("merge: commands taken while the dequeue pins were not ready");
+    deq_ready_mask = 4'hF;
+    wait_served(3000);
+    wait_quiet(100);
+    foreach (wake_queues[i])
+      if (model.served[wake_queues[i]] != wake_served[i] + 1)
+        fail($sformatf("queue %0d: %0d commands for one grant and one update sent behind full buffers",
+                       wake_queues[i], model.served[wake_queues[i]] - wake_served[i]));
+    $display("[%0d] merge: %0d queues served once after the pins became ready", cycle, wake_queues.size());
     drain_and_check();
   endtask
 
