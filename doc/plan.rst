@@ -843,7 +843,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``93b974d``: every file under ``rtl/`` and the
-design descriptions under ``designs/`` stand as they are there. At that
+file lists of the design descriptions under ``designs/`` stand as they are
+there. At that
 commit both levels were built from synthesis to GDS and passed a whole
 sign-off in every mode (``runs/clock_gating.rst``). A later change to the RTL
 needs a reason from a report, a review or a failing test, and its commit
