@@ -24,4 +24,6 @@ signoff_pass           slice   b127f25   sign-off   0 (+21 ps)  0      +8.0 ps  
 signoff_pass           top     b127f25   sign-off   0 (+5 ps)   0      +7.5 ps      0         0           DRC 3,205, drop 3.17%
 clock_gating           slice   93b974d   sign-off   0 (+26 ps)  0      +9.5 ps      0         0           SIGNOFF PASS
 clock_gating           top     93b974d   sign-off   0 (+2 ps)   0      +7.3 ps      0         0           SIGNOFF PASS
+bench_survivors        slice   6c41767   sign-off   0 (+26 ps)  0      +9.5 ps      0         0           mutants 28 and 17
+bench_survivors        top     6c41767   sign-off   0 (+2 ps)   0      +7.3 ps      0         0           mutants 27 and 20
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
