@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_burst_drain_pct"
 min = 95
+
+# Outline at 63% utilization, 101.52 x 152.28 um, held from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 15460

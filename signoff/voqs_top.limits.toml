@@ -68,3 +68,8 @@ min = 3800
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 18
+
+# Outline of eight slices about the spine, 452.08 x 380.56 um, held from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 172044
