@@ -53,12 +53,24 @@ if {![info exists ::timing_view] || !$::timing_view} {
 set_load 4 [all_outputs]
 
 # Port budgets
-# Slice ports are registered on both sides of the boundary, so each side
-# gets 40% of the period, counted from the mean clock arrival.
+# Slice ports are registered on both sides of the boundary. Each side gets
+# 40% of the period and the wire between them 20%, so the slice sees 60% of
+# the period outside its pins, counted from its mean clock arrival.
 source /opt/signoff/sdc.tcl
-set budget [expr {0.4 * $period}]
+set budget [expr {0.6 * $period}]
 set outside [at_mean_arrival $clock_name]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Test pins in the flow
+# scan_en and test_mode change only while both clocks are stopped, and the
+# sign-off modes hold them by case analysis. The layout constraints leave
+# them free for hold repair, so here they arrive with the clock edge and
+# take no share of the period.
+if {$voqs_mode eq "layout"} {
+  set test_pins [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -max 0 $test_pins
+  set_input_delay {*}$outside -min 0 $test_pins
+}

@@ -153,7 +153,8 @@ if {$voqs_mode eq "shift"} {
 
   # Scan ports at speed
   # They carry no function here but reach scan inputs and leave from a
-  # functional register, so they get 40% of the period like a slice pin.
+  # functional register, so the chip's side gets 40% of the period, the
+  # share of one side of a slice boundary.
   set_input_delay {*}$outside -max 340 $scan_data_in
   set_input_delay {*}$outside -min 0 $scan_data_in
   set_output_delay {*}$outside -max 340 $scan_out

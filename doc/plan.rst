@@ -817,8 +817,14 @@ come after synthesis and are not in them.
 
 Slice ports are registered on both sides, so each side of a slice boundary
 gets 40% of the period (340 ps) and the wire between them 20%. The slice is
-constrained with 511 ps (60%) of input and output delay, and flat timing
-confirms the split. The pop loop has 851 - 240 (derated read) - 55 (setup) -
+therefore constrained with 511 ps (60%) of input and output delay, counted
+from its mean register clock arrival, in every mode (3.0 ns of the 5 ns
+shift period). The top's flat timing reports the split at the slice pins:
+the latest arrival at a slice input must lie within the 511 ps that the
+slice assumes, and the latest arrival at a slice output within the slice's
+340 ps. The test pins ``scan_en`` and ``test_mode`` change only while both
+clocks are stopped, so the layout constraints give them no share of the
+period. The pop loop has 851 - 240 (derated read) - 55 (setup) -
 25 (uncertainty) = 531 ps for the tail compare, the address mux and the wire.
 SLVT cells are at most 25% of every level.
 

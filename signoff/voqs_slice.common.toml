@@ -30,20 +30,21 @@ sdc = ["constraints/voqs_slice_capture.sdc"]
 name = "bist"
 sdc = ["constraints/voqs_slice_bist.sdc"]
 
-# Port budgets: each side of the slice boundary gets 40% of the period
+# Port budgets: each side of the slice boundary gets 40% of the period and
+# the wire 20%, so 60% lies outside the slice's pins
 [[timing.port]]
 name = "*"
 modes = ["func", "capture", "bist"]
-input_ns = [0.0, 0.3404]
-output_ns = [0.0, 0.3404]
+input_ns = [0.0, 0.5106]
+output_ns = [0.0, 0.5106]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
