@@ -24,9 +24,9 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair the last setup and hold misses
+# Repair setup to the target and the last hold misses
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_target
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize with the cells that kept their master locked in place

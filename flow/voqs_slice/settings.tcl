@@ -49,6 +49,12 @@ set macro_clock_advance 60
 # Hold is repaired 5 ps past zero, because the top's flat timing reads hold
 # inside a block a few ps worse than the block does alone.
 set hold_margin 5
+
+# Routed repair
+# Setup is repaired to 25 ps at SS on the routed wires, to leave sign-off's
+# extraction and the top's flat timing some margin.
+set eco_setup_target 25
+
 set macro_clock_buffers {
   BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
