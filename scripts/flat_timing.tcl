@@ -54,8 +54,16 @@ foreach vt {LVT RVT SLVT} {
   }
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
+set cell_libraries [get_libs *]
 foreach lib $macro_libs {
   read_liberty $lib
+}
+foreach library [get_libs *] {
+  if {$library ni $cell_libraries} {
+    foreach lib_cell [get_lib_cells "[get_name $library]/*"] {
+      set macro([get_name $lib_cell]) 1
+    }
+  }
 }
 
 # Link the final netlists
@@ -189,6 +197,150 @@ foreach {side flag} {setup -max hold -min} {
   }
 }
 
+# Latest arrival at a pin over both edges, or "" where nothing arrives
+proc latest_arrival {pin} {
+  set latest ""
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set time [get_property $pin $property]
+    if {[string is double -strict $time] && abs($time) < 1e6
+        && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+# Measure the split at the slice pins in the core clock's modes
+# Each side of a slice pin gets 40% of the period and the wire 20%. The slice
+# was closed against 60% of input delay, so the top must deliver its inputs
+# by then, and the slice must launch its outputs within its own 40%. Both
+# count from the mean clock arrival at that slice's registers.
+set split_lines {}
+set split_misses {}
+set slice_lines {}
+if {$level ne "voqs_top"} {
+  lappend split_lines "split does not apply at the slice level"
+} elseif {[llength [get_clocks -quiet clk]] == 0} {
+  lappend split_lines "split does not apply without the core clock"
+} else {
+  set period [get_property [get_clocks clk] period]
+  set budget(input) [expr {0.6 * $period}]
+  set budget(output) [expr {0.4 * $period}]
+
+  # Find each slice's mean register clock arrival
+  # Register files and clock gates are no sinks of the tree, as at the slice
+  # level. Without a LEF the register files don't read as macros, so they
+  # are known by their Liberty files.
+  foreach part $parts {
+    set clock_sum($part) 0.0
+    set clock_count($part) 0
+  }
+  foreach clock_pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set pin_name [get_full_name $clock_pin]
+    set cell [get_cells -of_objects $clock_pin]
+    set reference [get_property $cell ref_name]
+    if {[info exists macro($reference)] || [string match ICG* $reference]} {
+      continue
+    }
+    foreach part $parts {
+      if {[string first "$part/" $pin_name] != 0} {
+        continue
+      }
+      set early [get_property $clock_pin arrival_min_rise]
+      set late [get_property $clock_pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late]
+          || abs($early) >= 1e6 || abs($late) >= 1e6} {
+        fail "split: no clock arrival at $pin_name"
+      }
+      set clock_sum($part) [expr {$clock_sum($part) + ($early + $late) / 2}]
+      incr clock_count($part)
+    }
+  }
+
+  # Time each slice pin at its first leaf load or its leaf driver
+  # The clock and the test pins held by case analysis carry no data, nor do
+  # tied pins and inputs that the slice leaves unloaded.
+  foreach direction {input output} {
+    set latest($direction) ""
+    set count($direction) 0
+    set skipped($direction) 0
+  }
+  foreach part $parts {
+    if {$clock_count($part) == 0} {
+      fail "split: no registers on clk in $part"
+    }
+    set mean [expr {$clock_sum($part) / $clock_count($part)}]
+    set part_worst(input) ""
+    set part_worst(output) ""
+    set slice [get_cells $part]
+    foreach boundary_pin [get_pins -of_objects $slice] {
+      set port [get_property $boundary_pin name]
+      set direction [get_property $boundary_pin direction]
+      if {$port in {clk test_mode scan_en} || $direction ni {input output}} {
+        continue
+      }
+      set inside [get_nets -quiet "$part/$port"]
+      if {$inside eq ""} {
+        fail "split: no net inside $part for $port"
+      }
+      if {$direction eq "input"} {
+        set source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $boundary_pin] -filter "direction == output"]
+        set leaf [lindex [get_pins -quiet -of_objects $inside -filter "direction == input"] 0]
+        if {$leaf eq ""} {
+          incr skipped(input)
+          continue
+        }
+      } else {
+        set source [get_pins -quiet -of_objects $inside -filter "direction == output"]
+        set leaf $source
+        if {[llength $leaf] != 1} {
+          fail "split: [llength $leaf] leaf drivers on $part/$port"
+        }
+      }
+      if {[llength $source] == 1
+          && [string match TIE* [get_property [get_cells -of_objects $source] ref_name]]} {
+        incr skipped($direction)
+        continue
+      }
+      set arrival [latest_arrival $leaf]
+      if {$arrival eq ""} {
+        fail "split: no arrival at [get_full_name $leaf] for $part/$port"
+      }
+      set time [expr {$arrival - $mean}]
+      incr count($direction)
+      if {$latest($direction) eq "" || $time > $latest($direction)} {
+        set latest($direction) $time
+        set latest_pin($direction) "[get_full_name $leaf] ($port)"
+      }
+      if {$part_worst($direction) eq "" || $time > $part_worst($direction)} {
+        set part_worst($direction) $time
+        set part_port($direction) $port
+      }
+    }
+    if {$part_worst(input) eq "" || $part_worst(output) eq ""} {
+      fail "split: no data pins timed on $part"
+    }
+    lappend slice_lines [format "%s mean clock %.1f ps over %d registers, inputs %.1f ps (%s), outputs %.1f ps (%s)" \
+      $part $mean $clock_count($part) $part_worst(input) $part_port(input) $part_worst(output) $part_port(output)]
+  }
+
+  # Compare the worst of each direction with its budget
+  foreach direction {input output} {
+    if {$count($direction) == 0} {
+      fail "split: no slice ${direction}s timed"
+    }
+    set line [format "split %ss %.1f ps at %s, budget %.1f ps, %d pins timed, %d tied or unloaded" \
+      $direction $latest($direction) $latest_pin($direction) $budget($direction) $count($direction) $skipped($direction)]
+    lappend split_lines $line
+    if {$latest($direction) > $budget($direction)} {
+      lappend split_misses $line
+    }
+  }
+}
+foreach line $split_lines {
+  puts "flat: $name $line"
+}
+
 # Write the report
 set paths [captured {report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance} -digits 1}]
 append paths [captured {report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew capacitance} -digits 1}]
@@ -211,6 +363,11 @@ foreach side {setup hold} {
   puts $channel [format "%-6s %10.2f %12.2f %10d" $side $worst($side) $tns($side) $violators($side)]
 }
 puts $channel ""
+puts $channel "Slice boundary split, from the mean register clock arrival of each slice"
+foreach line [concat $split_lines $slice_lines] {
+  puts $channel "  $line"
+}
+puts $channel ""
 puts $channel $paths
 close $channel
 
@@ -231,6 +388,19 @@ if {!$annotation_ok} {
 } elseif {$reason ne ""} {
   puts "flat: $name FAIL $detail, but signoff/pending still lists $key"
   exit 1
-} else {
+}
+
+# Judge the split at the slice pins
+set split_key $level-flat-split-$mode-$corner
+set split_reason [pending_reason $split_key]
+if {[llength $split_misses] && $split_reason ne ""} {
+  puts "flat: $name pending $detail, split over budget ($split_key: $split_reason)"
+} elseif {[llength $split_misses]} {
+  puts "flat: $name FAIL $detail, split over budget: [join $split_misses {; }]"
+  exit 1
+} elseif {$split_reason ne ""} {
+  puts "flat: $name FAIL $detail, split within budget, but signoff/pending still lists $split_key"
+  exit 1
+} elseif {$timing_ok} {
   puts "flat: $name PASS $detail"
 }
