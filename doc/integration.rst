@@ -1,0 +1,546 @@
+=================
+Integration notes
+=================
+
+The scheduler is delivered as one hard block, ``voqs_top``, of 452.08 x
+380.56 um. It holds eight instances of one hardened partition,
+``voqs_slice`` (101.52 x 152.28 um), in two rows of four about a horizontal
+spine, and its own logic (grant and backlog ingress, dequeue merge, time
+base, register block and test controller) stands in the spine. You place
+the block, connect its signal pins on the west, east and north edges,
+land the bump array on its M9 supply straps, and leave the process
+monitor's keep-out in the spine free of your own cells and wiring on M1 to
+M7. Every signal port is registered next to its pin.
+
+Figures come from the runs named in section Runs behind the figures. A
+figure marked as an estimate rests on the register files' typical-only
+views or on the slice's abstract.
+
+Outline
+=======
+
+The origin is the lower-left corner of the die, and the block is drawn in
+R0. Every coordinate below is in um from that origin, as the final layout
+of sign-off 6c41767 has it.
+
+==========================  ======================================================
+item                        place
+==========================  ======================================================
+die                         x 0 to 452.08, y 0 to 380.56 (1.188:1)
+bottom row, slices 0 to 3   y 8.10 to 160.38, placed R0
+spine                       y 160.38 to 220.05 (59.67 um)
+top row, slices 4 to 7      y 220.05 to 372.33, placed MX
+column ``k``                slices ``k`` and ``k+4``, from x 8.064 + 111.456k
+                            (8.064, 119.520, 230.976, 342.432), 101.52 um wide
+channels between columns    9.936 um
+process monitor keep-out    x 94.552 to 134.552, y 170.215 to 210.215
+==========================  ======================================================
+
+Each slice's port edge faces the spine. The slices' own signal pins lie
+within the middle 56 um of that edge (x 22.76 to 78.76 in the slice), so no
+slice pin faces the keep-out.
+
+Pins
+====
+
+The block has 601 signal pins and two supply pins. All signal pins sit on
+the die edge in the layers below, and every pin carries its label in the
+GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 12 32
+
+   * - edge
+     - pins
+     - layers
+     - span
+   * - west (x 0)
+     - ``grant_valid[3:0]``, ``grant_data[127:0]``, ``grant_ready[3:0]``
+     - M4, M6
+     - y 182.61 to 209.44, within the spine
+   * - east (x 452.08)
+     - ``backlog_valid[3:0]``, ``backlog_data[127:0]``,
+       ``backlog_ready[3:0]``, ``deq_valid[3:0]``, ``deq_data[191:0]``,
+       ``deq_ready[3:0]``
+     - M4, M6
+     - y 177.76 to 210.45, within the spine
+   * - north (y 380.56)
+     - ``clk`` (M7, x 227.54), ``rst_n`` (M5, x 222.11)
+     - M5, M7
+     - x 222.11 to 227.54
+   * - north
+     - ``fab_clk`` (M7, x 221.01), ``fab_rst_n`` (M7, x 213.90), ``ahb_*``
+     - M5, M7
+     - x 201.95 to 221.01, and the unused ``ahb_trans[0]`` at x 156.06
+   * - north
+     - ``scan_clk`` (M5, x 231.13), ``test_mode`` (M7, x 232.72),
+       ``scan_en`` (M5, x 240.54)
+     - M5, M7
+     - x 231.13 to 240.54
+   * - north
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5, M7
+     - above the column of each chain's slice (x 32.80 to 367.45), listed
+       per chain in the scan and BIST description, section Chains
+   * - top of the block
+     - ``VDD`` (72 straps), ``VSS`` (73 straps)
+     - M9
+     - vertical 2.0 um straps, alternating every 3.0 um from x 10.046 to
+       442.046, each from y 8.09 to 372.34
+
+What each port carries, its clock and its protocol are in the interface
+specification, section Top-level ports. The block reads no ``ahb_trans[0]``,
+because it handles BUSY like IDLE.
+
+The block routes signals on M2 to M7 and uses M8 and M9 for power over its
+whole outline, so you have no routing layer over it.
+
+Process monitor keep-out
+========================
+
+The keep-out is a 40 x 40 um square for the die's process monitor, at x
+94.552 to 134.552 and y 170.215 to 210.215. It is centred on the channel
+between columns 0 and 1 and on the spine. You place the monitor inside it.
+
+The block leaves the square as follows:
+
+* No standard cell is placed over the keep-out's width anywhere in the
+  spine (x 94.552 to 134.552, y 160.38 to 220.05), so the bands of about
+  9.8 um above and below the square hold no cells either. The lanes to
+  column 0 pass through those bands.
+* No wire, via or pin on M1 to M7 lies over the square. The M7 supply straps
+  stop just short of its edges.
+* The M8 and M9 supply mesh runs over the square unbroken, and one VSS
+  bump stands above it (section Bumps and power).
+* The nearest slice pins are about 7.7 um from its west and east edges.
+
+The block provides no pin, feedthrough or route for the monitor.
+
+Bumps and power
+===============
+
+The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are
+the M9 straps, and nothing of the block lies above M9. The bump array that
+sign-off took as the block's supply is:
+
+==========================  ======================================================
+item                        value
+==========================  ======================================================
+array                       9 columns by 7 rows, 63 bumps, 50 um pitch
+first bump (column 0,       x 26.04, y 40.28, so column ``c`` is at x 26.04 + 50c
+row 0)                      and row ``r`` at y 40.28 + 50r
+nets                        checkerboard: ``VDD`` where ``c + r`` is even (32
+                            bumps), ``VSS`` where it is odd (31 bumps)
+over the keep-out           the ``VSS`` bump at column 2, row 3 (x 126.04, y 190.28)
+pad                         16 um, feeding every M9 strap of its own net under it
+==========================  ======================================================
+
+You land each bump on the M9 straps of its net under its 16 um pad. Sign-off
+took every bump as an ideal source at three points along each such strap,
+258 points on ``VDD`` and 249 on ``VSS``. Bumps at other places, or a pad
+that reaches fewer straps, change the drop below.
+
+The specification's limit is a static drop of 3% a rail at 1.25 times the
+measured power, that is 2.4% at the measured power. The specification,
+section Power grid, shares it out as 2.0% for the top and 0.4% for the
+slice, because the drops of the two levels add. All figures in this table
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - case, rail
+     - top (share 2.0%)
+     - slice (share 0.4%)
+     - sum
+     - left below 2.4%
+   * - functional, ``VDD``
+     - 1.533% (10.7 mV)
+     - 0.219% (1.54 mV)
+     - 1.752%
+     - 0.648 points
+   * - functional, ``VSS``
+     - 1.382% (9.67 mV)
+     - 0.218% (1.53 mV)
+     - 1.600%
+     - 0.800 points
+   * - shift, ``VDD``
+     - 0.693% (4.85 mV)
+     - 0.047% (0.33 mV)
+     - 0.740%
+     - 1.660 points
+   * - shift, ``VSS``
+     - 0.623% (4.36 mV)
+     - 0.051% (0.36 mV)
+     - 0.674%
+     - 1.726 points
+
+The functional case is sign-off 6c41767 on the full-rate workload: the top
+draws 398.5 mW, each slice 49.2 mW of it. The shift case is shift case
+93b974d on random-fill shift at 200 MHz: the top draws 187.7 mW, each slice
+22.1 mW of it. Power is taken at TT. The sums add each level's worst point,
+which lie in different places, so they are an upper bound.
+
+Both analyses start at the bumps as ideal sources. The share plan gives the
+whole 2.4% to the two levels, and the package, bumps and redistribution
+above them are in neither analysis. In the functional case the block leaves
+0.648 points below 2.4% on ``VDD``, about 4.5 mV at the 0.70 V of the
+analysis. That remainder is margin
+in the block's figures, not a budget that the specification gives the chip,
+so agree with the block owner how the chip's own drop counts against the
+3%.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - clock
+     - source
+     - period
+     - mean clock arrival, SS / TT / FF
+   * - ``clk``
+     - the chip's core clock
+     - 0.851 ns
+     - 668.2 / 473.4 / 362.7 ps
+   * - ``fab_clk``
+     - the chip's fabric clock, the clock of the AHB master, asynchronous
+       to ``clk``
+     - 2.5 ns
+     - 633.5 / 428.7 / 315.5 ps
+   * - ``scan_clk``
+     - a test pin, driven by the tester in shift only
+     - 5.0 ns
+     - group 0: 655.7 / 465.1 / 356.6 ps, and groups 1 to 3 a quarter
+       period apart (the scan and BIST description, section Shift)
+
+The arrivals are sign-off 6c41767's, measured from the pin. You balance the
+chip's clock tree against them, because the port budgets below count from
+them. At SS the 876 port registers of ``clk`` lie within 17.0 ps of that
+mean, and the 98 port registers of ``fab_clk`` within 4.7 ps.
+
+``clk`` reaches the top's registers and all eight slices through four group
+muxes in the test controller, which pass ``clk`` in every mode but shift.
+``fab_clk`` passes a mux of its own. In shift the muxes pass ``scan_clk``
+through delay chains instead, and ``clk`` and ``fab_clk`` must be held low.
+The two functional clocks never need a fixed phase. The register block
+crosses between them with request and acknowledge toggles, and the
+constraints bound those paths by one ``clk`` period.
+
+Port timing
+===========
+
+The external delays are the specification's (the interface specification,
+section Port timing). The block's constraints add the driver and load that
+you should match, and count every delay from the mean clock arrival in the
+table above. Minimum delays are 0 in every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 16 16 18
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - sign-off slack, SS
+   * - ``grant_valid``, ``grant_data``
+     - ``clk``
+     - 465 ps
+     -
+     - +2.1 ps (``grant_data[55]``)
+   * - ``grant_ready``
+     - ``clk``
+     -
+     - 465 ps
+     -
+   * - ``backlog_valid``, ``backlog_data``, ``deq_ready``
+     - ``clk``
+     - 380 ps
+     -
+     -
+   * - ``backlog_ready``, ``deq_valid``, ``deq_data``
+     - ``clk``
+     -
+     - 380 ps
+     - +158.1 ps (``deq_data[28]``), worst output
+   * - ``ahb_sel``, ``ahb_addr``, ``ahb_write``, ``ahb_trans``,
+       ``ahb_size``, ``ahb_wdata``, ``ahb_ready``
+     - ``fab_clk``
+     - 1.0 ns
+     -
+     -
+   * - ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``
+     - ``fab_clk``
+     -
+     - 1.0 ns
+     -
+   * - ``scan_in`` in func, capture and BIST
+     - ``clk``
+     - 340 ps
+     -
+     -
+   * - ``scan_out`` in func, capture and BIST
+     - ``clk``
+     -
+     - 340 ps
+     -
+   * - ``rst_n``, ``fab_rst_n``
+     - none
+     - at most 851 ps to the first synchronizer stage, hold not checked
+     -
+     -
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
+with 4 fF. The slack column gives sign-off 6c41767's worst setup figure at
+SS where it falls in the row. The worst output hold slack is +70.1 ps
+(``grant_ready[0]``, FF). The scan ports carry no function in these modes
+and take 40% of the period, like a slice pin. Their shift-mode times are
+in the scan and BIST description, section Shift.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously, and each is released
+through a two-flop synchronizer in both clock domains. Both clocks must run
+while either reset is low. The minimum length of each pin, the cycles around
+each edge in which transfers are still taken, and the time until the ports
+are ready again are given in the interface specification, section Resets.
+
+At power-up you hold both resets low for at least that length, with both
+clocks running, and then release them. The specification sets no order
+between the two releases. After ``rst_n`` rises the core sweeps its
+memories, and the ports stay not ready until the sweep ends. Your software
+waits until STATUS reads core_ready and then writes GRANULARITY and the
+rates, because a core reset leaves every port without a valid rate
+(the interface specification, section Leaving reset).
+
+A fabric reset alone resets the AHB slave and the crossing and leaves
+scheduling running. A core reset alone clears all scheduling state and the
+configuration that the core holds.
+
+Register files
+==============
+
+The 80 register files are the kit's ``fakeregfile_128x64`` and
+``fakeregfile_64x64``. The kit gives them a typical view only, and no
+layout. That has these consequences:
+
+* Timing through them is an estimate. The constraints derate their cells by
+  10% early and late at every corner, twice the 5% of the other cells. The
+  slice's worst setup path at SS (+25.8 ps, sign-off 6c41767) ends on a
+  register file's write data pin, and is therefore an estimate.
+* Power and IR drop are estimates. Sign-off adds the specification's 1.8 mW
+  for each 128x64 and 1.2 mW for each 64x64 macro at full rate (0.306 and
+  0.204 mW in shift) to the register files' own typical Liberty power. The
+  activity comes from simulation without cell delays, so glitch power is
+  left out.
+* The GDS holds each register file as an empty cell with its LEF pins, and
+  DRC and LVS took them as black boxes. A layout of the same footprint
+  (8.36 x 33.6 um and 8.36 x 28.0 um) and pins must stand in for each
+  before tape-out, and timing, power and IR drop must then be repeated
+  with its views.
+
+The block's Liberty views carry only arcs at the ports, and every port is
+registered, so no arc passes a register file. Their figures still assume
+that the slices meet timing inside, which rests on the estimates above.
+
+Hand-off views
+==============
+
+``make handoff LEVEL=voqs_slice`` and ``make handoff LEVEL=voqs_top``
+write the views of each level into ``build/LEVEL/handoff/``. You need the
+slice's views as well as the top's, because the top's GDS, netlist and
+parasitics hold the slices as instances of ``voqs_slice``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - contents
+   * - merged GDS
+     - The final layout with the kit's cell layouts merged in, and at the
+       top the slice's layout placed eight times. Register files are empty
+       cells with pins.
+   * - LEF abstract
+     - Outline, signal and supply pins, and obstructions.
+   * - Liberty, SS, TT and FF
+     - One timing library a corner, arcs at the ports only.
+   * - final netlist, two forms
+     - The final netlist as routed, and the same netlist without
+       physical-only cells.
+   * - SPEF, maximum and minimum RC
+     - Parasitics of the level's own nets at the two extraction corners.
+   * - SDC, one per mode
+     - ``func``, ``shift``, ``capture`` and ``bist``, with the port delays
+       given as numbers.
+   * - scan chain file
+     - Every scan cell of every chain, in shift order, with its chain's pins
+       and shift group.
+   * - manifest
+     - Each file's size and checksum, and the commit it was built from.
+
+Reading the views
+-----------------
+
+**Manifest.** Check every file against its size and checksum before you use
+it, and keep the commit with your own records. The views of the two levels
+belong together only when their manifests name the same commit.
+
+**GDS.** The top cell is the level's name. At the top, the eight slices are
+instances of the cell ``voqs_slice``, the same cell that the slice's own
+GDS holds. The register files are the cells ``fakeregfile_128x64`` and
+``fakeregfile_64x64``, empty but for their pins. Layers follow the kit's
+layer map. Every port has its label on its pin.
+
+**LEF.** The macro is ``CLASS BLOCK`` with its origin at the lower-left
+corner and its ``SIZE`` the die given in section Outline. Signal pins are
+small rectangles at the die edge on the layers of section Pins. The supply
+pins are ``VDD`` and ``VSS``, on M9 at the top (and on M6 straps in the
+slice). The obstructions cover the whole outline on every layer that the
+level uses, so the abstract does not show the keep-out. Take its place from
+section Process monitor keep-out, or from the DEF of the final layout.
+
+**Liberty.** Each corner was written in a session of its own, because a
+session that holds several corners gives every view the slow corner's
+clock-to-output. The arcs come from the functional constraints, read
+without driving cells, so that the driver of the clock pin is not counted
+into every arc. The clock pin holds the level's own clock latency as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The corners are SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C). The libraries hold timing only, and no power.
+They describe the functional mode, so you time the test modes with the
+netlist, the SPEF and the SDC of that mode.
+
+**Netlists.** The routed netlist contains the fill and tap cells, which
+have no logic. The other form leaves them out, so that a simulator or a
+timer needs no model of them. At the top,
+each slice is an instance of the module ``voqs_slice``, which the slice's
+netlist supplies. The register files are instances of the kit's macros.
+Simulate them with the project's own models of their ports, because the
+kit's models have the wrong ports. The kit ships behavioural models of the
+RVT cells only, so LVT and SLVT cells need the same models under their own
+names. The project's netlist simulations run with the cells' specify blocks
+off.
+
+**SPEF.** Each level's SPEF covers its own nets. At the top the slices are
+instances whose pins end the nets. To time the block flat, read the top's
+SPEF and one copy of the slice's SPEF for each of the eight instances,
+under that instance's path. Sign-off itself timed every corner on one
+extraction (section Known limits).
+
+**SDC.** There is one file per mode. Each reads on its own, without the
+sign-off installation, because the port delays are plain numbers where the
+project's own constraints count them from the mean clock arrival. Every
+mode has 25 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation, with the register files derated by 10%, and times the built
+clock trees as propagated clocks. The modes differ in these ways:
+
+=========  ==============================================================
+mode       what the file sets
+=========  ==============================================================
+func       ``test_mode`` and ``scan_en`` held 0 by case analysis,
+           ``clk`` and ``fab_clk`` with the port budgets above and the
+           bounded crossings between them
+capture    ``test_mode`` 1 and ``scan_en`` 0, otherwise as func
+bist       as func. At the slice it also holds every register file
+           wrapper on its BIST port. At the top the wrappers are inside the
+           slices' views, so this mode times the top's BIST sequencing
+           with functional clocking.
+shift      ``test_mode`` and ``scan_en`` held 1. ``scan_clk`` at 5.0 ns
+           with one generated clock at each group mux output
+           (``u_test_controller.g_group[g].u_mux.u_mux/Y``) and one for the
+           fabric registers (``u_test_controller.u_fab_mux.u_mux/Y``),
+           the tester's port times, and false paths to every scan flop's
+           D pin, every clock gate's enable and the slices' functional
+           inputs, with the reason above each
+=========  ==============================================================
+
+The slice's files time one clock on its ``clk`` pin (``clk`` at 0.851 ns,
+or ``scan_clk`` at 5.0 ns in shift) and give every port 40% of the period,
+because slice ports are registered on both sides of the boundary. Every
+exception in the files has its reason written above it.
+
+**Scan chain file.** It lists every scan cell of every chain in shift order
+with its chain's ``scan_in`` and ``scan_out`` pins and its shift group. The
+scan and BIST description, section Chain file, explains how to read it.
+
+Results at hand-off
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slice
+     - top
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, SS, func (estimate)
+     - +25.8 ps
+     - +2.1 ps, and +11.6 ps flat
+   * - hold slack, FF, every mode (estimate)
+     - +9.5 ps
+     - +7.3 ps, and +7.4 ps flat
+   * - router violations, DRC in sampled windows
+     - 0, 0 in 36 of 176 windows
+     - 0, 0 in 359 of 1,794 windows
+   * - utilization, final
+     - 64.2%
+     -
+   * - power on the workload at TT (estimate)
+     - 49.2 mW
+     - 398.5 mW with the slices
+   * - cells after synthesis
+     - 42,075
+     - 39,231, and 375,831 with the eight slices
+
+These are sign-off 6c41767's figures, and the flat ones come from
+continuous integration at 566479d on the same final netlists and layout.
+
+Known limits
+============
+
+* The register files have no layout in the GDS and a typical view only.
+  Timing through them, power and IR drop are estimates.
+* Sign-off timed SS, TT and FF on one extraction of the wires. The SPEF of
+  the maximum and minimum RC corners in the hand-off were not part of it.
+* The top's sign-off times the slices by their Liberty abstract. Flat
+  timing of both levels' netlists and SPEF confirms it (setup +11.6 ps at
+  SS in func, hold +7.4 ps at FF).
+* The top's setup margin is 2.1 ps, on a grant input path under its
+  465 ps input delay, so a grant that arrives later than the specification
+  allows fails timing.
+* DRC ran on samples of windows, 36 of the slice's 176 and 359 of the top's
+  1,794. Markers of rule classes that stock blocks of the kit break too
+  are not judged: 21,140 in 11 rules at the slice and 780,102 in 14 rules
+  at the top, in those windows.
+* The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
+  and vias to the cells' pins and extracted no devices, and at the top it
+  traced the slices to their pins only.
+* IR drop is static, from ideal sources at the bumps. No dynamic drop or
+  electromigration analysis was run.
+
+Runs behind the figures
+=======================
+
+==================  ========  ========================================================
+run                 commit    run record
+==================  ========  ========================================================
+sign-off 6c41767    6c41767   Mutant survivors and two new bench checks. The whole
+                              sign-off of both levels, and the final layout and
+                              netlists that it read, whose layout and RTL are those of
+                              93b974d.
+shift case 93b974d  93b974d   Clock gating, the slice's grid vias and the second whole
+                              sign-off. The random-fill shift case of power and IR
+                              drop of both levels, on the same layout.
+CI 566479d          566479d   The same record. The project's own checks on a clean
+                              checkout, which rebuilt both levels to the same final
+                              netlists and layout.
+==================  ========  ========================================================
