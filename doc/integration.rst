@@ -10,11 +10,13 @@ base, register block and test controller) stands in the spine. You place
 the block, connect its signal pins on the west, east and north edges,
 land the bump array on its M9 supply straps, and leave the process
 monitor's keep-out in the spine free of your own cells and wiring on M1 to
-M7. Every signal port is registered next to its pin.
+M7. The streaming and AHB ports are registered next to their pins.
 
 Figures come from the runs named in section Runs behind the figures. A
 figure marked as an estimate rests on the register files' typical-only
-views or on the slice's abstract.
+views or on the slice's abstract. Every timing figure of the top's sign-off
+is such an estimate, because that sign-off times the slices by their
+abstract, and flat timing of both levels' netlists backs it.
 
 Outline
 =======
@@ -130,8 +132,8 @@ item                        value
 array                       9 columns by 7 rows, 63 bumps, 50 um pitch
 first bump (column 0,       x 26.04, y 40.28, so column ``c`` is at x 26.04 + 50c
 row 0)                      and row ``r`` at y 40.28 + 50r
-nets                        checkerboard: ``VDD`` where ``c + r`` is even (32
-                            bumps), ``VSS`` where it is odd (31 bumps)
+nets                        a checkerboard, ``VDD`` where ``c + r`` is even (32
+                            bumps) and ``VSS`` where it is odd (31 bumps)
 over the keep-out           the ``VSS`` bump at column 2, row 3 (x 126.04, y 190.28)
 pad                         16 um, feeding every M9 strap of its own net under it
 ==========================  ======================================================
@@ -177,20 +179,20 @@ are estimates.
      - 0.674%
      - 1.726 points
 
-The functional case is sign-off 6c41767 on the full-rate workload: the top
-draws 398.5 mW, each slice 49.2 mW of it. The shift case is shift case
-93b974d on random-fill shift at 200 MHz: the top draws 187.7 mW, each slice
-22.1 mW of it. Power is taken at TT. The sums add each level's worst point,
-which lie in different places, so they are an upper bound.
+The functional figures come from sign-off 6c41767 on the full-rate
+workload, where the top draws 398.5 mW and each slice 49.2 mW of it. The
+shift figures come from shift case 93b974d on random-fill shift at 200 MHz,
+where the top draws 187.7 mW and each slice 22.1 mW of it. Power is taken
+at TT. The sums add the worst point of each level, and the two lie in
+different places, so each sum is an upper bound.
 
 Both analyses start at the bumps as ideal sources. The share plan gives the
 whole 2.4% to the two levels, and the package, bumps and redistribution
 above them are in neither analysis. In the functional case the block leaves
 0.648 points below 2.4% on ``VDD``, about 4.5 mV at the 0.70 V of the
-analysis. That remainder is margin
-in the block's figures, not a budget that the specification gives the chip,
-so agree with the block owner how the chip's own drop counts against the
-3%.
+analysis. That remainder is margin in the block's figures and not a budget
+that the specification gives the chip, so agree with the block owner how
+the chip's own drop counts against the 3%.
 
 Clocks
 ======
@@ -215,7 +217,7 @@ Clocks
    * - ``scan_clk``
      - a test pin, driven by the tester in shift only
      - 5.0 ns
-     - group 0: 655.7 / 465.1 / 356.6 ps, and groups 1 to 3 a quarter
+     - 655.7 / 465.1 / 356.6 ps for group 0, and groups 1 to 3 a quarter
        period apart (the scan and BIST description, section Shift)
 
 The arrivals are sign-off 6c41767's, measured from the pin. You balance the
@@ -227,17 +229,17 @@ mean, and the 98 port registers of ``fab_clk`` within 4.7 ps.
 muxes in the test controller, which pass ``clk`` in every mode but shift.
 ``fab_clk`` passes a mux of its own. In shift the muxes pass ``scan_clk``
 through delay chains instead, and ``clk`` and ``fab_clk`` must be held low.
-The two functional clocks never need a fixed phase. The register block
+The two functional clocks need no fixed phase relation. The register block
 crosses between them with request and acknowledge toggles, and the
 constraints bound those paths by one ``clk`` period.
 
 Port timing
 ===========
 
-The external delays are the specification's (the interface specification,
-section Port timing). The block's constraints add the driver and load that
-you should match, and count every delay from the mean clock arrival in the
-table above. Minimum delays are 0 in every row.
+The external delays are those of the interface specification, section Port
+timing. The block's constraints add the driver and load that you should
+match, and count every delay from the mean clock arrival in the table
+above. Minimum delays are 0 in every row.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +249,7 @@ table above. Minimum delays are 0 in every row.
      - clock
      - input delay
      - output delay
-     - sign-off slack, SS
+     - sign-off slack, SS (estimate)
    * - ``grant_valid``, ``grant_data``
      - ``clk``
      - 465 ps
@@ -296,17 +298,18 @@ table above. Minimum delays are 0 in every row.
      -
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
-with 4 fF. The slack column gives sign-off 6c41767's worst setup figure at
-SS where it falls in the row. The worst output hold slack is +70.1 ps
-(``grant_ready[0]``, FF). The scan ports carry no function in these modes
+with 4 fF. The slack column gives the worst setup slack of sign-off
+6c41767 at SS where it falls in the row. The worst output hold slack is
++70.1 ps (``grant_ready[0]``, FF, an estimate). The scan ports carry no function in these modes
 and take 40% of the period, like a slice pin. Their shift-mode times are
 in the scan and BIST description, section Shift.
 
 Resets
 ======
 
-Both resets are active low and asserted asynchronously, and each is released
-through a two-flop synchronizer in both clock domains. Both clocks must run
+Both resets are active low and may be asserted at any time, unrelated to
+the clocks. Each pin passes a two-flop synchronizer in both clock domains,
+which synchronizes its assertion and its release. Both clocks must run
 while either reset is low. The minimum length of each pin, the cycles around
 each edge in which transfers are still taken, and the time until the ports
 are ready again are given in the interface specification, section Resets.
@@ -345,17 +348,19 @@ layout. That has these consequences:
   before tape-out, and timing, power and IR drop must then be repeated
   with its views.
 
-The block's Liberty views carry only arcs at the ports, and every port is
-registered, so no arc passes a register file. Their figures still assume
-that the slices meet timing inside, which rests on the estimates above.
+The Liberty views of both levels carry arcs at the ports only, and no such
+arc passes a register file, because the ports are registered. The views
+still assume that the slices meet timing inside, which rests on the
+estimates above.
 
 Hand-off views
 ==============
 
 ``make handoff LEVEL=voqs_slice`` and ``make handoff LEVEL=voqs_top``
 write the views of each level into ``build/LEVEL/handoff/``. You need the
-slice's views as well as the top's, because the top's GDS, netlist and
-parasitics hold the slices as instances of ``voqs_slice``.
+slice's netlist and SPEF as well as the top's, because the top's netlist
+and parasitics hold the slices as instances of ``voqs_slice``. The top's
+GDS already holds the slice's layout.
 
 .. list-table::
    :header-rows: 1
@@ -411,18 +416,18 @@ session that holds several corners gives every view the slow corner's
 clock-to-output. The arcs come from the functional constraints, read
 without driving cells, so that the driver of the clock pin is not counted
 into every arc. The clock pin holds the level's own clock latency as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The corners are SS (0.63 V, 100 C), TT (0.70 V,
-25 C) and FF (0.77 V, 0 C). The libraries hold timing only, and no power.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The corners are
+SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The libraries hold timing only, and no power.
 They describe the functional mode, so you time the test modes with the
 netlist, the SPEF and the SDC of that mode.
 
 **Netlists.** The routed netlist contains the fill and tap cells, which
 have no logic. The other form leaves them out, so that a simulator or a
-timer needs no model of them. At the top,
-each slice is an instance of the module ``voqs_slice``, which the slice's
-netlist supplies. The register files are instances of the kit's macros.
-Simulate them with the project's own models of their ports, because the
-kit's models have the wrong ports. The kit ships behavioural models of the
+timer needs no model of them. At the top, each slice is an instance of the
+module ``voqs_slice``, which the slice's netlist supplies. The register
+files are instances of the kit's macros. Simulate them with the project's
+own models in ``sim/macros``, because the kit's models have the wrong
+ports. The kit ships behavioural models of the
 RVT cells only, so LVT and SLVT cells need the same models under their own
 names. The project's netlist simulations run with the cells' specify blocks
 off.
@@ -437,8 +442,9 @@ extraction (section Known limits).
 sign-off installation, because the port delays are plain numbers where the
 project's own constraints count them from the mean clock arrival. Every
 mode has 25 ps of setup and 8 ps of hold uncertainty and 5% on-chip
-variation, with the register files derated by 10%, and times the built
-clock trees as propagated clocks. The modes differ in these ways:
+variation, derates the register files by 10% wherever they are linked, and
+times the built clock trees as propagated clocks. The top's modes differ in
+these ways:
 
 =========  ==============================================================
 mode       what the file sets
@@ -447,10 +453,10 @@ func       ``test_mode`` and ``scan_en`` held 0 by case analysis,
            ``clk`` and ``fab_clk`` with the port budgets above and the
            bounded crossings between them
 capture    ``test_mode`` 1 and ``scan_en`` 0, otherwise as func
-bist       as func. At the slice it also holds every register file
-           wrapper on its BIST port. At the top the wrappers are inside the
-           slices' views, so this mode times the top's BIST sequencing
-           with functional clocking.
+bist       as func. The wrappers' BIST select lies inside the slices'
+           views, so this mode times the top's BIST sequencing with
+           functional clocking. The slice's file holds every wrapper on
+           its BIST port by case analysis.
 shift      ``test_mode`` and ``scan_en`` held 1. ``scan_clk`` at 5.0 ns
            with one generated clock at each group mux output
            (``u_test_controller.g_group[g].u_mux.u_mux/Y``) and one for the
@@ -460,10 +466,11 @@ shift      ``test_mode`` and ``scan_en`` held 1. ``scan_clk`` at 5.0 ns
            inputs, with the reason above each
 =========  ==============================================================
 
-The slice's files time one clock on its ``clk`` pin (``clk`` at 0.851 ns,
-or ``scan_clk`` at 5.0 ns in shift) and give every port 40% of the period,
-because slice ports are registered on both sides of the boundary. Every
-exception in the files has its reason written above it.
+The slice's files set the same case analysis in each mode, time one clock
+on its ``clk`` pin (``clk`` at 0.851 ns, or ``scan_clk`` at 5.0 ns in
+shift) and give every port 40% of the period, because slice ports are
+registered on both sides of the boundary. Every exception in the files has
+its reason written above it.
 
 **Scan chain file.** It lists every scan cell of every chain in shift order
 with its chain's ``scan_in`` and ``scan_out`` pins and its shift group. The
@@ -509,8 +516,9 @@ Known limits
 
 * The register files have no layout in the GDS and a typical view only.
   Timing through them, power and IR drop are estimates.
-* Sign-off timed SS, TT and FF on one extraction of the wires. The SPEF of
-  the maximum and minimum RC corners in the hand-off were not part of it.
+* Sign-off timed SS, TT and FF on one extraction of the wires. The
+  hand-off's SPEF of the maximum and minimum RC corners was not part of
+  it.
 * The top's sign-off times the slices by their Liberty abstract. Flat
   timing of both levels' netlists and SPEF confirms it (setup +11.6 ps at
   SS in func, hold +7.4 ps at FF).
@@ -518,9 +526,9 @@ Known limits
   465 ps input delay, so a grant that arrives later than the specification
   allows fails timing.
 * DRC ran on samples of windows, 36 of the slice's 176 and 359 of the top's
-  1,794. Markers of rule classes that stock blocks of the kit break too
-  are not judged: 21,140 in 11 rules at the slice and 780,102 in 14 rules
-  at the top, in those windows.
+  1,794. Markers of rules that stock blocks of the kit break too are not
+  judged. The sampled windows held 21,140 such markers in 11 rules at the
+  slice and 780,102 in 14 rules at the top.
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   and vias to the cells' pins and extracted no devices, and at the top it
   traced the slices to their pins only.

@@ -18,7 +18,9 @@ engine for its ten register files, which you start and read over AHB.
 
 Figures come from the runs named in section Runs behind the figures. A
 figure marked as an estimate rests on the register files' typical-only
-views or on the slice's abstract.
+views or on the slice's abstract. Every timing figure of the top's sign-off
+is such an estimate, because that sign-off times the slices by their
+abstract.
 
 Modes and pin settings
 ======================
@@ -164,9 +166,9 @@ Shift cycle timing
 
 The shift constraints count every tester time from group 0's mean clock
 arrival, and the interface specification, section Test, states the drive
-rule from the rising edge of ``scan_clk``. The table gives both, with the
-times after a rising edge of ``scan_clk`` at the pin derived from the group
-0 arrivals above.
+rule from the rising edge of ``scan_clk``. The table gives both. The times
+after a rising edge of ``scan_clk`` at the pin add the group 0 arrivals of
+sign-off 6c41767 given above.
 
 .. list-table::
    :header-rows: 1
@@ -205,17 +207,16 @@ Each ``scan_in`` bit is held for one period, and the first cell of its
 chain takes it at its group's next edge. The constraints give the drive
 times of groups 2 and 3 past the period (5.0 and 6.25 ns) rather than
 wrapped, because the timer counts the group delays as clock latency. A
-strobe between 4.66
-and 5.36 ns after a rising edge of ``scan_clk`` lies in the ``scan_out``
-window at both corners. ``scan_out`` is launched by a top register in group
+strobe between 4.66 and 5.36 ns after a rising edge of ``scan_clk`` lies in
+the ``scan_out`` window at both corners. ``scan_out`` is launched by a top register in group
 0, so it changes shortly after group 0's edge.
 
 Sign-off 6c41767 timed shift at SS, TT and FF with these times. The worst
 setup slack on a ``scan_in`` path is +234.5 ps at FF, on ``scan_in[7]``
 into slice 3 (group 3), so a group 3 input has that much margin for a late
-drive at FF. That figure ends at a slice pin and is an estimate. The worst
-output hold slack in shift is +134.5 ps at SS (``scan_out[15]``) and
-+59.8 ps at FF (``ahb_rdata[20]``).
+drive at FF. The worst output hold slack in shift is +134.5 ps at SS
+(``scan_out[15]``) and +59.8 ps at FF (``ahb_rdata[20]``). All three
+figures are estimates.
 
 The other inputs are not captured in shift, and you may hold them static
 instead of changing them. The resets are among them.
@@ -228,8 +229,8 @@ group 0, so a chain of groups 1 to 3 crosses from a later group into an
 earlier one with whole steps of hold margin, and no chain needs a lockup
 latch. The specification derives these margins in section Shift clock
 groups. The worst hold slack of shift at the top is +11.8 ps at SS and
-+7.3 ps at FF (sign-off 6c41767), both on paths within the top, and flat
-timing of both levels' netlists gives +13.0 ps at SS (CI 566479d).
++7.3 ps at FF (sign-off 6c41767), and flat timing of both levels' netlists
+gives +13.0 ps at SS (CI 566479d). All three are estimates.
 
 Chains
 ======
@@ -451,8 +452,12 @@ Memory BIST. It performs one operation a cycle on every macro at the same
 address, over words 0 to 127, with words of all zeros and all ones and the
 write mask fully open. On a 64x64 shaper the addresses 64 to 127 are
 skipped, so it is tested over its 64 words. The data of each read is
-compared with the expected word when it returns. The top starts the engines only after the
-ports are held not ready and the pipelines and the merge have drained.
+compared with the expected word when it returns. The top starts the
+engines only after the ports are held not ready and the pipelines and the
+merge have drained. Sign-off times the BIST paths at speed in its bist
+mode, where the slice holds every wrapper on its BIST port. The slice has
++27.0 ps of setup slack there at SS and +9.5 ps of hold slack at FF
+(sign-off 6c41767, estimates).
 
 Register sequence
 -----------------
@@ -501,36 +506,44 @@ engine keeps no failing address, data bit or element.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 36 14 42
+   :widths: 8 40 12 20 20
 
    * - bit
      - macro and instance under ``g_slice[s].u_slice``
      - type
-     - lower-left corner in the slice, orientation
+     - pipeline 0
+     - pipeline 1
    * - 0, 5
-     - record bank 0, ``g_pipeline[p].u_pipeline.u_record_store.g_bank[0].u_bank.u_macro``
+     - record bank 0,
+       ``g_pipeline[p].u_pipeline.u_record_store.g_bank[0].u_bank.u_macro``
      - 128x64
-     - p 0: 1.080, 1.080 MY. p 1: 91.692, 1.080 R0
+     - 1.080, 1.080, MY
+     - 91.692, 1.080, R0
    * - 1, 6
      - record bank 1, ``...u_record_store.g_bank[1].u_bank.u_macro``
      - 128x64
-     - p 0: 1.080, 35.370 MY. p 1: 91.692, 35.370 R0
+     - 1.080, 35.370, MY
+     - 91.692, 35.370, R0
    * - 2, 7
      - port shaper, ``...u_port_shaper.u_shaper.u_macro``
      - 64x64
-     - p 0: 1.080, 69.660 MY. p 1: 91.692, 69.660 R0
+     - 1.080, 69.660, MY
+     - 91.692, 69.660, R0
    * - 3, 8
      - wheel heads and tails, ``...u_wheel.u_heads.u_macro``
      - 128x64
-     - p 0: 42.012, 1.080 R0. p 1: 50.760, 1.080 MY
+     - 42.012, 1.080, R0
+     - 50.760, 1.080, MY
    * - 4, 9
      - queue links, ``...u_wheel.u_links.u_macro``
      - 128x64
-     - p 0: 42.012, 35.370 R0. p 1: 50.760, 35.370 MY
+     - 42.012, 35.370, R0
+     - 50.760, 35.370, MY
 
 The first bit of each row is pipeline 0 and the second pipeline 1. The
-places are those of the final slice layout (sign-off 6c41767), in um within
-the slice drawn in R0. The top places slices 4 to 7 mirrored (MX).
+last two columns give each macro's lower-left corner and orientation in the
+final slice layout (sign-off 6c41767), in um within the slice drawn in R0.
+The top places slices 4 to 7 mirrored (MX).
 
 Simulations and checks
 ======================
@@ -544,15 +557,16 @@ Simulations and checks
      - result
      - run
    * - chains on the final netlists
-     - ``make scan-shift`` at each level: a random pattern twice as long as
-       the longest chain through every chain at once, with the lengths and
-       inversion of the stitch reports, every bit checked at ``scan_out``
+     - ``make scan-shift`` at each level shifts a random pattern, twice as
+       long as the longest chain, through every chain at once, and checks
+       every bit at ``scan_out`` against the lengths and inversion of the
+       stitch reports
      - passes, 16 chains at the top and 2 in the slice
      - CI 6c41767
    * - shift in the benches
-     - ``+test=shift`` of each bench: reset held, clocks stopped, random
-       ``scan_in`` for 5,600 cycles at the top (4,600 in the slice), then
-       the return to function, checked
+     - ``+test=shift`` of each bench holds the resets, stops the clocks,
+       shifts random ``scan_in`` for 5,600 cycles at the top (4,600 in the
+       slice), and then checks the return to function
      - passes on RTL, and on the synthesized and final netlists from four
        start states
      - sign-off 6c41767
@@ -563,8 +577,9 @@ Simulations and checks
        a slice, estimates
      - shift case 93b974d
    * - scan enable
-     - ``make scan-enable``: every scan enable and clock gate test enable
-       is driven from ``scan_en`` through buffers or inverter pairs
+     - ``make scan-enable`` proves that every scan enable and every clock
+       gate's test enable is driven from ``scan_en`` through buffers or
+       inverter pairs
      - 9,948 pins at the top, 202 of them clock gates, and 248 clock gates
        in the slice
      - CI 566479d
@@ -578,13 +593,13 @@ Simulations and checks
      - passes (sections Shift and Capture at speed)
      - sign-off 6c41767, CI 566479d
    * - BIST on the final netlists
-     - ``make netlist-bist`` at each level: the bench's ``+test=bist``, the
-       top with both levels' final netlists
+     - ``make netlist-bist`` runs the bench's ``+test=bist`` on the final
+       netlist of each level, the top with the slices' final netlists in
      - passes
      - CI 6c41767
    * - BIST in the benches
-     - ``+test=bist`` of each bench: BIST requested in mid-traffic, then
-       traffic before and after the rates are written again
+     - ``+test=bist`` of each bench requests BIST in mid-traffic, and then
+       runs traffic before and after the rates are written again
      - passes on RTL, and on the synthesized and final netlists from four
        start states
      - sign-off 6c41767
