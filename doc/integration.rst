@@ -14,8 +14,8 @@ M7. The streaming and AHB ports are registered next to their pins.
 
 Figures come from the runs named in section Runs behind the figures. A
 figure marked as an estimate rests on the register files' typical-only
-views or on the slice's abstract. Every timing figure of the top's sign-off
-is such an estimate, because that sign-off times the slices by their
+views or on the slice's abstract. Every timing figure from the sign-off of
+the top is such an estimate, because that sign-off times the slices by their
 abstract, and flat timing of both levels' netlists backs it.
 
 Outline
@@ -124,7 +124,7 @@ Bumps and power
 
 The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are
 the M9 straps, and nothing of the block lies above M9. The bump array that
-sign-off took as the block's supply is:
+sign-off took as the supply is:
 
 ==========================  ======================================================
 item                        value
@@ -190,7 +190,7 @@ Both analyses start at the bumps as ideal sources. The share plan gives the
 whole 2.4% to the two levels, and the package, bumps and redistribution
 above them are in neither analysis. In the functional case the block leaves
 0.648 points below 2.4% on ``VDD``, about 4.5 mV at the 0.70 V of the
-analysis. That remainder is margin in the block's figures and not a budget
+analysis. That remainder is margin in the figures of the block and not a budget
 that the specification gives the chip, so agree with the block owner how
 the chip's own drop counts against the 3%.
 
@@ -220,7 +220,7 @@ Clocks
      - 655.7 / 465.1 / 356.6 ps for group 0, and groups 1 to 3 a quarter
        period apart (the scan and BIST description, section Shift)
 
-The arrivals are sign-off 6c41767's, measured from the pin. You balance the
+The arrivals come from sign-off 6c41767 and count from the pin. You balance the
 chip's clock tree against them, because the port budgets below count from
 them. At SS the 876 port registers of ``clk`` lie within 17.0 ps of that
 mean, and the 98 port registers of ``fab_clk`` within 4.7 ps.
@@ -237,7 +237,7 @@ Port timing
 ===========
 
 The external delays are those of the interface specification, section Port
-timing. The block's constraints add the driver and load that you should
+timing. The constraints of the block add the driver and load that you should
 match, and count every delay from the mean clock arrival in the table
 above. Minimum delays are 0 in every row.
 
@@ -443,8 +443,8 @@ sign-off installation, because the port delays are plain numbers where the
 project's own constraints count them from the mean clock arrival. Every
 mode has 25 ps of setup and 8 ps of hold uncertainty and 5% on-chip
 variation, derates the register files by 10% wherever they are linked, and
-times the built clock trees as propagated clocks. The top's modes differ in
-these ways:
+times the built clock trees as propagated clocks. The modes of the top differ
+in these ways:
 
 =========  ==============================================================
 mode       what the file sets
@@ -508,7 +508,7 @@ Results at hand-off
      - 42,075
      - 39,231, and 375,831 with the eight slices
 
-These are sign-off 6c41767's figures, and the flat ones come from
+These figures come from sign-off 6c41767, and the flat ones from
 continuous integration at 566479d on the same final netlists and layout.
 
 Known limits
@@ -519,7 +519,7 @@ Known limits
 * Sign-off timed SS, TT and FF on one extraction of the wires. The
   hand-off's SPEF of the maximum and minimum RC corners was not part of
   it.
-* The top's sign-off times the slices by their Liberty abstract. Flat
+* Sign-off of the top times the slices by their Liberty abstract. Flat
   timing of both levels' netlists and SPEF confirms it (setup +11.6 ps at
   SS in func, hold +7.4 ps at FF).
 * The top's setup margin is 2.1 ps, on a grant input path under its

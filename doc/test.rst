@@ -18,8 +18,8 @@ engine for its ten register files, which you start and read over AHB.
 
 Figures come from the runs named in section Runs behind the figures. A
 figure marked as an estimate rests on the register files' typical-only
-views or on the slice's abstract. Every timing figure of the top's sign-off
-is such an estimate, because that sign-off times the slices by their
+views or on the slice's abstract. Every timing figure from the sign-off of
+the top is such an estimate, because that sign-off times the slices by their
 abstract.
 
 Modes and pin settings
@@ -239,8 +239,8 @@ Each slice chain holds 3,886 scan flops, and each top segment 608 or 609.
 The lengths below were counted on the final netlists of both levels
 (sign-off 6c41767) by tracing each ``scan_out`` back through the ``SI``
 pins to its ``scan_in``, and they equal the stitch stage's chain reports.
-The pins stand on the north edge, at the x given in um from the block's
-origin.
+The pins stand on the north edge, at the x given in um from the origin of
+the block.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,7 @@ so a launch and a capture pulse of ``clk`` may be one period apart.
      - +9.5 ps
      - +7.3 ps
 
-These are sign-off 6c41767's figures. Paths between ``clk`` and ``fab_clk``
+These figures come from sign-off 6c41767. Paths between ``clk`` and ``fab_clk``
 are bounded only by one ``clk`` period, as in function, and their hold is
 not checked. The register files are not scanned, so their outputs in
 capture depend on what they held before. The repository holds no capture
