@@ -298,11 +298,11 @@ above. Minimum delays are 0 in every row.
      -
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
-with 4 fF. The slack column gives the worst setup slack of sign-off
-6c41767 at SS where it falls in the row. The worst output hold slack is
-+70.1 ps (``grant_ready[0]``, FF, an estimate). The scan ports carry no function in these modes
-and take 40% of the period, like a slice pin. Their shift-mode times are
-in the scan and BIST description, section Shift.
+with 4 fF. The slack column gives the worst setup slack of sign-off 6c41767
+at SS where it falls in the row. The worst output hold slack is +70.1 ps
+(``grant_ready[0]``, FF, an estimate). The scan ports carry no function in
+these modes and take 40% of the period, like a slice pin. Their shift-mode
+times are in the scan and BIST description, section Shift.
 
 Resets
 ======
@@ -413,13 +413,13 @@ section Process monitor keep-out, or from the DEF of the final layout.
 
 **Liberty.** Each corner was written in a session of its own, because a
 session that holds several corners gives every view the slow corner's
-clock-to-output. The arcs come from the functional constraints, read
-without driving cells, so that the driver of the clock pin is not counted
-into every arc. The clock pin holds the level's own clock latency as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The corners are
-SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The libraries hold timing only, and no power.
-They describe the functional mode, so you time the test modes with the
-netlist, the SPEF and the SDC of that mode.
+clock-to-output. The arcs come from the functional constraints, read without
+driving cells, so that the driver of the clock pin is not counted into every
+arc. The clock pin holds the level's own clock latency as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The corners are SS
+(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The libraries hold
+timing only, and no power. They describe the functional mode, so you time
+the test modes with the netlist, the SPEF and the SDC of that mode.
 
 **Netlists.** The routed netlist contains the fill and tap cells, which
 have no logic. The other form leaves them out, so that a simulator or a

@@ -203,13 +203,13 @@ sign-off 6c41767 given above.
      - 4.66 to 5.66 ns
      - 4.36 to 5.36 ns
 
-Each ``scan_in`` bit is held for one period, and the first cell of its
-chain takes it at its group's next edge. The constraints give the drive
-times of groups 2 and 3 past the period (5.0 and 6.25 ns) rather than
-wrapped, because the timer counts the group delays as clock latency. A
-strobe between 4.66 and 5.36 ns after a rising edge of ``scan_clk`` lies in
-the ``scan_out`` window at both corners. ``scan_out`` is launched by a top register in group
-0, so it changes shortly after group 0's edge.
+Each ``scan_in`` bit is held for one period, and the first cell of its chain
+takes it at its group's next edge. The constraints give the drive times of
+groups 2 and 3 past the period (5.0 and 6.25 ns) rather than wrapped,
+because the timer counts the group delays as clock latency. A strobe between
+4.66 and 5.36 ns after a rising edge of ``scan_clk`` lies in the
+``scan_out`` window at both corners. ``scan_out`` is launched by a top
+register in group 0, so it changes shortly after group 0's edge.
 
 Sign-off 6c41767 timed shift at SS, TT and FF with these times. The worst
 setup slack on a ``scan_in`` path is +234.5 ps at FF, on ``scan_in[7]``
