@@ -87,10 +87,10 @@ set scan_out     [get_ports scan_out*]
 if {$voqs_mode eq "shift"} {
   # Shift-mode ports
   # The tester changes every other input late in the shift cycle, after
-  # group 3 has sampled, and reads scan_out in the first fifth of the next
-  # cycle. Times count from group 0's mean clock arrival, where the top's
-  # registers and the chain ends are. The resets are held by the tester
-  # like the other inputs.
+  # group 3 has sampled, and reads scan_out in the last fifth of the cycle,
+  # before group 0's next edge. Times count from group 0's mean clock
+  # arrival, where the top's registers and the chain ends are. The resets
+  # are held by the tester like the other inputs.
   set tester [at_mean_arrival scan_clk_group0]
   set shift_in [concat $grant_in $backlog_in $deq_in $ahb_in [get_ports {rst_n fab_rst_n}]]
   set_input_delay {*}$tester -max 4300 $shift_in

@@ -568,7 +568,8 @@ the ports, which leaves a band about 38 um deep along the port edge for the
 ingress FIFOs, the dequeue outputs, configuration and BIST.
 
 The slice has 508 pins. They lie within the middle 56 um of the port edge
-(17.5 um to 73.5 um from the west side), one pin every 0.11 um, on M3 and M5.
+(22.76 um to 78.76 um from the west side of the built slice), one pin every
+0.11 um, on M3 and M5.
 The reason is given with the keep-out below.
 
 Top outline
@@ -587,18 +588,18 @@ um\ :sup:`2` of cells), and the spine outside the keep-out and its bands has
 about 21,200 um\ :sup:`2`. The top's size is therefore set by the slices and the
 spine, not by its own cells.
 
-With the built slice the top's outline is 452.08 x 380.56 um (1.188:1), and
-the table below scales with it. ``make check`` reports the places of the
-built top.
+With the built slice (101.52 x 152.28 um) the top's outline is 452.08 x
+380.56 um (1.188:1), with 9.94 um channels. The table gives the places of the
+built top, in um, which ``make check`` reports.
 
 ===========================  ============================================
 item                         place
 ===========================  ============================================
-bottom row, slices 0 to 3    y 8 to 145, R0
-spine                        y 145 to 205
-top row, slices 4 to 7       y 205 to 342, MX
-column k (slices k, k+4)     x 8 + 101k to 99 + 101k
-keep-out                     x 84 to 124, y 155 to 195
+bottom row, slices 0 to 3    y 8.10 to 160.38, R0
+spine                        y 160.38 to 220.05
+top row, slices 4 to 7       y 220.05 to 372.33, MX
+column k (slices k, k+4)     x 8.064 + 111.456k to 109.584 + 111.456k
+keep-out                     x 94.552 to 134.552, y 170.215 to 210.215
 ===========================  ============================================
 
 The grant ingress sits at the west end of the spine and the backlog ingress
@@ -615,9 +616,9 @@ Keep-out
 The keep-out (40 x 40 um, for the die's process monitor) is centred on the
 channel between columns 0 and 1 and on the spine. It is a placement blockage
 and a routing blockage on M1 to M7. Along x it faces the outer 15 um of
-column 0 (x 84 to 99) and of column 1 (x 109 to 124). Every slice
+column 0 (x 94.6 to 109.6) and of column 1 (x 119.5 to 134.6). Every slice
 is the same block, so all keep their pins in the middle 56 um of the port
-edge, which leaves 2.5 um between the keep-out and the nearest pin.
+edge, which leaves 7.7 um between the keep-out and the nearest pin.
 
 Spine height
 ------------
