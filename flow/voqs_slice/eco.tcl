@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 # Repair setup to the target and the last hold misses
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_target
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize with the cells that kept their master locked in place
 set locked {}

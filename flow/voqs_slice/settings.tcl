@@ -51,9 +51,12 @@ set macro_clock_advance 60
 set hold_margin 5
 
 # Routed repair
-# Setup is repaired to 25 ps at SS on the routed wires, to leave sign-off's
-# extraction and the top's flat timing some margin.
+# Setup is repaired to 25 ps at SS and hold to 10 ps at FF on the routed
+# wires, to leave sign-off's extraction and the top's flat timing some
+# margin. The hold paths under 10 ps are short scan paths with setup to
+# spare.
 set eco_setup_target 25
+set eco_hold_margin  10
 
 set macro_clock_buffers {
   BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
