@@ -64,10 +64,10 @@ set hold_margin  5
 set setup_margin 20
 
 # Routed repair
-# The routed top is brought to 25 ps of setup at SS, to leave sign-off's
+# The routed top is brought to 30 ps of setup at SS, to leave sign-off's
 # extraction and the hand-off views some margin, and hold buffers are only
 # taken out while their hold paths keep 5 ps past the hold margin.
-set eco_setup_target 25
+set eco_setup_target 30
 set eco_hold_guard   5
 
 # Fill
