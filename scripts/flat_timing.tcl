@@ -259,7 +259,9 @@ if {$level ne "voqs_top"} {
 
   # Time each slice pin at its first leaf load or its leaf driver
   # The clock and the test pins held by case analysis carry no data, nor do
-  # tied pins and inputs that the slice leaves unloaded.
+  # tied pins and inputs that the slice leaves unloaded. The chain pins are
+  # left out too, because with scan_en held low in these modes nothing
+  # captures what they carry.
   foreach direction {input output} {
     set latest($direction) ""
     set count($direction) 0
@@ -276,7 +278,8 @@ if {$level ne "voqs_top"} {
     foreach boundary_pin [get_pins -of_objects $slice] {
       set port [get_property $boundary_pin name]
       set direction [get_property $boundary_pin direction]
-      if {$port in {clk test_mode scan_en} || $direction ni {input output}} {
+      if {$port in {clk test_mode scan_en} || [string match scan_* $port]
+          || $direction ni {input output}} {
         continue
       }
       set inside [get_nets -quiet "$part/$port"]
