@@ -151,3 +151,4 @@ clean:
 
 FORCE:
 include flow/checks.mk
+include flow/handoff.mk

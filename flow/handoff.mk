@@ -1,0 +1,92 @@
+# Hand-off views
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_THREADS ?= 1
+HANDOFF_MODES   := func shift capture bist
+HANDOFF_CORNERS := SS TT FF
+
+# Name the final files by their real path
+# make then takes them as they stand and never reaches the layout stages'
+# rules for them, which would rebuild the level from its content stamps.
+FINAL        := $(realpath $(BUILD))/12_finish
+FINAL_VIEWS  := $(FINAL).odb $(FINAL).v $(FINAL).spef $(FINAL).gds
+MACRO_FILES  := $(MACRO_VIEWS) $(FLOW_MACRO_LIBS_TT)
+HANDOFF_SDC  := $(SDC_FILES) /opt/signoff/sdc.tcl
+
+# The top's timing view drops the drivers of its SDC in its own script
+HANDOFF_LIB_TCL_voqs_slice := flow/common/abstract_lib.tcl
+HANDOFF_LIB_TCL_voqs_top   := flow/handoff/top_lib.tcl
+HANDOFF_LIB_TCL            := $(HANDOFF_LIB_TCL_$(LEVEL))
+
+# The top's chains run through the slices, whose own chain file comes first
+HANDOFF_SLICE_CHAINS_voqs_top := build/voqs_slice/handoff/voqs_slice_scan_chains.txt
+HANDOFF_SLICE_CHAINS          := $(HANDOFF_SLICE_CHAINS_$(LEVEL))
+
+HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) \
+                 $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_logic.v $(HANDOFF)/$(TOP).spef \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
+                 $(HANDOFF)/$(TOP)_scan_chains.txt
+
+.PHONY: handoff handoff-check handoff-check-fault
+handoff handoff-check handoff-check-fault $(HANDOFF_FILES): THREADS = $(HANDOFF_THREADS)
+
+handoff: $(HANDOFF)/manifest.txt
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) flow/handoff/manifest.py FORCE
+	python3 flow/handoff/manifest.py $(LEVEL) $(HANDOFF) $(notdir $(HANDOFF_FILES))
+
+# Stream, netlist and parasitics as the final stage wrote them
+# The kit has one extraction corner, so one SPEF serves the maximum and the
+# minimum RC corner, as in sign-off.
+$(HANDOFF)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(FINAL).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).spef: $(FINAL).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract LEF
+$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/common/abstract_lef.tcl $(MACRO_FILES)
+	@mkdir -p $(@D)/logs
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ \
+	$(PNR_RUN) flow/common/abstract_lef.tcl 2>&1 | tee $(@D)/logs/lef.log
+
+# Timing views, one corner a session
+$(HANDOFF)/$(TOP)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF_LIB_TCL) flow/common/abstract_lib.tcl \
+                         $(HANDOFF_SDC) $(MACRO_FILES)
+	@mkdir -p $(@D)/logs
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_CORNER=$* \
+	$(PNR_RUN) $(HANDOFF_LIB_TCL) 2>&1 | tee $(@D)/logs/lib_$*.log
+
+# Netlist without fill, taps and decap
+$(HANDOFF)/$(TOP)_logic.v: $(FINAL).odb flow/handoff/netlist.tcl $(MACRO_FILES)
+	@mkdir -p $(@D)/logs
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ \
+	$(PNR_RUN) flow/handoff/netlist.tcl 2>&1 | tee $(@D)/logs/netlist.log
+
+# Flat constraints of each mode
+# The flat file is read back in a session of its own, and the timer must
+# hold exactly what the mode's own files gave it.
+$(HANDOFF)/$(TOP)_%.sdc: $(FINAL).odb $(FINAL).spef flow/handoff/sdc.tcl flow/handoff/sdc_read.tcl \
+                         $(HANDOFF_SDC) $(MACRO_FILES)
+	@mkdir -p $(@D)/logs
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_MODE=$* FLOW_CORNER="$(HANDOFF_CORNERS)" \
+	FLOW_READ_SDC=$(@D)/logs/$*_source.sdc $(PNR_RUN) flow/handoff/sdc.tcl 2>&1 | tee $(@D)/logs/sdc_$*.log
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_CORNER="$(HANDOFF_CORNERS)" \
+	FLOW_READ_SDC=$(@D)/logs/$*_flat.sdc $(PNR_RUN) flow/handoff/sdc_read.tcl 2>&1 | tee -a $(@D)/logs/sdc_$*.log
+	diff $(@D)/logs/$*_source.sdc $(@D)/logs/$*_flat.sdc > $(@D)/logs/sdc_$*.diff \
+	  || { echo "sdc: FAIL $@ reads back unlike constraints/$(LEVEL)_$*.sdc, see $(@D)/logs/sdc_$*.diff"; exit 1; }
+	@echo "sdc: $@ reads back as constraints/$(LEVEL)_$*.sdc"
+
+# Scan chains in shift order
+$(HANDOFF)/$(TOP)_scan_chains.txt: $(FINAL).odb flow/handoff/scan_chains.tcl $(HANDOFF_SDC) $(MACRO_FILES) \
+                                   $(HANDOFF_SLICE_CHAINS)
+	@mkdir -p $(@D)/logs
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_SLICE_CHAINS=$(HANDOFF_SLICE_CHAINS) \
+	$(PNR_RUN) flow/handoff/scan_chains.tcl 2>&1 | tee $(@D)/logs/scan_chains.log

@@ -1,0 +1,9 @@
+# Flat constraints as the timer reads them back
+
+source flow/common/open.tcl
+
+read_db $::env(FLOW_INPUT)
+read_spef [file rootname $::env(FLOW_INPUT)].spef
+read_sdc $::env(FLOW_OUTPUT)
+write_sdc -no_timestamp -digits 6 $::env(FLOW_READ_SDC)
+puts "sdc: read $::env(FLOW_OUTPUT) back"
