@@ -80,7 +80,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(FINAL).odb $(FINAL).spef flow/handoff/sdc.tcl flow/ha
 	FLOW_READ_SDC=$(@D)/logs/$*_source.sdc $(PNR_RUN) flow/handoff/sdc.tcl 2>&1 | tee $(@D)/logs/sdc_$*.log
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_CORNER="$(HANDOFF_CORNERS)" \
 	FLOW_READ_SDC=$(@D)/logs/$*_flat.sdc $(PNR_RUN) flow/handoff/sdc_read.tcl 2>&1 | tee -a $(@D)/logs/sdc_$*.log
-	diff $(@D)/logs/$*_source.sdc $(@D)/logs/$*_flat.sdc > $(@D)/logs/sdc_$*.diff \
+	@diff $(@D)/logs/$*_source.sdc $(@D)/logs/$*_flat.sdc > $(@D)/logs/sdc_$*.diff \
 	  || { echo "sdc: FAIL $@ reads back unlike constraints/$(LEVEL)_$*.sdc, see $(@D)/logs/sdc_$*.diff"; exit 1; }
 	@echo "sdc: $@ reads back as constraints/$(LEVEL)_$*.sdc"
 
