@@ -90,3 +90,32 @@ $(HANDOFF)/$(TOP)_scan_chains.txt: $(FINAL).odb flow/handoff/scan_chains.tcl $(H
 	@mkdir -p $(@D)/logs
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_SLICE_CHAINS=$(HANDOFF_SLICE_CHAINS) \
 	$(PNR_RUN) flow/handoff/scan_chains.tcl 2>&1 | tee $(@D)/logs/scan_chains.log
+
+# Integrator load check
+# Each part is a fresh timer session: the top as a macro in a wrapper, and
+# each mode's constraints on the netlist without its physical cells.
+CHECK_PARTS   ?= $(HANDOFF_MODES) macro
+CHECK_TIMEOUT ?= 1200
+CHECK_EXTRA_SDC ?=
+CHECK_MACRO_LIBS_voqs_slice = $(FLOW_MACRO_LIBS_$(1))
+CHECK_MACRO_LIBS_voqs_top   = build/voqs_slice/handoff/voqs_slice_$(1).lib
+CHECK_MACRO_LEFS_voqs_slice := $(FLOW_MACRO_LEFS)
+CHECK_MACRO_LEFS_voqs_top   := build/voqs_slice/handoff/voqs_slice.lef
+export CHECK_EXTRA_SDC
+
+handoff-check: handoff
+	@mkdir -p $(HANDOFF)/check
+	status=0; for part in $(CHECK_PARTS); do \
+	  log=$(HANDOFF)/check/$$part.log; \
+	  CHECK_PART=$$part CHECK_HANDOFF=$(HANDOFF) CHECK_OUT=$(HANDOFF)/check CHECK_SIGNOFF=build/signoff/$(LEVEL) \
+	  CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS_$(LEVEL))" \
+	  CHECK_MACRO_LIBS_SS="$(call CHECK_MACRO_LIBS_$(LEVEL),SS)" CHECK_MACRO_LIBS_FF="$(call CHECK_MACRO_LIBS_$(LEVEL),FF)" \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/handoff_check.tcl 2>&1 | tee $$log | grep '^handoff-check:'; \
+	  result=$${PIPESTATUS[0]}; \
+	  if [ $$result -ne 0 ] || ! grep -q "^handoff-check: $$part PASS$$" $$log; then \
+	    grep -q "^handoff-check: $$part FAIL" $$log || echo "handoff-check: $$part FAIL no verdict, exit $$result, see $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff-check: $(LEVEL) PASS"; else echo "handoff-check: $(LEVEL) FAIL"; fi; \
+	exit $$status

@@ -1,0 +1,311 @@
+# Hand-off constraints of one mode on the netlist
+
+set mode $part
+set netlist [need $handoff/${level}_logic.v]
+set spef [need $handoff/$level.spef]
+set sdc [need $handoff/${level}_$mode.sdc]
+if {$extra_sdc ne ""} {
+  need $extra_sdc
+}
+
+# Read the cells and the blocks, physical and slow and fast
+judge_read "read_lef" [captured [list read_lef [need $platform/lef/asap7_tech_1x_201209.lef]]]
+foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] $::env(CHECK_MACRO_LEFS)] {
+  judge_read "read_lef [file tail $lef]" [captured [list read_lef [need $lef]]] site_warning
+}
+define_corners SS FF
+set kit 0
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner] $::env(CHECK_MACRO_LIBS_$corner)] {
+    lassign [judge_read "read_liberty [file tail $lib]" [captured [list read_liberty -corner $corner [need $lib]]] \
+      kit_warning] - passed
+    incr kit $passed
+  }
+}
+
+# Link the netlist without its physical cells
+judge_read "link" [captured [list read_verilog $netlist]]
+judge_read "link" [captured [list link_design $level]]
+set without {}
+foreach cell [get_cells *] {
+  set reference [get_property $cell ref_name]
+  if {![info exists viewed($reference)]} {
+    set viewed($reference) [llength [get_lib_cells -quiet */$reference]]
+    if {!$viewed($reference)} {
+      lappend without $reference
+    }
+  }
+}
+if {[llength $without]} {
+  fail "link: [llength $without] cell types have no timing view, [lindex $without 0] first"
+}
+
+# Read the parasitics; a driver may stand unannotated only where its net has no load
+judge_read "read_spef" [captured [list read_spef $spef]]
+set text [captured {report_parasitic_annotation -report_unannotated}]
+set unannotated 0
+set reading 0
+foreach line [split $text \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+    set reading 1
+    continue
+  }
+  if {[regexp {^Found} $line]} {
+    set reading 0
+    continue
+  }
+  if {$reading && [string trim $line] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins [string trim $line]]]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      fail "read_spef: [string trim $line] drives loads unannotated"
+      incr unannotated
+    }
+  }
+}
+
+# Read the mode's constraints as the only constraints
+set read [captured [list read_sdc $sdc]]
+lassign [judge_read "read_sdc [file tail $sdc]" $read slice_endpoint] warnings slice_ends
+if {$extra_sdc ne ""} {
+  judge_read "read_sdc $extra_sdc" [captured [list read_sdc $extra_sdc]]
+}
+
+# Count what the file holds
+set kinds {}
+set channel [open $sdc]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(\w+) } $line -> command]} {
+    dict incr kinds $command
+  }
+}
+close $channel
+set exceptions 0
+foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path set_disable_timing set_clock_groups} {
+  if {[dict exists $kinds $command]} {
+    incr exceptions [dict get $kinds $command]
+  }
+}
+proc count {kinds command} {
+  expr {[dict exists $kinds $command] ? [dict get $kinds $command] : 0}
+}
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+say "read [file tail $sdc]: clocks [join $clocks {, }]; [count $kinds set_input_delay] input and\
+  [count $kinds set_output_delay] output delay commands, [count $kinds set_case_analysis] case analyses,\
+  $exceptions exceptions; [llength [get_cells *]] cells, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
+if {$slice_ends} {
+  say "read: $slice_ends exception lists name slice inputs that the slice's model checks at no register"
+}
+
+# Find the clock ports of every mode
+set clock_ports {}
+foreach file [glob $handoff/${level}_*.sdc] {
+  set channel [open $file]
+  foreach {- port} [regexp -all -inline {create_clock [^\n]*\[get_ports \{?([^\]\}]+)\}?\]} [read $channel]] {
+    dict set clock_ports $port 1
+  }
+  close $channel
+}
+
+# Judge what check_setup finds
+# A listed endpoint stands when a bound reaches it (the reset synchronizers'
+# set_max_delay) or when it is an input that drives nothing. A listed
+# input stands when it is another mode's clock, when its paths are bounded
+# or when no path starts there.
+set text [captured {check_setup -verbose}]
+set heading ""
+set stood {}
+foreach line [split $text \n] {
+  if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> heading]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $heading eq ""} {
+    continue
+  }
+  if {[string match "*unconstrained endpoint*" $heading]} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"
+        && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]]} {
+      dict lappend stood "unread inputs" $name
+    } elseif {[llength [worst -to $name -path_delay max]]} {
+      dict lappend stood "endpoints under a bound" $name
+    } else {
+      fail "unconstrained endpoint $name"
+    }
+  } elseif {[string match "*missing set_input_delay*" $heading]} {
+    if {[dict exists $clock_ports $name]} {
+      dict lappend stood "clock ports of other modes" $name
+    } elseif {[llength [worst -from $name -path_delay max]]} {
+      dict lappend stood "inputs under a bound" $name
+    } elseif {![any_path [get_ports $name]]} {
+      dict lappend stood "inputs with no timed path" $name
+    } else {
+      fail "input $name has no input delay"
+    }
+  } else {
+    fail "check_setup: $heading: $name"
+  }
+}
+dict for {kind names} $stood {
+  say "check_setup: [llength $names] $kind ([join $names {, }])"
+}
+
+# Record the reference pins' clock arrivals for the model check
+set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} [read [set channel [open $sdc]]][close $channel]]]
+set note [open $out/${mode}_references.txt w]
+foreach reference $references {
+  regexp {\{([^\}]*)\}} $reference -> pin
+  foreach corner {SS FF} {
+    set text [captured [list report_arrival -scene $corner -digits 6 [get_pins $pin]]]
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+      puts $note "$clock $corner [expr {($early + $late) / 2.0}] $pin"
+    }
+  }
+}
+close $note
+
+# Read sign-off's port slacks of this mode
+# Each is {slack startpoint endpoint}: the worst input-port and output-port
+# paths from its own facts, and the port paths of its setup and hold reports.
+set ports {}
+foreach port [get_ports *] {
+  dict set ports [get_full_name $port] 1
+}
+proc signoff_worst {corner side kind} {
+  set facts [need $::signoff/timing/$::mode/$corner/sta.tsv]
+  set found {}
+  set channel [open $facts]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $side} {
+      continue
+    }
+    lassign $fields - - role at_port slack end start
+    if {$kind eq "inputs" ? ![dict exists $::ports $start] : !$at_port} {
+      continue
+    }
+    if {![llength $found] || $slack < [lindex $found 0]} {
+      set found [list $slack $start $end]
+    }
+  }
+  close $channel
+  return $found
+}
+
+# Read sign-off's verdicts of this mode
+set channel [open [need $signoff/report.json]]
+set report [read $channel]
+close $channel
+proc signoff_items {pattern} {
+  set items {}
+  set expression [format {"name": "(%s)",\s*"status": "[^"]*",\s*"text": "([^"]*)"} $pattern]
+  foreach {- name text} [regexp -all -inline $expression $::report] {
+    dict set items $name $text
+  }
+  return $items
+}
+proc signoff_item {name} {
+  set items [signoff_items [regsub -all {[^A-Za-z0-9_/]} $name {\\&}]]
+  if {![dict size $items]} {
+    stop "sign-off's report.json has no item $name"
+  }
+  lindex $items 1
+}
+
+# Allow the port-register spread of each corner
+# Port delays count from a register near the mean clock arrival, and any
+# port register within the spread that sign-off measured about the mean
+# could stand for it. The views may be more pessimistic than sign-off by
+# any amount, but more optimistic only by that spread: their reference pin
+# is the one nearest the mean at every corner where sign-off picks one a
+# corner, and a port path shares another length of clock tree with it.
+proc spread {corner} {
+  set widest 0.0
+  dict for {name text} [signoff_items "port_skew/$::mode/$corner/\[^\"\]*"] {
+    set widest [expr {max($widest, [lindex $text 0])}]
+  }
+  if {$widest == 0.0} {
+    stop "sign-off's report.json has no port_skew items for $::mode at $corner"
+  }
+  return $widest
+}
+proc judged {line slack apart corner} {
+  set tolerance [spread $corner]
+  if {$slack < 0} {
+    fail "$line, negative"
+  } elseif {$apart > $tolerance} {
+    fail "$line, more optimistic than sign-off by more than the [ps $tolerance] ps port-register spread"
+  } else {
+    say $line
+  }
+}
+
+say "sign-off's port-register spread: SS [ps [spread SS]] ps, FF [ps [spread FF]] ps"
+
+# Time the port paths against sign-off's worst
+# Inputs come from sign-off's own facts, outputs from its verdicts.
+foreach {corner side check} {SS max setup SS min hold FF min hold} {
+  foreach {kind selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+    set here [worst {*}$selection -path_delay $side -corner $corner]
+    if {$kind eq "inputs"} {
+      set there [signoff_worst $corner $side $kind]
+    } else {
+      regexp {^([-0-9.eE+]+) ns \([^)]*\), (\S+) to (\S+)$} [signoff_item output_$check/$mode/$corner] -> slack start end
+      set there [list $slack $start $end]
+    }
+    if {![llength $here]} {
+      fail "$corner $check at $kind: no path found"
+      continue
+    }
+    lassign $here slack start end
+    set line "$corner $check $kind: worst [ps $slack] ps, $start to $end"
+    if {![llength $there]} {
+      fail "$line; sign-off lists no such path"
+      continue
+    }
+    set apart [expr {$slack - [lindex $there 0]}]
+    append line "; sign-off [ps [lindex $there 0]] ps ([lindex $there 1] to [lindex $there 2]), [ps $apart] ps"
+    judged $line $slack $apart $corner
+  }
+}
+
+# Time sign-off's own reported port paths again
+foreach {corner listing side} {SS setup.rpt max SS hold.rpt min FF hold.rpt min} {
+  set paths {}
+  set channel [open [need $signoff/timing/$mode/$corner/$listing]]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Startpoint: (\S+)(.*)$} $line -> start start_kind]} {
+      set from_port [string match "*input port*" $start_kind]
+    } elseif {[regexp {^Endpoint: (\S+)(.*)$} $line -> end end_kind]} {
+      set to_port [string match "*output port*" $end_kind]
+    } elseif {[regexp {^\s+([-0-9.]+)\s+slack} $line -> slack]} {
+      if {$from_port || $to_port} {
+        lappend paths [list $start $from_port $end $to_port $slack]
+      }
+    }
+  }
+  close $channel
+  set aparts {}
+  foreach path $paths {
+    lassign $path start from_port end to_port slack
+    set from [expr {$from_port ? [get_ports $start] : [get_cells $start]}]
+    set to [expr {$to_port ? [get_ports $end] : [get_cells $end]}]
+    set here [worst -from $from -to $to -path_delay $side -corner $corner]
+    if {![llength $here]} {
+      fail "$corner $listing: no path from $start to $end here"
+      continue
+    }
+    set apart [expr {[lindex $here 0] - $slack}]
+    lappend aparts $apart
+    if {[lindex $here 0] < 0 || $apart > [spread $corner]} {
+      judged "$corner $listing: $start to $end [ps [lindex $here 0]] ps here, [ps $slack] ps in sign-off" \
+        [lindex $here 0] $apart $corner
+    }
+  }
+  if {[llength $aparts]} {
+    say "$corner $listing: [llength $paths] port paths of sign-off's report timed again,\
+      [ps [tcl::mathfunc::min {*}$aparts]] to [ps [tcl::mathfunc::max {*}$aparts]] ps against sign-off"
+  } else {
+    say "$corner $listing: no port path in sign-off's report"
+  }
+}
