@@ -92,24 +92,25 @@ $(HANDOFF)/$(TOP)_scan_chains.txt: $(FINAL).odb flow/handoff/scan_chains.tcl $(H
 	$(PNR_RUN) flow/handoff/scan_chains.tcl 2>&1 | tee $(@D)/logs/scan_chains.log
 
 # Integrator load check
-# Each part is a fresh timer session: the top as a macro in a wrapper, and
-# each mode's constraints on the netlist without its physical cells.
+# Each part is a fresh timer session: each mode's constraints on the netlist
+# without its physical cells, then the top as a macro in a wrapper, which
+# reads the functional part's figures.
 CHECK_PARTS   ?= $(HANDOFF_MODES) macro
 CHECK_TIMEOUT ?= 1200
-CHECK_EXTRA_SDC ?=
 CHECK_MACRO_LIBS_voqs_slice = $(FLOW_MACRO_LIBS_$(1))
 CHECK_MACRO_LIBS_voqs_top   = build/voqs_slice/handoff/voqs_slice_$(1).lib
 CHECK_MACRO_LEFS_voqs_slice := $(FLOW_MACRO_LEFS)
 CHECK_MACRO_LEFS_voqs_top   := build/voqs_slice/handoff/voqs_slice.lef
-export CHECK_EXTRA_SDC
+CHECK_ENV = CHECK_HANDOFF=$(HANDOFF) CHECK_SIGNOFF=build/signoff/$(LEVEL) \
+            CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS_$(LEVEL))" \
+            CHECK_MACRO_LIBS_SS="$(call CHECK_MACRO_LIBS_$(LEVEL),SS)" \
+            CHECK_MACRO_LIBS_FF="$(call CHECK_MACRO_LIBS_$(LEVEL),FF)"
 
 handoff-check: handoff
 	@mkdir -p $(HANDOFF)/check
 	status=0; for part in $(CHECK_PARTS); do \
 	  log=$(HANDOFF)/check/$$part.log; \
-	  CHECK_PART=$$part CHECK_HANDOFF=$(HANDOFF) CHECK_OUT=$(HANDOFF)/check CHECK_SIGNOFF=build/signoff/$(LEVEL) \
-	  CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS_$(LEVEL))" \
-	  CHECK_MACRO_LIBS_SS="$(call CHECK_MACRO_LIBS_$(LEVEL),SS)" CHECK_MACRO_LIBS_FF="$(call CHECK_MACRO_LIBS_$(LEVEL),FF)" \
+	  CHECK_PART=$$part CHECK_OUT=$(HANDOFF)/check $(CHECK_ENV) \
 	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/handoff_check.tcl 2>&1 | tee $$log | grep '^handoff-check:'; \
 	  result=$${PIPESTATUS[0]}; \
 	  if [ $$result -ne 0 ] || ! grep -q "^handoff-check: $$part PASS$$" $$log; then \
@@ -119,3 +120,19 @@ handoff-check: handoff
 	done; \
 	if [ $$status -eq 0 ]; then echo "handoff-check: $(LEVEL) PASS"; else echo "handoff-check: $(LEVEL) FAIL"; fi; \
 	exit $$status
+
+# The check on a bad input
+# The functional part reads a misnamed port after the hand-off constraints,
+# and must fail on that unmatched object.
+HANDOFF_FAULT_SDC ?= tests/cases/voqs_top_func_misnamed.sdc
+handoff-check-fault: handoff
+	@mkdir -p $(HANDOFF)/check/fault
+	log=$(HANDOFF)/check/fault/func.log; \
+	CHECK_PART=func CHECK_OUT=$(HANDOFF)/check/fault CHECK_EXTRA_SDC=$(HANDOFF_FAULT_SDC) $(CHECK_ENV) \
+	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/handoff_check.tcl 2>&1 | tee $$log | grep '^handoff-check:'; \
+	if grep -q "^handoff-check: func FAIL read_sdc $(HANDOFF_FAULT_SDC): .* not found" $$log \
+	    && ! grep -q "^handoff-check: func PASS$$" $$log; then \
+	  echo "handoff-check-fault: PASS, the check fails on $(HANDOFF_FAULT_SDC)"; \
+	else \
+	  echo "handoff-check-fault: FAIL, the check did not fail on $(HANDOFF_FAULT_SDC) as it must"; exit 1; \
+	fi

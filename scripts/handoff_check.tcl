@@ -120,6 +120,55 @@ proc ps {ns} {
   format %.1f [expr {$ns * 1000.0}]
 }
 
+# Read sign-off's verdicts
+set channel [open [need $signoff/report.json]]
+set report [read $channel]
+close $channel
+proc signoff_items {pattern} {
+  set items {}
+  set expression [format {"name": "(%s)",\s*"status": "[^"]*",\s*"text": "([^"]*)"} $pattern]
+  foreach {- name text} [regexp -all -inline $expression $::report] {
+    dict set items $name $text
+  }
+  return $items
+}
+proc signoff_item {name} {
+  set items [signoff_items [regsub -all {[^A-Za-z0-9_/]} $name {\\&}]]
+  if {![dict size $items]} {
+    stop "sign-off's report.json has no item $name"
+  }
+  lindex $items 1
+}
+
+# Allow the port-register spread of each mode and corner
+# Port delays count from a register near the mean clock arrival, and any
+# port register within the spread that sign-off measured about the mean
+# could stand for it. The views may be more pessimistic than sign-off by
+# any amount, but more optimistic only by that spread: their reference pin
+# is the one nearest the mean at every corner where sign-off picks one a
+# corner, so a port path shares another length of clock tree with it, and
+# the timing model gives every port register one clock arrival.
+proc spread {mode corner} {
+  set widest 0.0
+  dict for {name text} [signoff_items "port_skew/$mode/$corner/\[^\"\]*"] {
+    set widest [expr {max($widest, [lindex $text 0])}]
+  }
+  if {$widest == 0.0} {
+    stop "sign-off's report.json has no port_skew items for $mode at $corner"
+  }
+  return $widest
+}
+proc judged {line slack apart mode corner against} {
+  set tolerance [spread $mode $corner]
+  if {$slack < 0} {
+    fail "$line, negative"
+  } elseif {$apart > $tolerance} {
+    fail "$line, more optimistic than $against by more than the [ps $tolerance] ps port-register spread"
+  } else {
+    say $line
+  }
+}
+
 if {$part eq "macro"} {
   source scripts/handoff_check_macro.tcl
 } else {

@@ -158,7 +158,7 @@ foreach reference $references {
   foreach corner {SS FF} {
     set text [captured [list report_arrival -scene $corner -digits 6 [get_pins $pin]]]
     if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-      puts $note "$clock $corner [expr {($early + $late) / 2.0}] $pin"
+      puts $note "$clock $corner $early $late $pin"
     }
   }
 }
@@ -192,58 +192,12 @@ proc signoff_worst {corner side kind} {
   return $found
 }
 
-# Read sign-off's verdicts of this mode
-set channel [open [need $signoff/report.json]]
-set report [read $channel]
-close $channel
-proc signoff_items {pattern} {
-  set items {}
-  set expression [format {"name": "(%s)",\s*"status": "[^"]*",\s*"text": "([^"]*)"} $pattern]
-  foreach {- name text} [regexp -all -inline $expression $::report] {
-    dict set items $name $text
-  }
-  return $items
-}
-proc signoff_item {name} {
-  set items [signoff_items [regsub -all {[^A-Za-z0-9_/]} $name {\\&}]]
-  if {![dict size $items]} {
-    stop "sign-off's report.json has no item $name"
-  }
-  lindex $items 1
-}
-
-# Allow the port-register spread of each corner
-# Port delays count from a register near the mean clock arrival, and any
-# port register within the spread that sign-off measured about the mean
-# could stand for it. The views may be more pessimistic than sign-off by
-# any amount, but more optimistic only by that spread: their reference pin
-# is the one nearest the mean at every corner where sign-off picks one a
-# corner, and a port path shares another length of clock tree with it.
-proc spread {corner} {
-  set widest 0.0
-  dict for {name text} [signoff_items "port_skew/$::mode/$corner/\[^\"\]*"] {
-    set widest [expr {max($widest, [lindex $text 0])}]
-  }
-  if {$widest == 0.0} {
-    stop "sign-off's report.json has no port_skew items for $::mode at $corner"
-  }
-  return $widest
-}
-proc judged {line slack apart corner} {
-  set tolerance [spread $corner]
-  if {$slack < 0} {
-    fail "$line, negative"
-  } elseif {$apart > $tolerance} {
-    fail "$line, more optimistic than sign-off by more than the [ps $tolerance] ps port-register spread"
-  } else {
-    say $line
-  }
-}
-
-say "sign-off's port-register spread: SS [ps [spread SS]] ps, FF [ps [spread FF]] ps"
+say "sign-off's port-register spread: SS [ps [spread $mode SS]] ps, FF [ps [spread $mode FF]] ps"
 
 # Time the port paths against sign-off's worst
-# Inputs come from sign-off's own facts, outputs from its verdicts.
+# Inputs come from sign-off's own facts, outputs from its verdicts. The
+# figures are kept for the model check.
+set figures [open $out/${mode}_ports.txt w]
 foreach {corner side check} {SS max setup SS min hold FF min hold} {
   foreach {kind selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
     set here [worst {*}$selection -path_delay $side -corner $corner]
@@ -258,6 +212,7 @@ foreach {corner side check} {SS max setup SS min hold FF min hold} {
       continue
     }
     lassign $here slack start end
+    puts $figures [list $corner $check $kind $slack]
     set line "$corner $check $kind: worst [ps $slack] ps, $start to $end"
     if {![llength $there]} {
       fail "$line; sign-off lists no such path"
@@ -265,9 +220,10 @@ foreach {corner side check} {SS max setup SS min hold FF min hold} {
     }
     set apart [expr {$slack - [lindex $there 0]}]
     append line "; sign-off [ps [lindex $there 0]] ps ([lindex $there 1] to [lindex $there 2]), [ps $apart] ps"
-    judged $line $slack $apart $corner
+    judged $line $slack $apart $mode $corner sign-off
   }
 }
+close $figures
 
 # Time sign-off's own reported port paths again
 foreach {corner listing side} {SS setup.rpt max SS hold.rpt min FF hold.rpt min} {
@@ -297,9 +253,9 @@ foreach {corner listing side} {SS setup.rpt max SS hold.rpt min FF hold.rpt min}
     }
     set apart [expr {[lindex $here 0] - $slack}]
     lappend aparts $apart
-    if {[lindex $here 0] < 0 || $apart > [spread $corner]} {
+    if {[lindex $here 0] < 0 || $apart > [spread $mode $corner]} {
       judged "$corner $listing: $start to $end [ps [lindex $here 0]] ps here, [ps $slack] ps in sign-off" \
-        [lindex $here 0] $apart $corner
+        [lindex $here 0] $apart $mode $corner sign-off
     }
   }
   if {[llength $aparts]} {
