@@ -28,8 +28,8 @@ HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
                  $(HANDOFF)/$(TOP)_scan_chains.txt
 
-.PHONY: handoff handoff-check handoff-check-fault
-handoff handoff-check handoff-check-fault $(HANDOFF_FILES): THREADS = $(HANDOFF_THREADS)
+.PHONY: handoff handoff-check handoff-check-fault handoff-sdc-fault
+handoff handoff-check handoff-check-fault handoff-sdc-fault $(HANDOFF_FILES): THREADS = $(HANDOFF_THREADS)
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -83,6 +83,23 @@ $(HANDOFF)/$(TOP)_%.sdc: $(FINAL).odb $(FINAL).spef flow/handoff/sdc.tcl flow/ha
 	@diff $(@D)/logs/$*_source.sdc $(@D)/logs/$*_flat.sdc > $(@D)/logs/sdc_$*.diff \
 	  || { echo "sdc: FAIL $@ reads back unlike constraints/$(LEVEL)_$*.sdc, see $(@D)/logs/sdc_$*.diff"; exit 1; }
 	@echo "sdc: $@ reads back as constraints/$(LEVEL)_$*.sdc"
+
+# The flat constraints on a bad input
+# A mode file that sets a constraint inside a proc must be refused, because
+# the flat file would leave that constraint out.
+HANDOFF_SDC_FAULT ?= tests/cases/voqs_slice_func_proc.sdc
+handoff-sdc-fault: $(FINAL).odb
+	@mkdir -p $(HANDOFF)/check/fault
+	log=$(HANDOFF)/check/fault/sdc.log; \
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$(HANDOFF)/check/fault/$(TOP)_func.sdc FLOW_MODE=func FLOW_MODE_SDC=$(HANDOFF_SDC_FAULT) \
+	FLOW_CORNER="$(HANDOFF_CORNERS)" FLOW_READ_SDC=$(HANDOFF)/check/fault/func_source.sdc \
+	  $(PNR_RUN) flow/handoff/sdc.tcl 2>&1 | tee $$log | grep '^sdc:'; \
+	if grep -q "sdc: $(HANDOFF_SDC_FAULT):[0-9]*: line not understood" $$log \
+	    && [ ! -f $(HANDOFF)/check/fault/$(TOP)_func.sdc ]; then \
+	  echo "handoff-sdc-fault: PASS, the flat constraints are refused on $(HANDOFF_SDC_FAULT)"; \
+	else \
+	  echo "handoff-sdc-fault: FAIL, the flat constraints were written from $(HANDOFF_SDC_FAULT)"; exit 1; \
+	fi
 
 # Scan chains in shift order
 $(HANDOFF)/$(TOP)_scan_chains.txt: $(FINAL).odb flow/handoff/scan_chains.tcl $(HANDOFF_SDC) $(MACRO_FILES) \

@@ -6,6 +6,9 @@ set level $::env(FLOW_LEVEL)
 set mode $::env(FLOW_MODE)
 set output $::env(FLOW_OUTPUT)
 set mode_sdc constraints/${level}_$mode.sdc
+if {[info exists ::env(FLOW_MODE_SDC)]} {
+  set mode_sdc $::env(FLOW_MODE_SDC)
+}
 
 read_db $::env(FLOW_INPUT)
 read_spef [file rootname $::env(FLOW_INPUT)].spef
@@ -265,7 +268,7 @@ foreach command $::handoff::query_commands {
 # Every line is a comment, a Tcl control or set line, a switch case, or
 # starts with a command that is recorded or a query.
 set allowed [concat $::handoff::commands $::handoff::query_commands {set if switch for foreach source incr lappend}]
-foreach file [glob constraints/${level}*.sdc] {
+foreach file [lsort -unique [concat [glob constraints/${level}*.sdc] [list $mode_sdc]]] {
   set number 0
   set continued 0
   foreach line [::handoff::lines $file] {
