@@ -1,6 +1,7 @@
 # Hand-off views
 
 HANDOFF         := $(BUILD)/handoff
+# One thread a session, so that make -j4 runs four sessions on four threads
 HANDOFF_THREADS ?= 1
 HANDOFF_MODES   := func shift capture bist
 HANDOFF_CORNERS := SS TT FF
@@ -9,16 +10,15 @@ HANDOFF_CORNERS := SS TT FF
 # make then takes them as they stand and never reaches the layout stages'
 # rules for them, which would rebuild the level from its content stamps.
 FINAL        := $(realpath $(BUILD))/12_finish
-FINAL_VIEWS  := $(FINAL).odb $(FINAL).v $(FINAL).spef $(FINAL).gds
 MACRO_FILES  := $(MACRO_VIEWS) $(FLOW_MACRO_LIBS_TT)
 HANDOFF_SDC  := $(SDC_FILES) /opt/signoff/sdc.tcl
 
-# The top's timing view drops the drivers of its SDC in its own script
+# Drop the top's drivers for its timing view in a script of its own
 HANDOFF_LIB_TCL_voqs_slice := flow/common/abstract_lib.tcl
 HANDOFF_LIB_TCL_voqs_top   := flow/handoff/top_lib.tcl
 HANDOFF_LIB_TCL            := $(HANDOFF_LIB_TCL_$(LEVEL))
 
-# The top's chains run through the slices, whose own chain file comes first
+# Trace the slice's chains first, because the top's chains run through them
 HANDOFF_SLICE_CHAINS_voqs_top := build/voqs_slice/handoff/voqs_slice_scan_chains.txt
 HANDOFF_SLICE_CHAINS          := $(HANDOFF_SLICE_CHAINS_$(LEVEL))
 
@@ -36,7 +36,7 @@ handoff: $(HANDOFF)/manifest.txt
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) flow/handoff/manifest.py FORCE
 	python3 flow/handoff/manifest.py $(LEVEL) $(HANDOFF) $(notdir $(HANDOFF_FILES))
 
-# Stream, netlist and parasitics as the final stage wrote them
+# Copy the stream, netlist and parasitics that the final stage wrote
 # The kit has one extraction corner, so one SPEF serves the maximum and the
 # minimum RC corner, as in sign-off.
 $(HANDOFF)/$(TOP).gds: $(FINAL).gds
@@ -51,26 +51,26 @@ $(HANDOFF)/$(TOP).spef: $(FINAL).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Abstract LEF
+# Write the abstract LEF
 $(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/common/abstract_lef.tcl $(MACRO_FILES)
 	@mkdir -p $(@D)/logs
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ \
 	$(PNR_RUN) flow/common/abstract_lef.tcl 2>&1 | tee $(@D)/logs/lef.log
 
-# Timing views, one corner a session
+# Write a timing view a corner, each in a session of its own
 $(HANDOFF)/$(TOP)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF_LIB_TCL) flow/common/abstract_lib.tcl \
                          $(HANDOFF_SDC) $(MACRO_FILES)
 	@mkdir -p $(@D)/logs
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_CORNER=$* \
 	$(PNR_RUN) $(HANDOFF_LIB_TCL) 2>&1 | tee $(@D)/logs/lib_$*.log
 
-# Netlist without fill, taps and decap
+# Write the netlist without fill, taps and decap
 $(HANDOFF)/$(TOP)_logic.v: $(FINAL).odb flow/handoff/netlist.tcl $(MACRO_FILES)
 	@mkdir -p $(@D)/logs
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ \
 	$(PNR_RUN) flow/handoff/netlist.tcl 2>&1 | tee $(@D)/logs/netlist.log
 
-# Flat constraints of each mode
+# Write the flat constraints of each mode
 # The flat file is read back in a session of its own, and the timer must
 # hold exactly what the mode's own files gave it.
 $(HANDOFF)/$(TOP)_%.sdc: $(FINAL).odb $(FINAL).spef flow/handoff/sdc.tcl flow/handoff/sdc_read.tcl \
@@ -84,7 +84,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(FINAL).odb $(FINAL).spef flow/handoff/sdc.tcl flow/ha
 	  || { echo "sdc: FAIL $@ reads back unlike constraints/$(LEVEL)_$*.sdc, see $(@D)/logs/sdc_$*.diff"; exit 1; }
 	@echo "sdc: $@ reads back as constraints/$(LEVEL)_$*.sdc"
 
-# The flat constraints on a bad input
+# See the flat constraint writer refuse a bad input
 # A mode file that sets a constraint inside a proc must be refused, because
 # the flat file would leave that constraint out.
 HANDOFF_SDC_FAULT ?= tests/cases/voqs_slice_func_proc.sdc
@@ -93,7 +93,7 @@ handoff-sdc-fault: $(FINAL).odb
 	log=$(HANDOFF)/check/fault/sdc.log; \
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$(HANDOFF)/check/fault/$(TOP)_func.sdc FLOW_MODE=func FLOW_MODE_SDC=$(HANDOFF_SDC_FAULT) \
 	FLOW_CORNER="$(HANDOFF_CORNERS)" FLOW_READ_SDC=$(HANDOFF)/check/fault/func_source.sdc \
-	  $(PNR_RUN) flow/handoff/sdc.tcl 2>&1 | tee $$log | grep '^sdc:'; \
+	  $(PNR_RUN) flow/handoff/sdc.tcl 2>&1 | tee $$log | grep 'sdc:'; \
 	if grep -q "sdc: $(HANDOFF_SDC_FAULT):[0-9]*: line not understood" $$log \
 	    && [ ! -f $(HANDOFF)/check/fault/$(TOP)_func.sdc ]; then \
 	  echo "handoff-sdc-fault: PASS, the flat constraints are refused on $(HANDOFF_SDC_FAULT)"; \
@@ -101,14 +101,14 @@ handoff-sdc-fault: $(FINAL).odb
 	  echo "handoff-sdc-fault: FAIL, the flat constraints were written from $(HANDOFF_SDC_FAULT)"; exit 1; \
 	fi
 
-# Scan chains in shift order
+# Trace the scan chains in shift order
 $(HANDOFF)/$(TOP)_scan_chains.txt: $(FINAL).odb flow/handoff/scan_chains.tcl $(HANDOFF_SDC) $(MACRO_FILES) \
                                    $(HANDOFF_SLICE_CHAINS)
 	@mkdir -p $(@D)/logs
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_SLICE_CHAINS=$(HANDOFF_SLICE_CHAINS) \
 	$(PNR_RUN) flow/handoff/scan_chains.tcl 2>&1 | tee $(@D)/logs/scan_chains.log
 
-# Integrator load check
+# Load the views as an integrator does
 # Each part is a fresh timer session: each mode's constraints on the netlist
 # without its physical cells, then the top as a macro in a wrapper, which
 # reads the functional part's figures.
@@ -138,18 +138,18 @@ handoff-check: handoff
 	if [ $$status -eq 0 ]; then echo "handoff-check: $(LEVEL) PASS"; else echo "handoff-check: $(LEVEL) FAIL"; fi; \
 	exit $$status
 
-# The check on a bad input
+# See the load check fail on a bad input
 # The functional part reads a misnamed port after the hand-off constraints,
 # and must fail on that unmatched object.
-HANDOFF_FAULT_SDC ?= tests/cases/voqs_top_func_misnamed.sdc
+CHECK_FAULT_SDC ?= tests/cases/voqs_top_func_misnamed.sdc
 handoff-check-fault: handoff
 	@mkdir -p $(HANDOFF)/check/fault
 	log=$(HANDOFF)/check/fault/func.log; \
-	CHECK_PART=func CHECK_OUT=$(HANDOFF)/check/fault CHECK_EXTRA_SDC=$(HANDOFF_FAULT_SDC) $(CHECK_ENV) \
+	CHECK_PART=func CHECK_OUT=$(HANDOFF)/check/fault CHECK_EXTRA_SDC=$(CHECK_FAULT_SDC) $(CHECK_ENV) \
 	  timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/handoff_check.tcl 2>&1 | tee $$log | grep '^handoff-check:'; \
-	if grep -q "^handoff-check: func FAIL read_sdc $(HANDOFF_FAULT_SDC): .* not found" $$log \
+	if grep -q "^handoff-check: func FAIL read_sdc $(CHECK_FAULT_SDC): .* not found" $$log \
 	    && ! grep -q "^handoff-check: func PASS$$" $$log; then \
-	  echo "handoff-check-fault: PASS, the check fails on $(HANDOFF_FAULT_SDC)"; \
+	  echo "handoff-check-fault: PASS, the check fails on $(CHECK_FAULT_SDC)"; \
 	else \
-	  echo "handoff-check-fault: FAIL, the check did not fail on $(HANDOFF_FAULT_SDC) as it must"; exit 1; \
+	  echo "handoff-check-fault: FAIL, the check did not fail on $(CHECK_FAULT_SDC) as it must"; exit 1; \
 	fi

@@ -72,7 +72,7 @@ proc site_warning {line} {
 # Exceptions to the slices' functional inputs, which the slice's model
 # times only where its registers check them
 proc slice_endpoint {line} {
-  regexp {^\[WARNING STA-1551\] .* no path can end at 'g_slice\[\d+\]\.u_slice/} $line
+  regexp {^\[WARNING STA-1551\] .*'g_slice\[\d+\]\.u_slice/[^']*'} $line
 }
 
 proc corner_libs {corner} {
