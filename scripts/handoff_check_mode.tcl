@@ -14,12 +14,9 @@ foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] $::env(
   judge_read "read_lef [file tail $lef]" [captured [list read_lef [need $lef]]] site_warning
 }
 define_corners SS FF
-set kit 0
 foreach corner {SS FF} {
   foreach lib [concat [corner_libs $corner] $::env(CHECK_MACRO_LIBS_$corner)] {
-    lassign [judge_read "read_liberty [file tail $lib]" [captured [list read_liberty -corner $corner [need $lib]]] \
-      kit_warning] - passed
-    incr kit $passed
+    judge_read "read_liberty [file tail $lib]" [captured [list read_liberty -corner $corner [need $lib]]] kit_warning
   }
 }
 
@@ -43,7 +40,6 @@ if {[llength $without]} {
 # Read the parasitics; a driver may stand unannotated only where its net has no load
 judge_read "read_spef" [captured [list read_spef $spef]]
 set text [captured {report_parasitic_annotation -report_unannotated}]
-set unannotated 0
 set reading 0
 foreach line [split $text \n] {
   if {[regexp {^Found (\d+) unannotated drivers} $line]} {
@@ -58,14 +54,12 @@ foreach line [split $text \n] {
     set net [get_nets -quiet -of_objects [get_pins [string trim $line]]]
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       fail "read_spef: [string trim $line] drives loads unannotated"
-      incr unannotated
     }
   }
 }
 
 # Read the mode's constraints as the only constraints
-set read [captured [list read_sdc $sdc]]
-lassign [judge_read "read_sdc [file tail $sdc]" $read slice_endpoint] warnings slice_ends
+lassign [judge_read "read_sdc [file tail $sdc]" [captured [list read_sdc $sdc]] slice_endpoint] - slice_ends
 if {$extra_sdc ne ""} {
   judge_read "read_sdc $extra_sdc" [captured [list read_sdc $extra_sdc]]
 }
@@ -151,10 +145,12 @@ dict for {kind names} $stood {
 }
 
 # Record the reference pins' clock arrivals for the model check
-set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} [read [set channel [open $sdc]]][close $channel]]]
+set channel [open $sdc]
+set text [read $channel]
+close $channel
 set note [open $out/${mode}_references.txt w]
-foreach reference $references {
-  regexp {\{([^\}]*)\}} $reference -> pin
+foreach pin [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]] {
+  regexp {\{([^\}]*)\}} $pin -> pin
   foreach corner {SS FF} {
     set text [captured [list report_arrival -scene $corner -digits 6 [get_pins $pin]]]
     if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
@@ -164,14 +160,13 @@ foreach reference $references {
 }
 close $note
 
-# Read sign-off's port slacks of this mode
-# Each is {slack startpoint endpoint}: the worst input-port and output-port
-# paths from its own facts, and the port paths of its setup and hold reports.
+# Find sign-off's worst input-port path of this mode in its own facts
+# Returns {slack_ns startpoint endpoint}.
 set ports {}
 foreach port [get_ports *] {
   dict set ports [get_full_name $port] 1
 }
-proc signoff_worst {corner side kind} {
+proc signoff_input_worst {corner side} {
   set facts [need $::signoff/timing/$::mode/$corner/sta.tsv]
   set found {}
   set channel [open $facts]
@@ -181,7 +176,7 @@ proc signoff_worst {corner side kind} {
       continue
     }
     lassign $fields - - role at_port slack end start
-    if {$kind eq "inputs" ? ![dict exists $::ports $start] : !$at_port} {
+    if {![dict exists $::ports $start]} {
       continue
     }
     if {![llength $found] || $slack < [lindex $found 0]} {
@@ -202,7 +197,7 @@ foreach {corner side check} {SS max setup SS min hold FF min hold} {
   foreach {kind selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
     set here [worst {*}$selection -path_delay $side -corner $corner]
     if {$kind eq "inputs"} {
-      set there [signoff_worst $corner $side $kind]
+      set there [signoff_input_worst $corner $side]
     } else {
       regexp {^([-0-9.eE+]+) ns \([^)]*\), (\S+) to (\S+)$} [signoff_item output_$check/$mode/$corner] -> slack start end
       set there [list $slack $start $end]

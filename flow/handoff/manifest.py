@@ -89,7 +89,7 @@ def main():
     lines += [
         "",
         "Constraints: each mode's SDC is flat and reads without the sign-off installation. Its port delays",
-        "count from a register clock pin written out by name. A timer built on OpenSTA must read the kit's",
+        "count from a register clock pin written out by name. OpenROAD's own timer must read the kit's",
         "SEQ Liberty files with the conditions (when) of the clock gates' arcs removed, as sign-off does;",
         "with the files as shipped it passes no clock through the gates, and ports referenced to a gated",
         "register find no path. make handoff-check times the views with the kit's files as they are.",
