@@ -83,8 +83,8 @@ def main():
         "single model, and sign-off extracts the layout once and times the slow, typical and fast corners",
         f"on that one extraction. {level}.spef is the final stage's extraction of the final database with",
         "those rules and stands for both the maximum and the minimum RC corner; no other RC corner is derived",
-        "from it. Sign-off extracts the layout again in a session of its own, so its parasitics are close",
-        "to these but not the same.",
+        "from it. Sign-off extracts the layout again in a session of its own, so its parasitics are not",
+        "these; make handoff-check holds the port timing on these to sign-off's.",
     ]
     lines += [
         "",
