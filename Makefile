@@ -159,3 +159,4 @@ clean:
 
 FORCE:
 include flow/checks.mk
+include flow/handoff.mk
