@@ -554,8 +554,13 @@ M4       down        r1, w0
 M5       either      r0
 =======  ==========  ===========
 
-From the start of the March test to the end of the sweep takes at most 2,000
-``clk`` cycles. A core reset during BIST ends it and clears its results.
+On an idle block, with no accepted item still in process and no command
+waiting for the dequeue pins, ``grant_ready`` and ``backlog_ready`` are low
+for exactly 1,427 ``clk`` cycles, counted from the first rising edge of
+``clk`` at which they are low to the first at which they are high again.
+Items still in the block add the time that they take to drain. From the start
+of the March test to the end of the sweep takes at most 2,000 ``clk`` cycles.
+A core reset during BIST ends it and clears its results.
 
 Test
 ====

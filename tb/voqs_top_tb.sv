@@ -19,6 +19,7 @@ module voqs_top_tb;
   localparam int  READY_LIMIT = 160;
   localparam int  WAIT_LIMIT = 64;
   localparam int  BIST_LIMIT = 2000;
+  localparam int  BIST_CYCLES = 1427;
   localparam int  LATENCY_LIMIT = 18;
   localparam int  THROUGHPUT_LIMIT = 3800;
 
@@ -1306,6 +1307,7 @@ module voqs_top_tb;
     longint      latency;
     longint      offset_before;
     longint      offset_after;
+    int          idle_length;
 
     start_up();
     choose_source_ports(48);
@@ -1434,6 +1436,29 @@ module voqs_top_tb;
     source_on = 0;
     wait_served();
     drain_and_check();
+
+    // Time a BIST on the idle block, from the ports falling to their return
+    wait_quiet(100);
+    $display("[%0d] bist: idle BIST", cycle);
+    fork
+      ahb_write_word(ADDR_BIST_CONTROL, 32'h1, resp);
+      begin
+        idle_length = 0;
+        while (grant_ready !== 4'h0)
+          @(posedge clk);
+        while (grant_ready !== 4'hF && idle_length <= BIST_LIMIT + READY_LIMIT) begin
+          @(posedge clk);
+          idle_length++;
+        end
+      end
+    join
+    $display("[%0d] bist: ports low for %0d cycles on the idle block", cycle, idle_length);
+    if (idle_length != BIST_CYCLES)
+      fail($sformatf("BIST: ports low for %0d cycles on the idle block, not %0d", idle_length, BIST_CYCLES));
+    if (resp !== 1'b0)
+      fail("BIST start on the idle block: ERROR response");
+    repeat (4) @(posedge fab_clk);
+    expect_read(ADDR_STATUS, 32'b1101, 32'hF);
   endtask
 
   // Random-fill scan shift
