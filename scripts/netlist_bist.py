@@ -22,6 +22,9 @@ def bench_files(level, netlists):
             continue
         if "/verilog/stdcell/" in entry:
             continue
+        # Skip the bound internal rules, which name RTL signals that a netlist lacks
+        if entry.endswith("_rules.sv"):
+            continue
         files.append(sim.need_file(entry))
     package_index = max(index for index, path in enumerate(files) if str(path).endswith("_pkg.sv"))
     return files[:package_index + 1] + netlists + files[package_index + 1:]
