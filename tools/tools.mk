@@ -25,3 +25,4 @@ SIM_NETLIST_FLAGS = -nospecify
 
 # Equivalence of the final netlist with the RTL
 include tools/equiv.mk
+include tools/mutant_proof.mk
