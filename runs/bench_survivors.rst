@@ -1,5 +1,5 @@
-Mutant survivors and two new bench checks
-=========================================
+Mutant survivors and their answers
+==================================
 
 Commits ``3f5c732`` and ``91afc71``. The whole sign-off at ``93b974d``
 (``runs/clock_gating.rst``) left four survivors in each level's draw over
@@ -33,38 +33,149 @@ every pipeline's wake FIFO to its last entries.
    mutant 5 (top), rtl/voqs_clock_gate.sv:11, test=merge
    ERROR scoreboard: queue 2657: 0 commands for one grant and one update sent behind full buffers
 
-Survivors that the ports do not show
-------------------------------------
+The eight survivors
+-------------------
 
-None of these is proven equivalent, and each stays listed.
+Commits ``182fd8c`` to ``a8c7bd6``. The sign-off at ``6c41767`` left eight
+survivors: slice 5, 12, 98, 100 and 108, and top 3, 4 and 25. The mutants tool reads the RTL without its
+assertions and flattens it, and the sign-off bench may not reach inside the
+design, so only a check at the ports can catch a mutant there. A rule bound
+inside the design runs in the levels' own file lists (``tb/*_tb.f``) with
+the simulator and with Verilator, and was tried on each mutant by hand in a
+scratch copy of the RTL with that one change.
 
-=======  ==========================================  ===================================================
-level    mutant                                      why no port shows it
-=======  ==========================================  ===================================================
-slice    5, class mask row gate, reset inverted      the sweep clears every row for at least 128 cycles
-                                                     after every reset, before anything reads the row
-slice    12, links write data bit 44 inverted        bit 44 lies in a link quarter's unused bits, which
-                                                     only BIST reads, and BIST writes its own data
-slice    98, wheel jump when a full turn behind      the served slot catches up 255 slots at a time
-                                                     instead of at once, a few cycles a turn of lag on
-                                                     an empty wheel, for which no latency is specified
-slice    100, record bank 0 reads for bank 1         the extra reads are never sampled, since each lane
-                                                     samples its own bank two cycles after its read
-slice    108, pops enabled during the sweep          the sweep clears the walk state on its first edge,
-                                                     and a walk cannot start while it runs
-top      3, BIST with two operations in every        it writes 0 twice in two March elements, which
-         element                                     changes no word and no result, only the BIST time
-                                                     (1,752 cycles against 1,497), within the
-                                                     specified bound of 2,000
-top      4, arbiter queue compare in stage 2         the port compare on the same stage already holds
-                                                     whenever the queue compare does
-top      25, group 3 shift clock stopped             the delayed clocks reach only registers in shift,
-                                                     the RTL ties scan_out low, and the return to
-                                                     function resets both domains and sweeps the macros
-=======  ==========================================  ===================================================
+Top 3 is now caught at the ports. The specification gives the exact time
+for which ``grant_ready`` and ``backlog_ready`` are low in a BIST of the idle
+block (Memory BIST section of the interface specification), measured on the
+RTL at 1,427 cycles in both simulators. The BIST run ends with such a BIST
+and checks that figure. Top 25 and the slice's five are answered by bound
+rules, and top 4 by a proof.
 
-Sign-off
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 22 40
+
+   * - mutant
+     - change
+     - answer
+     - how
+   * - slice 5
+     - pipeline 1's class mask row 13 gate enable takes ``rst_n`` for
+       ``!rst_n``
+     - bound rule
+     - every row clock of the class mask runs in a reset cycle. The top's
+       resets run resets the core after the sweep has ended, and on the
+       mutant the row then waits for the sweep to clear it.
+   * - slice 12
+     - links macro write data bit 44 set outside BIST
+     - bound rule
+     - a link word read outside BIST has no spare bit set
+   * - slice 98
+     - full-turn flag beside the search stuck at 0
+     - bound rule
+     - a search that finds nothing a full turn behind moves the served slot
+       to the current slot
+   * - slice 100
+     - bank 0 of pipeline 1 takes every record-lane read
+     - RTL assertion
+     - the record store's own ``one_read`` assertion (two reads of one bank
+       in a cycle)
+   * - slice 108
+     - pipeline 1's pops enabled while the sweep runs
+     - bound rule
+     - the wheel's pop enable is low while the sweep runs
+   * - top 3
+     - slice 4's March test with two operations in every element
+     - test ``bist``
+     - the ports are low for exactly 1,427 cycles in a BIST of the idle block
+   * - top 4
+     - grant check's queue compare of port stage 2 held at 0
+     - proof
+     - the equivalence checker proves the arbiter with this change equal to
+       the RTL register by register (``make mutant-proof``), because the
+       port compare of the same stage holds whenever the queue compare does
+   * - top 25
+     - group 3's delay chain output stuck at 0
+     - bound check
+     - every slice's clock pin rises exactly once in each ``scan_clk`` period
+       of a shift, slices ``g`` and ``g+4`` together, group ``g`` not before
+       group ``g-1``
+
+The scratch copies apply a slice mutant to its module, so slice 5, 12, 98
+and 100 change both pipelines and not only the one that the draw named.
+Top 25 holds group 3's input of its clock mux low, which is the same net as
+the delay chain's output.
+Each line below is the first error of the run that failed.
+
+.. code-block:: text
+
+   slice 5, rtl/voqs_class_mask.sv:65, top bench, test=resets
+   %Error: voqs_slice_rules.sv:94: Assertion failed in voqs_top_tb.dut.g_slice[0].u_slice.g_pipeline[0].u_pipeline.u_class_mask.u_rules: voqs_class_mask: row clocks 0000000000002000 did not run in a reset cycle
+   slice 12, rtl/voqs_sram_128x64.sv:36, slice bench, test=hazards
+   %Error: voqs_slice_rules.sv:49: Assertion failed in voqs_slice_tb.dut.g_pipeline[0].u_pipeline.u_wheel.u_rules: voqs_wheel: link word 0x000010bd00000000 has spare bits set
+   slice 98, rtl/voqs_wheel.sv:260, slice bench, test=horizon
+   %Error: voqs_slice_rules.sv:56: Assertion failed in voqs_slice_tb.dut.g_pipeline[0].u_pipeline.u_wheel.u_rules: voqs_wheel: served slot 255 after an empty search a full turn behind, not the current slot 145
+   slice 100, rtl/voqs_record_store.sv:65, slice bench, test=burst
+   %Error: voqs_record_store.sv:120: Assertion failed in voqs_slice_tb.dut.g_pipeline[1].u_pipeline.u_record_store.g_bank[0].one_read: voqs_record_store: two reads of bank 0 in one cycle
+   slice 108, rtl/voqs_pipeline.sv:641, slice bench, test=burst
+   %Error: voqs_slice_rules.sv:44: Assertion failed in voqs_slice_tb.dut.g_pipeline[1].u_pipeline.u_wheel.u_rules: voqs_wheel: pops enabled while the sweep runs
+   top 3, sign-off mutants run, test=bist
+   ERROR scoreboard: BIST: ports low for 1683 cycles on the idle block, not 1427
+   top 25, rtl/voqs_delay_chain.sv:25 (scratch: group 3's mux input held low), top bench, test=shift
+   %Error: voqs_slice_clock_check.sv:82: Assertion failed in voqs_top_tb.dut.u_shift_clock_check.check_period.unnamedblk1: shift clock check: period 1: slice 3 (group 3) clock rose 0 times, last at 143.562 ns
+   top 25, the same in the simulator
+   ERROR: tb/voqs_slice_clock_check.sv:82: shift clock check: period 1: slice 7 (group 3) clock rose 0 times, last at 143.562 ns
+   FATAL: tb/voqs_slice_clock_check.sv:89: shift clock check: slice clocks wrong in period 1
+   top 4, make mutant-proof
+   mutant-proof: top mutant 4 equals the arbiter, and the lane stage 2 copy was told apart
+
+The rules and the shift clock check hold in all eleven slice runs and all
+twelve top runs in Verilator (the scratch copies with every change off), and
+on the design itself in all eleven slice runs and the top's shift, BIST and
+reset runs in the simulator. The other nine top runs were not run in the
+simulator. The netlist BIST check leaves them out, because they
+name RTL signals. Slice 5 passes every slice run, because each slice run
+resets only at power-up and after a shift, and the sweep is running then.
+
+Neither a bound rule nor the proof counts in sign-off's figures, so these
+seven stay survivors there.
+
+Mutant runs
+-----------
+
+Both levels were run with ``signoff run ... --only design,bench,mutants
+-j 4`` (the top with ``-j 3``), the slice at ``b7427f1`` (its bench has not
+changed since) and the top at ``182fd8c``. The survivors carry the same
+numbers and changes as at ``6c41767``.
+
+.. code-block:: text
+
+   voqs_slice  PASS  bench    14 of 14 items passed, 34 s
+               PASS  mutants  all 28 of 30 (93.3%), control 17 of 20 (85%), 280 s
+   voqs_top    PASS  bench    17 of 17 items passed, 272 s
+                     note: the runs took 106 s in all; over 40 s makes gatesim and mutants slow
+               PASS  mutants  all 28 of 30 (93.3%), control 20 of 20 (100%), 1979 s
+               note: survivor 4 (all): rtl/voqs_pipeline_arbiter.sv:82: 'busy[i] && busy_queue[i] == queue' stuck at 0, in the logic of g_slice[5].u_slice.g_pipeline[0].u_pipeline.u_arbiter.grant_free
+               note: survivor 25 (all): rtl/voqs_delay_chain.sv:25: u_test_controller.u_delay_3.tap[17] stuck at 0 at pin A of u_test_controller.u_delay_3.g_stage[17].u_buffer
+
+=====  =======  ===========  ===================================
+level  draw     ``6c41767``  ``182fd8c`` (top), ``b7427f1`` (slice)
+=====  =======  ===========  ===================================
+slice  all      28 of 30     28 of 30
+slice  control  17 of 20     17 of 20
+top    all      27 of 30     28 of 30
+top    control  20 of 20     20 of 20
+=====  =======  ===========  ===================================
+
+Coverage did not drop: ``--only coverage`` at ``a8c1beb`` gave lines
+99.509 % and branches 98.339 % at the top, 99.672 % and 98.813 % at the
+slice, as at ``6c41767``. The top's twelve runs took 101 s and 106 s in
+all in two bench runs, against 92 s before. The idle BIST adds about 1,500
+cycles to the BIST run, and no run has been shortened. Gate-level
+simulation and the rest of sign-off were not run here.
+
+Sign-off at ``6c41767``
+-----------------------
 
 .. code-block:: text
 

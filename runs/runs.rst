@@ -26,4 +26,6 @@ clock_gating           slice   93b974d   sign-off   0 (+26 ps)  0      +9.5 ps  
 clock_gating           top     93b974d   sign-off   0 (+2 ps)   0      +7.3 ps      0         0           SIGNOFF PASS
 bench_survivors        slice   6c41767   sign-off   0 (+26 ps)  0      +9.5 ps      0         0           mutants 28 and 17
 bench_survivors        top     6c41767   sign-off   0 (+2 ps)   0      +7.3 ps      0         0           mutants 27 and 20
+bench_survivors        slice   b7427f1   mutants    n/a         n/a    n/a          n/a       n/a         mutants 28 and 17
+bench_survivors        top     182fd8c   mutants    n/a         n/a    n/a          n/a       n/a         mutants 28 and 20
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
