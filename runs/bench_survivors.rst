@@ -131,9 +131,8 @@ Each line below is the first error of the run that failed.
 
 The rules and the shift clock check hold in all eleven slice runs and all
 twelve top runs in Verilator (the scratch copies with every change off), and
-on the design itself in all eleven slice runs and the top's shift, BIST and
-reset runs in the simulator. The other nine top runs were not run in the
-simulator. The netlist BIST check leaves them out, because they
+on the design itself in all eleven slice runs and all twelve top runs in
+the simulator. The netlist BIST check leaves them out, because they
 name RTL signals. Slice 5 passes every slice run, because each slice run
 resets only at power-up and after a shift, and the sweep is running then.
 
