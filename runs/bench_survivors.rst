@@ -168,8 +168,10 @@ top    control  20 of 20     20 of 20
 
 Coverage did not drop: ``--only coverage`` at ``a8c1beb`` gave lines
 99.509 % and branches 98.339 % at the top, 99.672 % and 98.813 % at the
-slice, as at ``6c41767``. The top's twelve runs took 101 s and 106 s in
-all in two bench runs, against 92 s before. The idle BIST adds about 1,500
+slice, as at ``6c41767``. The top's twelve runs took 101 s, 106 s and
+99 s in all in three bench runs (the last at ``f66e5c0``, where the slice's
+eleven took 37 s and both levels' design and bench checks passed), against
+92 s before. The idle BIST adds about 1,500
 cycles to the BIST run, and no run has been shortened. Gate-level
 simulation and the rest of sign-off were not run here.
 
