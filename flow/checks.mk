@@ -2,7 +2,7 @@
 
 # Every check runs on four threads at most, whatever the level's layout uses
 CHECK_THREADS ?= 4
-CHECK_TARGETS := gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable
+CHECK_TARGETS := gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable bench-rules
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
 export SIM_CHECK_RUN
@@ -33,11 +33,15 @@ reset-outputs:
 netlist-bist:
 	python3 scripts/netlist_bist.py $(LEVEL)
 
+# Bench runs with the internal rules bound into the RTL
+bench-rules:
+	python3 scripts/bench_rules.py $(LEVEL)
+
 # SLVT share of the final database
 slvt-share:
 	FLOW_INPUT=$(BUILD)/12_finish.odb $(PNR_RUN) scripts/slvt_share.tcl
 
-checks: gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable
+checks: gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable bench-rules
 
 # Flat timing of every mode and corner, the slices linked from their final netlist
 # The slice's abstract is not read: each instance gets the slice's netlist and
