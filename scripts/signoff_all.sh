@@ -108,9 +108,12 @@ background project_checks voqs_top
 collect
 
 # Random-fill shift cases of power and IR drop
-background signoff_part slice-shift signoff/voqs_slice_shift.toml --only power,ir -j $((jobs / 2))
-background signoff_part top-shift signoff/voqs_top_shift.toml --only power,ir -j $((jobs / 2))
-collect
+# The top's case takes each slice's shift power from its configuration, so
+# the slice's case runs first and must agree with it within 1%.
+signoff_part slice-shift signoff/voqs_slice_shift.toml --only power,ir -j $jobs || failed=1
+part slice-shift-power python3 scripts/shift_power.py $out/voqs_slice_shift/report.json \
+  signoff/voqs_top_shift.toml || failed=1
+signoff_part top-shift signoff/voqs_top_shift.toml --only power,ir -j $jobs || failed=1
 
 if [ $failed -ne 0 ] || grep -q '^signoff-all: FAIL' $summary; then
   verdict "FAIL one or more parts failed"

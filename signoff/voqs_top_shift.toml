@@ -16,8 +16,8 @@ model = ["build/voqs_slice/12_finish.v"]
 # Random data through all 16 chains at the shift clock, once every chain is full
 [power]
 mode = "shift"
-# Each slice draws the 22.1 mW of its own shift case (signoff/voqs_slice_shift.toml)
-macro_mw.voqs_slice = 22.06
+# Each slice draws the 22.0 mW of its own shift case (signoff/voqs_slice_shift.toml)
+macro_mw.voqs_slice = 22.01
 workload = "test=shift"
 from_ns = "shift_fill_ns"
 to_ns = "shift_end_ns"
