@@ -89,7 +89,10 @@ items are named by their check.
        cycle (about 370 um, timed). The latency is the same for every column,
        budgeted at 13 cycles.
      - ``voqs_top_tb +test=latency`` (``grant_latency_cycles`` over all
-       slices), ``signoff slack`` on the lane paths
+       slices), ``signoff slack`` on the lane paths, and ``make flat``, whose
+       split at the slice pins finds the lanes to the far columns 16.7 ps
+       past the slice's 60% at SS, with 26.0 ps of flat setup left
+       (``runs/closure.rst``, listed in ``signoff/pending``)
    * - 7
      - A next-eligible time beyond the 256-slot horizon was inserted modulo
        256, popped early and put back into the slot being popped, so eight
@@ -155,7 +158,8 @@ items are named by their check.
      - ``signoff ir`` at both levels, in the functional and the shift case
        (``runs/top_signoff.rst``, ``runs/clock_gating.rst``). The top missed
        its share in the functional case until the register files' clocks
-       were gated; both levels now meet their shares in both cases.
+       were gated; both levels now meet their shares in both cases, in the
+       ``make signoff`` run of ``runs/closure.rst`` too.
    * - 12
      - The macros' 50 ps hold (55 ps derated, plus 8 ps of uncertainty) would
        take about five buffers on each of 1,436 macro inputs a slice, 4,000

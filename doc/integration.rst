@@ -301,7 +301,8 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
 with 4 fF. The slack column gives the worst setup slack of sign-off 6c41767
 at SS where it falls in the row. The worst output hold slack is +70.1 ps
 (``grant_ready[0]``, FF, an estimate). The scan ports carry no function in
-these modes and take 40% of the period, like a slice pin. Their shift-mode
+these modes, and your side of them gets 40% of the period, the share of one
+side of a slice boundary. Their shift-mode
 times are in the scan and BIST description, section Shift.
 
 Resets
@@ -357,7 +358,12 @@ Hand-off views
 ==============
 
 ``make handoff LEVEL=voqs_slice`` and ``make handoff LEVEL=voqs_top``
-write the views of each level into ``build/LEVEL/handoff/``. You need the
+write the views of each level into ``build/LEVEL/handoff/``, as
+``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL_SS.lib`` (and TT, FF), ``LEVEL.v``,
+``LEVEL_logic.v``, ``LEVEL.spef``, ``LEVEL_MODE.sdc``,
+``LEVEL_scan_chains.txt`` and ``manifest.txt``. ``make handoff-check
+LEVEL=voqs_top`` then loads the top's views as you would, in a small
+wrapper, and compares its port timing with the top's sign-off. You need the
 slice's netlist and SPEF as well as the top's, because the top's netlist
 and parasitics hold the slices as instances of ``voqs_slice``. The top's
 GDS already holds the slice's layout.
@@ -380,7 +386,8 @@ GDS already holds the slice's layout.
      - The final netlist as routed, and the same netlist without
        physical-only cells.
    * - SPEF, maximum and minimum RC
-     - Parasitics of the level's own nets at the two extraction corners.
+     - Parasitics of the level's own nets. The kit has one extraction
+       corner, so one file (``LEVEL.spef``) serves as both.
    * - SDC, one per mode
      - ``func``, ``shift``, ``capture`` and ``bist``, with the port delays
        given as numbers.
@@ -468,8 +475,9 @@ shift      ``test_mode`` and ``scan_en`` held 1. ``scan_clk`` at 5.0 ns
 
 The slice's files set the same case analysis in each mode, time one clock
 on its ``clk`` pin (``clk`` at 0.851 ns, or ``scan_clk`` at 5.0 ns in
-shift) and give every port 40% of the period, because slice ports are
-registered on both sides of the boundary. Every exception in the files has
+shift) and give every port 60% of the period outside the slice, because
+slice ports are registered on both sides of the boundary and each side gets
+40% with 20% for the wire. Every exception in the files has
 its reason written above it.
 
 **Scan chain file.** It lists every scan cell of every chain in shift order

@@ -137,7 +137,17 @@ name RTL signals. Slice 5 passes every slice run, because each slice run
 resets only at power-up and after a shift, and the sweep is running then.
 
 Neither a bound rule nor the proof counts in sign-off's figures, so these
-seven stay survivors there.
+seven stay survivors there. ``make bench-rules`` runs every bench run of a
+level with the bound rules in, and continuous integration and ``make
+signoff`` run it at both levels (``9326443``: slice 11 runs in 13 s, top 12
+runs in 113 s, all passing). It fails on a copy of the pipeline with the
+change of slice 108 (``tests/cases/voqs_pipeline_pops_in_sweep.sv``):
+
+.. code-block:: text
+
+   python3 scripts/bench_rules.py voqs_slice --run +test=burst \
+     --replace rtl/voqs_pipeline.sv=tests/cases/voqs_pipeline_pops_in_sweep.sv
+   rules: voqs_slice: FAIL +test=burst: ERROR: tb/voqs_slice_rules.sv:44: voqs_wheel: pops enabled while the sweep runs
 
 Mutant runs
 -----------
