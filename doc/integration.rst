@@ -16,7 +16,9 @@ Figures come from the runs named in section Runs behind the figures. A
 figure marked as an estimate rests on the register files' typical-only
 views or on the slice's abstract. Every timing figure from the sign-off of
 the top is such an estimate, because that sign-off times the slices by their
-abstract, and flat timing of both levels' netlists backs it.
+abstract. Flat timing of both levels' netlists checks the same paths across
+the slice boundary, but it reads the top's input ports about 17 ps
+optimistic (section Known limits).
 
 Outline
 =======
@@ -416,7 +418,7 @@ small rectangles at the die edge on the layers of section Pins. The supply
 pins are ``VDD`` and ``VSS``, on M9 at the top (and on M6 straps in the
 slice). The obstructions cover the whole outline on every layer that the
 level uses, so the abstract does not show the keep-out. Take its place from
-section Process monitor keep-out, or from the DEF of the final layout.
+section Process monitor keep-out.
 
 **Liberty.** Each corner was written in a session of its own, because a
 session that holds several corners gives every view the slow corner's
@@ -528,8 +530,13 @@ Known limits
   hand-off's SPEF of the maximum and minimum RC corners was not part of
   it.
 * Sign-off of the top times the slices by their Liberty abstract. Flat
-  timing of both levels' netlists and SPEF confirms it (setup +11.6 ps at
-  SS in func, hold +7.4 ps at FF).
+  timing of both levels' netlists and SPEF times the whole paths, but it
+  takes the mean clock arrival over every register of the hierarchy, so it
+  reads the top's input ports about 17 ps optimistic.
+* The slice inputs fed by the spine's lanes to the far columns arrive
+  16.7 ps past the 60% of the period that the slice is closed against, at
+  SS in the core clock's modes. The flat paths keep 26.0 ps of setup. This
+  is listed in ``signoff/pending``.
 * The top's setup margin is 2.1 ps, on a grant input path under its
   465 ps input delay, so a grant that arrives later than the specification
   allows fails timing.
@@ -549,7 +556,7 @@ Runs behind the figures
 ==================  ========  ========================================================
 run                 commit    run record
 ==================  ========  ========================================================
-sign-off 6c41767    6c41767   Mutant survivors and two new bench checks. The whole
+sign-off 6c41767    6c41767   Mutant survivors and their answers. The whole
                               sign-off of both levels, and the final layout and
                               netlists that it read, whose layout and RTL are those of
                               93b974d.

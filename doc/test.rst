@@ -626,7 +626,7 @@ Runs behind the figures
 ==================  ========  ========================================================
 run                 commit    run record
 ==================  ========  ========================================================
-sign-off 6c41767    6c41767   Mutant survivors and two new bench checks. The whole
+sign-off 6c41767    6c41767   Mutant survivors and their answers. The whole
                               sign-off of both levels, its benches, and the final
                               layout and netlists that it read.
 CI 6c41767          6c41767   The same record. Continuous integration on a clean
