@@ -1,4 +1,5 @@
-// Deliberately broken copy of rtl/voqs_pipeline.sv for the bound rules' runner: pops stay enabled while the sweep runs
+// Scheduling pipeline with pops left on during the sweep
+// Deliberately broken copy of rtl/voqs_pipeline.sv, a bad input of make bench-rules
 // Scheduling pipeline
 
 module voqs_pipeline #(
