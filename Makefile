@@ -1,6 +1,4 @@
 # VOQ transmit scheduler build
-# make LEVEL=voqs_slice place, or LEVEL=voqs_top. Every stage reads the
-# checkpoint of the stage before it and writes its own under build/LEVEL/.
 
 LEVEL   ?= voqs_slice
 THREADS ?= 4

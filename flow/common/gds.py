@@ -1,6 +1,4 @@
 # Layout stream
-# klayout -zz -r flow/common/gds.py -rd tech=LYT -rd def_file=DEF -rd lefs="LEF ..."
-#   -rd cells="GDS ..." -rd blocks="GDS ..." -rd allow_empty=REGEX -rd output=GDS
 
 import re
 import sys

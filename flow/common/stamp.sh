@@ -1,8 +1,5 @@
 #!/bin/sh
 # Content stamp
-# Usage: stamp.sh STAMP FILE... [-- SETTING...]
-# The stamp is rewritten only when the digest of the files and settings
-# changes, so make redoes a stage on new content and never on a new date.
 
 set -e
 stamp=$1
@@ -22,6 +19,8 @@ for file in $files; do
   fi
 done
 
+# Rewrite the stamp only on a new digest
+# Make then redoes a stage on new content and never on a new date.
 digest=$( { sha256sum $files; printf '%s\n' "$@"; } | sha256sum | cut -d' ' -f1)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
   exit 0
