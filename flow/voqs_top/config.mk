@@ -12,9 +12,6 @@ FLOW_MACRO_LIBS_TT := $(SLICE_ABSTRACT)/voqs_slice_TT.lib
 # Synthesis keeps the slices as instances of their timing view
 BLACKBOXES := voqs_slice
 
-# The top's floorplan targets differ from the slice's
-CHECK_TCL := flow/voqs_top/check.tcl
-
 # Thread count, pinned because the placer's result depends on it
 THREADS := 6
 
