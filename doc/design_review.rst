@@ -115,8 +115,8 @@ items are named by their check.
      - ``scan_clk`` runs at 200 MHz and reaches each group through a delay
        chain set at SS (0, 1.25, 2.5 and 3.75 ns). ``scan_en`` changes only
        with the clocks low (made stricter in row 18). Chains cross only from
-       a later group into an earlier one. The FF stagger of about 0.63 ns a
-       step is reported.
+       a later group into an earlier one. The FF stagger, about half the SS
+       one, is reported.
      - ``voqs_top_tb +test=shift``, ``make groups`` at SS and FF, ``make
        check`` for the chains, ``make scan-shift`` on the final netlists,
        ``make flat`` and ``signoff slack`` for shift hold at both corners,

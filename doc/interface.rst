@@ -598,14 +598,15 @@ and the group clock muxes switch on ``scan_en``, so a shorter gap would cut
 the last pulse of a late group short.
 
 In shift, ``scan_clk`` reaches four groups through delays of 0, 1.25, 2.5 and
-3.75 ns at SS (about 0, 0.63, 1.25 and 1.9 ns at FF). Chain ``k`` runs from
-``scan_in[k]`` through chain ``k mod 2`` of slice ``k / 2`` (rounded down),
-then through top registers in group 0, to ``scan_out[k]``. Its slice is in
-group ``(k / 2) mod 4``. Drive ``scan_in[k]`` 2.5 + 1.25g ns (modulo 5 ns)
-after each rising edge of ``scan_clk``, where ``g`` is that group, so that
-each bit is held for a whole period around its group's edge. ``scan_out``
-is launched by group 0, so strobe it late in the period, before the next
-rising edge.
+3.75 ns at SS. The FF steps are about half as long, and the scan and BIST
+description gives their measured figures (section Shift clock groups).
+Chain ``k`` runs from ``scan_in[k]`` through chain ``k mod 2`` of slice
+``k / 2`` (rounded down), then through top registers in group 0, to
+``scan_out[k]``. Its slice is in group ``(k / 2) mod 4``. Drive
+``scan_in[k]`` 2.5 + 1.25g ns (modulo 5 ns) after each rising edge of
+``scan_clk``, where ``g`` is that group, so that each bit is held for a
+whole period around its group's edge. ``scan_out`` is launched by group 0,
+so strobe it late in the period, before the next rising edge.
 
 Port timing
 ===========
