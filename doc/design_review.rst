@@ -158,7 +158,7 @@ items are named by their check.
      - ``signoff ir`` at both levels, in the functional and the shift case
        (``runs/top_signoff.rst``, ``runs/clock_gating.rst``). The top missed
        its share in the functional case until the register files' clocks
-       were gated; both levels now meet their shares in both cases, in the
+       were gated. Both levels now meet their shares in both cases, in the
        ``make signoff`` run of ``runs/closure.rst`` too.
    * - 12
      - The macros' 50 ps hold (55 ps derated, plus 8 ps of uncertainty) would
@@ -167,7 +167,7 @@ items are named by their check.
      - moderate
      - The macros are clocked about 60 ps ahead of the slice's flops, the
        budget has a repair line, and the slice outline is 91 x 137 um (top
-       410 x 350 um).
+       410 x 350 um) (built 101.52 x 152.28 um, top 452.08 x 380.56 um).
      - ``signoff slack`` for hold at SS and FF, ``make check`` for placed
        utilization and ``signoff placement`` for the final one
        (``runs/slice_outline.rst``)
