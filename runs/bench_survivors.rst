@@ -1,12 +1,12 @@
 Mutant survivors and their answers
 ==================================
 
-Commits ``3f5c732`` and ``91afc71``. The whole sign-off at ``93b974d``
-(``runs/clock_gating.rst``) left four survivors in each level's draw over
-all modules and three in the slice's control draw. Each was read against the
-RTL and tried by hand in a scratch copy of it. Three are now caught by new
-checks, and the rest change nothing that the specification defines at the
-level's ports.
+Commits ``3f5c732`` and ``91afc71``. The whole sign-off at ``93b974d`` (the
+record Clock gating, the slice's grid vias and the second whole sign-off) left
+four survivors in each level's draw over all modules and three in the slice's
+control draw. Each was read against the RTL and tried by hand in a scratch
+copy of it. Three are now caught by new checks, and the rest change nothing
+that the specification defines at the level's ports.
 
 New checks
 ----------

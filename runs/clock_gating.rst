@@ -1,8 +1,8 @@
 Clock gating, the slice's grid vias and the second whole sign-off
 =================================================================
 
-Commits ``d5b069c`` to ``93b974d``. The first whole sign-off
-(``runs/signoff_pass.rst``) left the top with three misses: its functional
+Commits ``d5b069c`` to ``93b974d``. The first whole sign-off (the record
+Whole sign-off of both levels) left the top with three misses: its functional
 IR drop, rule M4.W.3 on the slice's grid vias, and its gate-level runs,
 which stopped on the slices' assertions. The design also had no clock
 gates. This record covers the changes that closed all four, and the whole

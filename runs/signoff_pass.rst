@@ -1,9 +1,9 @@
 Whole sign-off of both levels
 =============================
 
-Commit ``b127f25``, on the layouts of ``runs/slice_outline.rst`` and
-``runs/top_signoff.rst``. The slice was run first with ``--record``, then the
-top, which takes each slice's power and verdict from the slice's run, and
+Commit ``b127f25``, on the layouts of the records Slice outline at 63% routed
+and Top: first whole sign-off. The slice was run first with ``--record``, then
+the top, which takes each slice's power and verdict from the slice's run, and
 then the random-fill shift case of both levels (``signoff/LEVEL_shift.toml``
 with ``--only power,ir``).
 
@@ -75,7 +75,8 @@ Not signed off
 --------------
 
 - The slice's PASS rests on a DRC sample that missed rule M4.W.3 on its M4
-  to M5 grid vias, which the top's sample found (``runs/top_signoff.rst``).
+  to M5 grid vias, which the top's sample found (the record Top: first whole
+  sign-off).
 - The top's gate-level runs stop on the slices' assertions from a random
   start.
 - The design has no clock gates.

@@ -1,11 +1,11 @@
 Top: first whole sign-off
 =========================
 
-Commits ``ff80715`` to ``8cf88ac``. The top was rebuilt on the 101.52 x
-152.28 um slice (``runs/slice_outline.rst``), which gives a die of 452.08 x
-380.56 um (1.188:1), and then judged by a whole ``signoff run`` in every mode
-and by the project's own checks. Each miss below was traced to its cause and
-fixed in the next build unless the last section lists it.
+Commits ``ff80715`` to ``8cf88ac``. The top was rebuilt on the
+101.52 x 152.28 um slice (the record Slice outline at 63% routed), which gives
+a die of 452.08 x 380.56 um (1.188:1), and then judged by a whole
+``signoff run`` in every mode and by the project's own checks. Each miss below was traced to its cause
+and fixed in the next build unless the last section lists it.
 
 Shift groups timed without wires
 --------------------------------
@@ -14,8 +14,9 @@ The group script extracted the routed wires but never read them back, so it
 timed every wire at zero. It reported 160.6 ps of skew in group 0 (top
 registers at 362 ps, slices 0 and 4 at 522.6 ps). With the SPEF written and
 read back, as every flow stage does, group 0 is 602 to 673 ps. The group
-figures in ``runs/top_route.rst`` and ``runs/clean_build.rst`` came from the
-same script and rest on zero wires too.
+figures in the records Top: real slice views, clock trees, routing and shift
+groups, and Both levels from a clean checkout, came from the same script
+and rest on zero wires too.
 
 Stream, crossings and shift constraints
 ---------------------------------------
@@ -122,7 +123,8 @@ Open
 - Gate-level runs: the slices are simulated as RTL at the top, and their
   assertions judge random state before their reset has acted.
 - The IR drop of this run is not a figure: the slices' own run was missing,
-  so sign-off took them at no power. See ``runs/signoff_pass.rst``.
+  so sign-off took them at no power. The record Whole sign-off of both levels
+  has the run with the slices' power.
 
 .. image:: images/top_route.png
    :width: 400
