@@ -48,8 +48,9 @@ Top 3 is now caught at the ports. The specification gives the exact time
 for which ``grant_ready`` and ``backlog_ready`` are low in a BIST of the idle
 block (Memory BIST section of the interface specification), measured on the
 RTL at 1,427 cycles in both simulators. The BIST run ends with such a BIST
-and checks that figure. Top 25 and the slice's five are answered by bound
-rules, and top 4 by a proof.
+and checks that figure. Top 25 and slice 5, 12, 98 and 108 are answered by
+bound rules, slice 100 by the record store's own ``one_read`` assertion in
+the RTL, and top 4 by a proof.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +137,8 @@ the simulator. The netlist BIST check leaves them out, because they
 name RTL signals. Slice 5 passes every slice run, because each slice run
 resets only at power-up and after a shift, and the sweep is running then.
 
-Neither a bound rule nor the proof counts in sign-off's figures, so these
-seven stay survivors there. ``make bench-rules`` runs every bench run of a
+No bound rule, RTL assertion or proof counts in sign-off's figures, so
+these seven stay survivors there. ``make bench-rules`` runs every bench run of a
 level with the bound rules in, and continuous integration and ``make
 signoff`` run it at both levels (``9326443``: slice 11 runs in 13 s, top 12
 runs in 113 s, all passing). It fails on a copy of the pipeline with the
