@@ -1,12 +1,12 @@
 Mutant survivors and their answers
 ==================================
 
-Commits ``3f5c732`` and ``91afc71``. The whole sign-off at ``93b974d``
-(``runs/clock_gating.rst``) left four survivors in each level's draw over
-all modules and three in the slice's control draw. Each was read against the
-RTL and tried by hand in a scratch copy of it. Three are now caught by new
-checks, and the rest change nothing that the specification defines at the
-level's ports.
+Commits ``3f5c732`` and ``91afc71``. The whole sign-off at ``93b974d`` (the
+record Clock gating, the slice's grid vias and the second whole sign-off) left
+four survivors in each level's draw over all modules and three in the slice's
+control draw. Each was read against the RTL and tried by hand in a scratch
+copy of it. Three are now caught by new checks, and the rest change nothing
+that the specification defines at the level's ports.
 
 New checks
 ----------
@@ -48,8 +48,9 @@ Top 3 is now caught at the ports. The specification gives the exact time
 for which ``grant_ready`` and ``backlog_ready`` are low in a BIST of the idle
 block (Memory BIST section of the interface specification), measured on the
 RTL at 1,427 cycles in both simulators. The BIST run ends with such a BIST
-and checks that figure. Top 25 and the slice's five are answered by bound
-rules, and top 4 by a proof.
+and checks that figure. Top 25 and slice 5, 12, 98 and 108 are answered by
+bound rules, slice 100 by the record store's own ``one_read`` assertion in
+the RTL, and top 4 by a proof.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +137,8 @@ the simulator. The netlist BIST check leaves them out, because they
 name RTL signals. Slice 5 passes every slice run, because each slice run
 resets only at power-up and after a shift, and the sweep is running then.
 
-Neither a bound rule nor the proof counts in sign-off's figures, so these
-seven stay survivors there. ``make bench-rules`` runs every bench run of a
+No bound rule, RTL assertion or proof counts in sign-off's figures, so
+these seven stay survivors there. ``make bench-rules`` runs every bench run of a
 level with the bound rules in, and continuous integration and ``make
 signoff`` run it at both levels (``9326443``: slice 11 runs in 13 s, top 12
 runs in 113 s, all passing). It fails on a copy of the pipeline with the
