@@ -3,6 +3,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Start every part as from a shell
+# Under make signoff the level's exported settings (the flat timing
+# netlists among them) would otherwise carry the slice's paths into the
+# top's parts.
+unset MAKEFLAGS MFLAGS MAKELEVEL
+unset FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_MACRO_LIBS FLAT_SDC
+unset FLOW_LEVEL FLOW_TOP FLOW_BUILD FLOW_THREADS FLOW_PLATFORM FLOW_SDC
+unset FLOW_MACRO_LEFS FLOW_MACRO_LIBS_SS FLOW_MACRO_LIBS_FF FLOW_MACRO_LIBS_TT
+unset SIM_CHECK_RUN SIM_NETLIST_FLAGS
+
 jobs=${SIGNOFF_JOBS:-10}
 flags=${SIGNOFF_FLAGS:-}
 slice_threads=${SLICE_THREADS:-8}
