@@ -145,9 +145,10 @@ picture: $(PICTURE_FROM)
 	$(VIEW_RUN) flow/common/picture.tcl
 
 # Full sign-off of both levels from their sources
-# Builds the slice, its abstract and the top to GDS, signs off each level
-# with its project checks beside it, then runs the shift cases of power and
-# IR drop. Each part prints one verdict line, kept in build/signoff/summary.txt.
+# Builds the slice, its abstract and the top to GDS, then signs off each
+# level with its project checks and its shift case of power and IR drop
+# beside it. Each part prints one verdict line, kept in
+# build/signoff/summary.txt.
 .PHONY: signoff
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh

@@ -107,23 +107,27 @@ if [ $failed -ne 0 ]; then
   exit 1
 fi
 
-# Sign off the slice, with its project checks beside it
+# Slice shift case and its agreement with the top's
+# The top's case takes each slice's shift power from its configuration, so
+# the slice's case must agree with it within 1%.
+slice_shift() {
+  signoff_part slice-shift signoff/voqs_slice_shift.toml --only power,ir -j $shift_jobs || return 1
+  part slice-shift-power python3 scripts/shift_power.py $out/voqs_slice_shift/report.json \
+    signoff/voqs_top_shift.toml
+}
+
+# Sign off the slice, with its project checks and its shift case beside it
+shift_jobs=$((jobs / 2))
 background signoff_part slice-signoff signoff/voqs_slice.toml -j $jobs $flags
 background project_checks voqs_slice
+background slice_shift
 collect
 
-# Sign off the top, with its project checks beside it
+# Sign off the top, with its project checks and its shift case beside it
 background signoff_part top-signoff signoff/voqs_top.toml -j $jobs $flags
 background project_checks voqs_top
+background signoff_part top-shift signoff/voqs_top_shift.toml --only power,ir -j $shift_jobs
 collect
-
-# Random-fill shift cases of power and IR drop
-# The top's case takes each slice's shift power from its configuration, so
-# the slice's case runs first and must agree with it within 1%.
-signoff_part slice-shift signoff/voqs_slice_shift.toml --only power,ir -j $jobs || failed=1
-part slice-shift-power python3 scripts/shift_power.py $out/voqs_slice_shift/report.json \
-  signoff/voqs_top_shift.toml || failed=1
-signoff_part top-shift signoff/voqs_top_shift.toml --only power,ir -j $jobs || failed=1
 
 if [ $failed -ne 0 ] || grep -q '^signoff-all: FAIL' $summary; then
   verdict "FAIL one or more parts failed"

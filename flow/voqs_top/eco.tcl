@@ -196,13 +196,69 @@ if {$setup_slack < $eco_setup_target} {
   }
 }
 
+# Find the input pins whose net reaches logic without a port buffer
+# Repair before the tree can take a port buffer out where it sits on a
+# short path, as at two deq_ready pins, and sign-off requires one on every
+# signal port.
+proc unbuffered_inputs {} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] eq "CORE" && ![string match BUF* [$master getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+set unbuffered [unbuffered_inputs]
+
 # Repair what is still short
 # A repair round reroutes every net that it touches, so a top that meets
-# the setup target and hold on its routed wires goes on unchanged.
-if {$setup_slack < $eco_setup_target || $hold_slack < 0} {
+# the setup target and hold on its routed wires, with every port buffered,
+# goes on unchanged.
+if {$setup_slack < $eco_setup_target || $hold_slack < 0 || [llength $unbuffered]} {
   begin_edits
+
+  # Buffer the unbuffered inputs at their pins
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach bterm $unbuffered {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R -location $xy \
+      -buffer_name port_input -net_name port_input
+  }
+  puts "eco: [llength $unbuffered] input pins given a port buffer"
+
+  # Keep the port buffers through the repair
+  # Setup repair removes buffers on short paths, and at the deq_ready pins it
+  # took the port buffers out, which sign-off's port_buffers item forbids.
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend port_buffers $inst
+      }
+    }
+  }
+  puts "eco: [llength $port_buffers] port buffers held through the repair"
   repair_timing -setup -setup_margin $eco_setup_target
   repair_timing -hold -hold_margin $hold_margin
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+  }
   route_edits repair {}
   extract_and_time repaired
 } else {
