@@ -25,7 +25,7 @@ Outline
 
 The origin is the lower-left corner of the die, and the block is drawn in
 R0. Every coordinate below is in um from that origin, as the final layout
-of sign-off 6c41767 has it.
+of sign-off 58e51ae has it.
 
 ==========================  ======================================================
 item                        place
@@ -62,30 +62,30 @@ GDS.
    * - west (x 0)
      - ``grant_valid[3:0]``, ``grant_data[127:0]``, ``grant_ready[3:0]``
      - M4, M6
-     - y 182.61 to 209.44, within the spine
+     - y 177.18 to 202.19, within the spine
    * - east (x 452.08)
      - ``backlog_valid[3:0]``, ``backlog_data[127:0]``,
        ``backlog_ready[3:0]``, ``deq_valid[3:0]``, ``deq_data[191:0]``,
        ``deq_ready[3:0]``
      - M4, M6
-     - y 177.76 to 210.45, within the spine
+     - y 171.86 to 204.44, within the spine
    * - north (y 380.56)
-     - ``clk`` (M7, x 227.54), ``rst_n`` (M5, x 222.11)
-     - M5, M7
-     - x 222.11 to 227.54
+     - ``clk`` (M5, x 226.33), ``rst_n`` (M5, x 222.11)
+     - M5
+     - x 222.11 to 226.33
    * - north
-     - ``fab_clk`` (M7, x 221.01), ``fab_rst_n`` (M7, x 213.90), ``ahb_*``
+     - ``fab_clk`` (M7, x 221.01), ``fab_rst_n`` (M5, x 185.05), ``ahb_*``
      - M5, M7
-     - x 201.95 to 221.01, and the unused ``ahb_trans[0]`` at x 156.06
+     - x 166.48 to 221.01, and the unused ``ahb_trans[0]`` at x 156.06
    * - north
      - ``scan_clk`` (M5, x 231.13), ``test_mode`` (M7, x 232.72),
-       ``scan_en`` (M5, x 240.54)
+       ``scan_en`` (M5, x 241.50)
      - M5, M7
-     - x 231.13 to 240.54
+     - x 231.13 to 241.50
    * - north
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - M5, M7
-     - above the column of each chain's slice (x 32.80 to 367.45), listed
+     - above the column of each chain's slice (x 31.84 to 366.54), listed
        per chain in the scan and BIST description, section Chains
    * - top of the block
      - ``VDD`` (72 straps), ``VSS`` (73 straps)
@@ -153,48 +153,39 @@ are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 30 35 35
 
    * - case, rail
      - top (share 2.0%)
      - slice (share 0.4%)
-     - sum
-     - left below 2.4%
    * - functional, ``VDD``
-     - 1.533% (10.7 mV)
-     - 0.219% (1.54 mV)
-     - 1.752%
-     - 0.648 points
+     - @TOPITEM:ir/drop/VDD@
+     - 0.226% (1.58 mV)
    * - functional, ``VSS``
-     - 1.382% (9.67 mV)
-     - 0.218% (1.53 mV)
-     - 1.600%
-     - 0.800 points
+     - @TOPITEM:ir/drop/VSS@
+     - 0.225% (1.57 mV)
    * - shift, ``VDD``
-     - 0.693% (4.85 mV)
-     - 0.047% (0.33 mV)
-     - 0.740%
-     - 1.660 points
+     - @TOPSHIFTITEM:ir/drop/VDD@
+     - 0.055% (0.38 mV)
    * - shift, ``VSS``
-     - 0.623% (4.36 mV)
-     - 0.051% (0.36 mV)
-     - 0.674%
-     - 1.726 points
+     - @TOPSHIFTITEM:ir/drop/VSS@
+     - 0.061% (0.43 mV)
 
-The functional figures come from sign-off 6c41767 on the full-rate
-workload, where the top draws 398.5 mW and each slice 49.2 mW of it. The
-shift figures come from shift case 93b974d on random-fill shift at 200 MHz,
-where the top draws 187.7 mW and each slice 22.1 mW of it. Power is taken
-at TT. The sums add the worst point of each level, and the two lie in
-different places, so each sum is an upper bound.
+The functional figures come from sign-off 58e51ae on the full-rate
+workload, where the top draws @TOP:power_mw@ mW and each slice 48.8 mW of
+it. The shift figures come from the shift cases of the same run on
+random-fill shift at 200 MHz, where the top draws @TOPSHIFT:power_mw@ mW and
+each slice 22.0 mW of it. Power is taken at TT. The drop of the block is
+the sum of a row, which must stay below 2.4%. Each level's figure is its
+worst point, and the two lie in different places, so the sum is an upper
+bound.
 
 Both analyses start at the bumps as ideal sources. The share plan gives the
 whole 2.4% to the two levels, and the package, bumps and redistribution
-above them are in neither analysis. In the functional case the block leaves
-0.648 points below 2.4% on ``VDD``, about 4.5 mV at the 0.70 V of the
-analysis. That remainder is margin in the figures of the block and not a budget
-that the specification gives the chip, so agree with the block owner how
-the chip's own drop counts against the 3%.
+above them are in neither analysis. What a row leaves below 2.4% is margin
+in the figures of the block and not a budget that the specification gives
+the chip, so agree with the block owner how the chip's own drop counts
+against the 3%.
 
 Clocks
 ======
@@ -206,26 +197,32 @@ Clocks
    * - clock
      - source
      - period
-     - mean clock arrival, SS / TT / FF
+     - mean clock arrival in ns, SS / TT / FF
    * - ``clk``
      - the chip's core clock
      - 0.851 ns
-     - 668.2 / 473.4 / 362.7 ps
+     - @TOP:clock_arrival_clk_func_SS_ns@ / @TOP:clock_arrival_clk_func_TT_ns@ /
+       @TOP:clock_arrival_clk_func_FF_ns@
    * - ``fab_clk``
      - the chip's fabric clock, the clock of the AHB master, asynchronous
        to ``clk``
      - 2.5 ns
-     - 633.5 / 428.7 / 315.5 ps
+     - @TOP:clock_arrival_fab_clk_func_SS_ns@ / @TOP:clock_arrival_fab_clk_func_TT_ns@ /
+       @TOP:clock_arrival_fab_clk_func_FF_ns@
    * - ``scan_clk``
      - a test pin, driven by the tester in shift only
      - 5.0 ns
-     - 655.7 / 465.1 / 356.6 ps for group 0, and groups 1 to 3 a quarter
-       period apart (the scan and BIST description, section Shift)
+     - @TOP:clock_arrival_scan_clk_group0_shift_SS_ns@ /
+       @TOP:clock_arrival_scan_clk_group0_shift_TT_ns@ /
+       @TOP:clock_arrival_scan_clk_group0_shift_FF_ns@ for group 0, and groups
+       1 to 3 a quarter period apart (the scan and BIST description, section
+       Shift)
 
-The arrivals come from sign-off 6c41767 and count from the pin. You balance the
+The arrivals come from sign-off 58e51ae and count from the pin. You balance the
 chip's clock tree against them, because the port budgets below count from
-them. At SS the 876 port registers of ``clk`` lie within 17.0 ps of that
-mean, and the 98 port registers of ``fab_clk`` within 4.7 ps.
+them. At SS the port registers of ``clk`` lie within
+@TOPITEM:clocks/port_skew/func/SS/clk@ of that mean, and those of ``fab_clk``
+within @TOPITEM:clocks/port_skew/func/SS/fab_clk@.
 
 ``clk`` reaches the top's registers and all eight slices through four group
 muxes in the test controller, which pass ``clk`` in every mode but shift.
@@ -245,64 +242,55 @@ above. Minimum delays are 0 in every row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 12 16 16 18
+   :widths: 46 14 20 20
 
    * - ports
      - clock
      - input delay
      - output delay
-     - sign-off slack, SS (estimate)
    * - ``grant_valid``, ``grant_data``
      - ``clk``
      - 465 ps
      -
-     - +2.1 ps (``grant_data[55]``)
    * - ``grant_ready``
      - ``clk``
      -
      - 465 ps
-     -
    * - ``backlog_valid``, ``backlog_data``, ``deq_ready``
      - ``clk``
      - 380 ps
-     -
      -
    * - ``backlog_ready``, ``deq_valid``, ``deq_data``
      - ``clk``
      -
      - 380 ps
-     - +158.1 ps (``deq_data[28]``), worst output
    * - ``ahb_sel``, ``ahb_addr``, ``ahb_write``, ``ahb_trans``,
        ``ahb_size``, ``ahb_wdata``, ``ahb_ready``
      - ``fab_clk``
      - 1.0 ns
      -
-     -
    * - ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``
      - ``fab_clk``
      -
      - 1.0 ns
-     -
    * - ``scan_in`` in func, capture and BIST
      - ``clk``
      - 340 ps
-     -
      -
    * - ``scan_out`` in func, capture and BIST
      - ``clk``
      -
      - 340 ps
-     -
    * - ``rst_n``, ``fab_rst_n``
      - none
      - at most 851 ps to the first synchronizer stage, hold not checked
      -
-     -
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
-with 4 fF. The slack column gives the worst setup slack of sign-off 6c41767
-at SS where it falls in the row. The worst output hold slack is +70.1 ps
-(``grant_ready[0]``, FF, an estimate). The scan ports carry no function in
+with 4 fF. In sign-off 58e51ae the worst setup path at SS is
+@TOPITEM:slack/setup/func/SS@, and the worst output setup path is
+@TOPITEM:slack/output_setup/func/SS@. The worst output hold path is
+@TOPITEM:slack/output_hold/func/FF@ at FF. All three are estimates. The scan ports carry no function in
 these modes, and your side of them gets 40% of the period, the share of one
 side of a slice boundary. Their shift-mode
 times are in the scan and BIST description, section Shift.
@@ -337,9 +325,8 @@ The 80 register files are the kit's ``fakeregfile_128x64`` and
 layout. That has these consequences:
 
 * Timing through them is an estimate. The constraints derate their cells by
-  10% early and late at every corner, twice the 5% of the other cells. The
-  slice's worst setup path at SS (+25.8 ps, sign-off 6c41767) ends on a
-  register file's write data pin, and is therefore an estimate.
+  10% early and late at every corner, twice the 5% of the other cells.
+  Every path through a register file is therefore an estimate.
 * Power and IR drop are estimates. Sign-off adds the specification's 1.8 mW
   for each 128x64 and 1.2 mW for each 64x64 macro at full rate (0.306 and
   0.204 mW in shift) to the register files' own typical Liberty power. The
@@ -500,26 +487,26 @@ Results at hand-off
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack, SS, func (estimate)
-     - +25.8 ps
-     - +2.1 ps, and +11.6 ps flat
+     - +32.6 ps
+     - @TOP:setup_slack_ns@ ns, and +25.6 ps flat
    * - hold slack, FF, every mode (estimate)
-     - +9.5 ps
-     - +7.3 ps, and +7.4 ps flat
+     - +12.1 ps
+     - @TOP:hold_slack_ns@ ns, and +2.5 ps flat
    * - router violations, DRC in sampled windows
      - 0, 0 in 36 of 176 windows
-     - 0, 0 in 359 of 1,794 windows
+     - @TOP:router_violations@, @TOP:drc_violations@ in the sampled windows
    * - utilization, final
-     - 64.2%
+     - 64.3%
      -
    * - power on the workload at TT (estimate)
-     - 49.2 mW
-     - 398.5 mW with the slices
+     - 48.8 mW
+     - @TOP:power_mw@ mW with the slices
    * - cells after synthesis
-     - 42,075
-     - 39,231, and 375,831 with the eight slices
+     - 41,763
+     - @TOP:synth_cells@
 
-These figures come from sign-off 6c41767, and the flat ones from
-continuous integration at 566479d on the same final netlists and layout.
+These figures come from sign-off 58e51ae, the flat ones from its project
+checks on the same final netlists and layout.
 
 Known limits
 ============
@@ -534,16 +521,16 @@ Known limits
   takes the mean clock arrival over every register of the hierarchy, so it
   reads the top's input ports about 17 ps optimistic.
 * The slice inputs fed by the spine's lanes to the far columns arrive
-  16.7 ps past the 60% of the period that the slice is closed against, at
-  SS in the core clock's modes. The flat paths keep 26.0 ps of setup. This
-  is listed in ``signoff/pending``.
-* The top's setup margin is 2.1 ps, on a grant input path under its
-  465 ps input delay, so a grant that arrives later than the specification
-  allows fails timing.
-* DRC ran on samples of windows, 36 of the slice's 176 and 359 of the top's
-  1,794. Markers of rules that stock blocks of the kit break too are not
-  judged. The sampled windows held 21,140 such markers in 11 rules at the
-  slice and 780,102 in 14 rules at the top.
+  527.4 ps into the period at SS in the core clock's modes, 16.8 ps past the
+  510.6 ps (60%) that the slice is closed against. The flat paths keep at
+  least 25.6 ps of setup. This is listed in ``signoff/pending``.
+* The top's setup margin in sign-off is @TOP:setup_slack_ns@ ns, on the path
+  @TOPITEM:slack/setup/func/SS@, so an input that arrives later than the
+  specification allows can fail timing.
+* DRC ran on samples of windows, 36 of the slice's 176 and a sample of the
+  top's 1,794. Markers of rules that stock blocks of the kit break too are
+  not judged. The sampled windows held 20,838 such markers in 10 rules at
+  the slice and @TOP:drc_stock_markers@ at the top.
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   and vias to the cells' pins and extracted no devices, and at the top it
   traced the slices to their pins only.
@@ -556,14 +543,8 @@ Runs behind the figures
 ==================  ========  ========================================================
 run                 commit    run record
 ==================  ========  ========================================================
-sign-off 6c41767    6c41767   Mutant survivors and their answers. The whole
-                              sign-off of both levels, and the final layout and
-                              netlists that it read, whose layout and RTL are those of
-                              93b974d.
-shift case 93b974d  93b974d   Clock gating, the slice's grid vias and the second whole
-                              sign-off. The random-fill shift case of power and IR
-                              drop of both levels, on the same layout.
-CI 566479d          566479d   The same record. The project's own checks on a clean
-                              checkout, which rebuilt both levels to the same final
-                              netlists and layout.
+sign-off 58e51ae    58e51ae   Closure with margin and the full sign-off. The make
+                              signoff run of both levels with their shift cases and
+                              the project's checks, and the final layout and netlists
+                              that it built and read.
 ==================  ========  ========================================================
