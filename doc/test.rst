@@ -136,87 +136,76 @@ the specification asks only that the FF steps be reported.
      -
    * - 1
      - slices 1 and 5
-     - 1,263.7 ps
-     - 1,263.7 ps
-     - 662.1 ps
-     - 662.1 ps
+     - 1,259.5 ps
+     - 1,259.5 ps
+     - 656.2 ps
+     - 656.2 ps
    * - 2
      - slices 2 and 6
-     - 2,531.4 ps
-     - 1,267.7 ps
-     - 1,346.6 ps
-     - 684.5 ps
+     - 2,514.3 ps
+     - 1,254.8 ps
+     - 1,337.5 ps
+     - 681.3 ps
    * - 3
      - slices 3 and 7
-     - 3,783.1 ps
-     - 1,251.7 ps
-     - 2,029.1 ps
-     - 682.5 ps
+     - 3,756.1 ps
+     - 1,241.8 ps
+     - 2,013.2 ps
+     - 675.7 ps
 
-These figures are estimates (CI 566479d), because each slice's arrival
+These figures are estimates (sign-off 58e51ae), because each slice's arrival
 includes the latency of the slice's abstract. The specification's limits are
 a step of 1.25 ns within 15% at SS (1,062 to 1,438 ps) and at most 120 ps
-of skew within a group. Group 0 has 56.8 ps of skew at SS and 40.1 ps at FF.
-The FF steps are 0.53 to 0.55 of the SS target. Group 0's registers are
-clocked on average 655.7 ps after the ``scan_clk`` pin at SS, 465.1 ps at
-TT and 356.6 ps at FF (sign-off 6c41767).
+of skew within a group. Group 0 has 43.4 ps of skew at SS and 48.1 ps at FF.
+The FF steps are 0.52 to 0.55 of the SS target. Group 0's registers are
+clocked on average @TOP:clock_arrival_scan_clk_group0_shift_SS_ns@ ns after
+the ``scan_clk`` pin at SS, @TOP:clock_arrival_scan_clk_group0_shift_TT_ns@ ns
+at TT and @TOP:clock_arrival_scan_clk_group0_shift_FF_ns@ ns at FF (sign-off
+58e51ae).
 
 Shift cycle timing
 ------------------
 
 The shift constraints count every tester time from group 0's mean clock
 arrival, and the interface specification, section Test, states the drive
-rule from the rising edge of ``scan_clk``. The table gives both. The times
-after a rising edge of ``scan_clk`` at the pin add the group 0 arrivals of
-sign-off 6c41767 given above.
+rule from the rising edge of ``scan_clk``. To get a time after a rising
+edge of ``scan_clk`` at the pin, add group 0's arrival at the corner (section
+Shift clock groups) to the time in the table, and take it modulo 5.0 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 24 24
+   :widths: 50 50
 
    * - event
      - after group 0's edge
-     - after ``scan_clk``, SS
-     - after ``scan_clk``, FF
    * - drive ``scan_in`` of a group 0 chain
      - 2.5 ns
-     - 3.16 ns
-     - 2.86 ns
    * - drive ``scan_in`` of a group 1 chain
      - 3.75 ns
-     - 4.41 ns
-     - 4.11 ns
    * - drive ``scan_in`` of a group 2 chain
      - 5.0 ns
-     - 0.66 ns
-     - 0.36 ns
    * - drive ``scan_in`` of a group 3 chain
      - 6.25 ns
-     - 1.91 ns
-     - 1.61 ns
    * - change any other input
      - 3.9 to 4.3 ns
-     - 4.56 to 4.96 ns
-     - 4.26 to 4.66 ns
    * - strobe ``scan_out``
      - 4.0 to 5.0 ns
-     - 4.66 to 5.66 ns
-     - 4.36 to 5.36 ns
 
 Each ``scan_in`` bit is held for one period, and the first cell of its chain
 takes it at its group's next edge. The constraints give the drive times of
 groups 2 and 3 past the period (5.0 and 6.25 ns) rather than wrapped,
-because the timer counts the group delays as clock latency. A strobe between
-4.66 and 5.36 ns after a rising edge of ``scan_clk`` lies in the
-``scan_out`` window at both corners. ``scan_out`` is launched by a top
+because the timer counts the group delays as clock latency. A strobe later
+than 4.0 ns plus the SS arrival and earlier than 5.0 ns plus the FF arrival,
+after a rising edge of ``scan_clk``, lies in the ``scan_out`` window at both
+corners. ``scan_out`` is launched by a top
 register in group 0, so it changes shortly after group 0's edge.
 
-Sign-off 6c41767 timed shift at SS, TT and FF with these times. The worst
-setup slack on a ``scan_in`` path is +234.5 ps at FF, on ``scan_in[7]``
-into slice 3 (group 3), so a group 3 input has that much margin for a late
-drive at FF. The worst output hold slack in shift is +134.5 ps at SS
-(``scan_out[15]``) and +59.8 ps at FF (``ahb_rdata[20]``). All three
-figures are estimates.
+Sign-off 58e51ae timed shift at SS, TT and FF with these times. The worst
+setup path of shift at FF is @TOPITEM:slack/setup/shift/FF@, which bounds
+the margin of a late ``scan_in`` drive at FF. The worst output hold path in
+shift is @TOPITEM:slack/output_hold/shift/SS@ at SS and
+@TOPITEM:slack/output_hold/shift/FF@ at FF. All three figures are
+estimates.
 
 The other inputs are not captured in shift, and you may hold them static
 instead of changing them. The resets are among them.
@@ -228,17 +217,18 @@ A chain changes group only where its slice part meets the top's segment in
 group 0, so a chain of groups 1 to 3 crosses from a later group into an
 earlier one with whole steps of hold margin, and no chain needs a lockup
 latch. The specification derives these margins in section Shift clock
-groups. The worst hold slack of shift at the top is +11.8 ps at SS and
-+7.3 ps at FF (sign-off 6c41767), and flat timing of both levels' netlists
-gives +13.0 ps at SS (CI 566479d). All three are estimates.
+groups. The worst hold slack of shift at the top is
+@TOP:hold_slack_shift_SS_ns@ ns at SS and @TOP:hold_slack_shift_FF_ns@ ns at
+FF, and flat timing of both levels' netlists gives +20.2 ps at SS and
++7.5 ps at FF (sign-off 58e51ae). All four are estimates.
 
 Chains
 ======
 
 Each slice chain holds 3,886 scan flops, and each top segment 608 or 609.
-The lengths below were counted on the final netlists of both levels
-(sign-off 6c41767) by tracing each ``scan_out`` back through the ``SI``
-pins to its ``scan_in``, and they equal the stitch stage's chain reports.
+The lengths below are those of the hand-off chain file, and they equal the
+stitch stage's chain reports and the lengths that ``make scan-shift``
+checked on the final netlists of sign-off 58e51ae.
 The pins stand on the north edge, at the x given in um from the origin of
 the block.
 
@@ -255,63 +245,63 @@ the block.
      - length
      - ``scan_out``
    * - 0
-     - M5, x 32.99
-     - M5, x 89.63
+     - M7, x 32.08
+     - M5, x 90.59
      - 0
      - 0
      - 608
      - 4,494
      - as driven
    * - 1
-     - M7, x 32.85
-     - M5, x 90.20
+     - M7, x 31.89
+     - M5, x 91.16
      - 0
      - 0
      - 608
      - 4,494
      - as driven
    * - 2
-     - M5, x 144.54
-     - M5, x 186.59
+     - M7, x 143.63
+     - M7, x 197.01
      - 1
      - 1
      - 609
      - 4,495
      - inverted
    * - 3
-     - M7, x 144.21
-     - M5, x 187.36
+     - M7, x 143.44
+     - M5, x 197.72
      - 1
      - 1
      - 609
      - 4,495
      - inverted
    * - 4
-     - M7, x 255.95
-     - M5, x 241.31
-     - 2
-     - 2
-     - 608
-     - 4,494
-     - as driven
-   * - 5
-     - M5, x 255.71
+     - M5, x 254.94
      - M7, x 241.74
      - 2
      - 2
      - 608
      - 4,494
      - as driven
+   * - 5
+     - M5, x 254.75
+     - M7, x 242.13
+     - 2
+     - 2
+     - 608
+     - 4,494
+     - as driven
    * - 6
-     - M5, x 367.45
-     - M5, x 352.86
+     - M7, x 366.54
+     - M5, x 353.05
      - 3
      - 3
      - 609
      - 4,495
      - inverted
    * - 7
-     - M7, x 367.12
+     - M7, x 366.35
      - M7, x 353.68
      - 3
      - 3
@@ -319,39 +309,39 @@ the block.
      - 4,495
      - inverted
    * - 8
-     - M7, x 33.04
-     - M7, x 90.64
+     - M5, x 32.03
+     - M5, x 91.74
      - 4
      - 0
      - 609
      - 4,495
      - inverted
    * - 9
-     - M5, x 32.80
-     - M5, x 91.16
+     - M5, x 31.84
+     - M5, x 92.32
      - 4
      - 0
      - 609
      - 4,495
      - inverted
    * - 10
-     - M7, x 144.40
-     - M7, x 184.91
-     - 5
-     - 1
-     - 609
-     - 4,495
-     - inverted
-   * - 11
-     - M5, x 144.35
-     - M5, x 185.82
+     - M5, x 143.58
+     - M5, x 195.80
      - 5
      - 1
      - 608
      - 4,494
      - as driven
+   * - 11
+     - M5, x 143.39
+     - M7, x 196.43
+     - 5
+     - 1
+     - 609
+     - 4,495
+     - inverted
    * - 12
-     - M5, x 255.90
+     - M7, x 254.99
      - M5, x 241.12
      - 6
      - 2
@@ -359,7 +349,7 @@ the block.
      - 4,495
      - inverted
    * - 13
-     - M7, x 255.76
+     - M7, x 254.80
      - M7, x 241.17
      - 6
      - 2
@@ -367,21 +357,21 @@ the block.
      - 4,495
      - inverted
    * - 14
-     - M7, x 367.31
+     - M5, x 366.49
      - M5, x 352.48
-     - 7
-     - 3
-     - 609
-     - 4,495
-     - inverted
-   * - 15
-     - M5, x 367.26
-     - M7, x 352.53
      - 7
      - 3
      - 608
      - 4,494
      - as driven
+   * - 15
+     - M5, x 366.30
+     - M7, x 352.53
+     - 7
+     - 3
+     - 609
+     - 4,495
+     - inverted
 
 Chain ``k`` uses chain ``k mod 2`` of its slice. The last column says how a
 bit leaves the chain. Every cell passes its bit on inverted, and the paths
@@ -389,8 +379,8 @@ between cells hold only buffers or pairs of inverters, so a chain of odd
 length delivers each bit inverted at ``scan_out``. Every chain ends on a
 top register clocked by ``clk``, and none ends on a synchronizer stage.
 
-Inside a slice, chain 0 runs from ``scan_in[0]`` (M5) to ``scan_out[0]``
-(M5) and chain 1 from ``scan_in[1]`` (M3) to ``scan_out[1]`` (M3), each of
+Inside a slice, chain 0 runs from ``scan_in[0]`` (M3) to ``scan_out[0]``
+(M3) and chain 1 from ``scan_in[1]`` (M5) to ``scan_out[1]`` (M5), each of
 3,886 flops and each delivering its bits as driven.
 
 Chain file
@@ -431,13 +421,13 @@ so a launch and a capture pulse of ``clk`` may be one period apart.
      - slice
      - top
    * - setup slack, SS (estimate)
-     - +25.8 ps
-     - +2.1 ps
+     - +32.6 ps
+     - @TOP:setup_slack_capture_SS_ns@ ns
    * - hold slack, FF (estimate)
-     - +9.5 ps
-     - +7.3 ps
+     - +12.1 ps
+     - @TOP:hold_slack_capture_FF_ns@ ns
 
-These figures come from sign-off 6c41767. Paths between ``clk`` and ``fab_clk``
+These figures come from sign-off 58e51ae. Paths between ``clk`` and ``fab_clk``
 are bounded only by one ``clk`` period, as in function, and their hold is
 not checked. The register files are not scanned, so their outputs in
 capture depend on what they held before. The repository holds no capture
@@ -456,8 +446,8 @@ compared with the expected word when it returns. The top starts the
 engines only after the ports are held not ready and the pipelines and the
 merge have drained. Sign-off times the BIST paths at speed in its bist
 mode, where the slice holds every wrapper on its BIST port. The slice has
-+27.0 ps of setup slack there at SS and +9.5 ps of hold slack at FF
-(sign-off 6c41767, estimates).
++32.6 ps of setup slack there at SS and +12.1 ps of hold slack at FF
+(sign-off 58e51ae, estimates).
 
 Register sequence
 -----------------
@@ -490,9 +480,9 @@ ends it and clears its results.
 
 The interface specification, section Memory BIST, bounds the time from the
 start of the March test to the end of the sweep by 2,000 ``clk`` cycles. The
-drain before it depends on ``deq_ready``. In the benches of sign-off
-6c41767, a slice took 1,286 cycles from its start pulse to its
-``bist_done``, and the top took 1,497 cycles from the BIST_CONTROL write in
+drain before it depends on ``deq_ready``. In the final netlists' BIST runs
+of sign-off 58e51ae, a slice took 1,286 cycles from its start pulse to its
+``bist_done``, and the top took 1,479 cycles from the BIST_CONTROL write in
 mid-traffic to ready ports.
 
 Failure report
@@ -517,32 +507,32 @@ engine keeps no failing address, data bit or element.
      - record bank 0,
        ``g_pipeline[p].u_pipeline.u_record_store.g_bank[0].u_bank.u_macro``
      - 128x64
-     - 1.080, 1.080, MY
-     - 91.692, 1.080, R0
+     - 1.080, 1.104, MY
+     - 91.692, 1.104, R0
    * - 1, 6
      - record bank 1, ``...u_record_store.g_bank[1].u_bank.u_macro``
      - 128x64
-     - 1.080, 35.370, MY
-     - 91.692, 35.370, R0
+     - 1.080, 35.376, MY
+     - 91.692, 35.376, R0
    * - 2, 7
      - port shaper, ``...u_port_shaper.u_shaper.u_macro``
      - 64x64
-     - 1.080, 69.660, MY
-     - 91.692, 69.660, R0
+     - 1.080, 69.696, MY
+     - 91.692, 69.696, R0
    * - 3, 8
      - wheel heads and tails, ``...u_wheel.u_heads.u_macro``
      - 128x64
-     - 42.012, 1.080, R0
-     - 50.760, 1.080, MY
+     - 42.012, 1.104, R0
+     - 50.760, 1.104, MY
    * - 4, 9
      - queue links, ``...u_wheel.u_links.u_macro``
      - 128x64
-     - 42.012, 35.370, R0
-     - 50.760, 35.370, MY
+     - 42.012, 35.376, R0
+     - 50.760, 35.376, MY
 
 The first bit of each row is pipeline 0 and the second pipeline 1. The
 last two columns give each macro's lower-left corner and orientation in the
-final slice layout (sign-off 6c41767), in um within the slice drawn in R0.
+final slice layout (sign-off 58e51ae), in um within the slice drawn in R0.
 The top places slices 4 to 7 mirrored (MX).
 
 Simulations and checks
@@ -562,47 +552,47 @@ Simulations and checks
        every bit at ``scan_out`` against the lengths and inversion of the
        stitch reports
      - passes, 16 chains at the top and 2 in the slice
-     - CI 6c41767
+     - sign-off 58e51ae
    * - shift in the benches
      - ``+test=shift`` of each bench holds the resets, stops the clocks,
        shifts random ``scan_in`` for 5,600 cycles at the top (4,600 in the
        slice), and then checks the return to function
      - passes on RTL, and on the synthesized and final netlists from four
        start states
-     - sign-off 6c41767
+     - sign-off 58e51ae
    * - shift power and IR drop
-     - the top bench's shift run, from 23,160 to 28,163 ns, once every
-       chain is full
-     - 187.7 mW and 0.693% (VDD) at the top, 22.1 mW and 0.051% (VSS) in
-       a slice, estimates
-     - shift case 93b974d
+     - the top bench's shift run, from @TOP:bench_shift_fill_ns@ to
+       @TOP:bench_shift_end_ns@ ns, once every chain is full
+     - @TOPSHIFT:power_mw@ mW and @TOPSHIFT:ir_drop_pct@% at the top,
+       22.0 mW and 0.061% (VSS) in a slice, estimates
+     - sign-off 58e51ae
    * - scan enable
      - ``make scan-enable`` proves that every scan enable and every clock
        gate's test enable is driven from ``scan_en`` through buffers or
        inverter pairs
      - 9,948 pins at the top, 202 of them clock gates, and 248 clock gates
        in the slice
-     - CI 566479d
+     - sign-off 58e51ae
    * - shift groups
      - ``make groups`` at SS and FF on the final top
      - passes (section Shift clock groups)
-     - CI 566479d
+     - sign-off 58e51ae
    * - shift and capture timing
      - sign-off's shift and capture modes at SS, TT and FF, and ``make
        flat`` on both levels' netlists
      - passes (sections Shift and Capture at speed)
-     - sign-off 6c41767, CI 566479d
+     - sign-off 58e51ae
    * - BIST on the final netlists
      - ``make netlist-bist`` runs the bench's ``+test=bist`` on the final
        netlist of each level, the top with the slices' final netlists in
      - passes
-     - CI 6c41767
+     - sign-off 58e51ae
    * - BIST in the benches
      - ``+test=bist`` of each bench requests BIST in mid-traffic, and then
        runs traffic before and after the rates are written again
      - passes on RTL, and on the synthesized and final netlists from four
        start states
-     - sign-off 6c41767
+     - sign-off 58e51ae
 
 The netlist simulations run without cell delays, so they show the chains'
 order, length and inversion and the BIST function. The shift stagger and
@@ -626,15 +616,8 @@ Runs behind the figures
 ==================  ========  ========================================================
 run                 commit    run record
 ==================  ========  ========================================================
-sign-off 6c41767    6c41767   Mutant survivors and their answers. The whole
-                              sign-off of both levels, its benches, and the final
-                              layout and netlists that it read.
-CI 6c41767          6c41767   The same record. Continuous integration on a clean
-                              checkout, which passed all 16 steps.
-shift case 93b974d  93b974d   Clock gating, the slice's grid vias and the second whole
-                              sign-off. The random-fill shift case of power and IR
-                              drop of both levels.
-CI 566479d          566479d   The same record. The project's own checks on a clean
-                              checkout, which rebuilt both levels to the same final
-                              netlists and layout.
+sign-off 58e51ae    58e51ae   Closure with margin and the full sign-off. The make
+                              signoff run of both levels with their shift cases,
+                              benches and the project's checks, and the final layout
+                              and netlists that it built and read.
 ==================  ========  ========================================================
