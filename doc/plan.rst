@@ -554,8 +554,8 @@ outline of 91 x 137 um (1:1.51).
 The built slice has 42,075 synthesized cells (commit ``93b974d``, with its
 clock gates), and its clock tree and hold
 buffers come after the placement that the formula sizes. Its outline is
-therefore 101.52 x 152.28 um, which puts the final core at 63.2% (62.1%
-placed), as recorded in ``runs/slice_outline.rst``.
+therefore 101.52 x 152.28 um, which puts the core at 62.4% when placed and
+64.3% in the final layout of sign-off 58e51ae.
 
 Each pipeline has two macro columns with its logic between them. The outer
 column, against the slice's side edge, holds the two record banks and the
@@ -605,7 +605,8 @@ keep-out                     x 94.552 to 134.552, y 170.215 to 210.215
 The grant ingress sits at the west end of the spine and the backlog ingress
 and the merge at its east end, next to their pins. The register block, the
 time base and the test controller sit in the spine below the channel between
-columns 1 and 2, and the AHB pins are on the north edge above that channel.
+columns 1 and 2, and the AHB pins are on the north edge above column 1,
+west of that channel.
 Each chain's ``scan_in`` and ``scan_out`` pins are on the north edge above its
 slice's column, which keeps the at-speed path from the pin to the slice
 within one period.
@@ -724,7 +725,7 @@ In shift, ``scan_clk`` reaches the four groups through delay chains of 0,
 1.25, 2.5 and 3.75 ns, set at SS. A chain step is 19, 19 and 18 HB4xp67
 cells. With the late derate a cell takes about 88 ps at SS in RVT and 65 ps
 in LVT, so the clock tree stage sets each cell's flavour to bring every step
-to 1.25 ns. At FF a step is about 0.54 to 0.59 of that, and the project's
+to 1.25 ns. At FF a step is about 0.52 to 0.55 of that, and the project's
 script reports it beside the SS figure. The specification's limits are a step of 1.25 ns within 15% at SS and
 at most 120 ps of skew inside a group.
 
@@ -773,12 +774,11 @@ full-rate power scaled by 200/1,175: 0.306 mW a 128x64 and 0.204 mW a 64x64.
 Note that sign-off adds these figures to the register files' own Liberty
 power, which charges each macro about 6.3 mW of clock power at 1.175 GHz
 when its clocks run free. With every macro clock gated by its port's enable
-(section Clock gating), the measured slice draws 49.2 mW on the workload: 17.8
+(section Clock gating), the measured slice draws 48.8 mW on the workload: 17.8
 mW of the register files' Liberty power, 16.8 mW of the specification's macro
-figures and 14.5 mW in the cells. The top draws 398.5 mW with the eight
-slices at that figure. These figures come from the whole sign-off of both
-levels at commit ``93b974d`` (``runs/clock_gating.rst``), and are estimates,
-since the register files' views are typical only.
+figures and 14.2 mW in the cells. The top draws @TOP:power_mw@ mW with the
+eight slices at that figure. These figures come from sign-off 58e51ae, and
+are estimates, since the register files' views are typical only.
 
 Test
 ====
