@@ -326,7 +326,6 @@ layout. That has these consequences:
 
 * Timing through them is an estimate. The constraints derate their cells by
   10% early and late at every corner, twice the 5% of the other cells.
-  Every path through a register file is therefore an estimate.
 * Power and IR drop are estimates. Sign-off adds the specification's 1.8 mW
   for each 128x64 and 1.2 mW for each 64x64 macro at full rate (0.306 and
   0.204 mW in shift) to the register files' own typical Liberty power. The
