@@ -159,22 +159,22 @@ are estimates.
      - top (share 2.0%)
      - slice (share 0.4%)
    * - functional, ``VDD``
-     - @TOPITEM:ir/drop/VDD@
+     - 1.524% (10.7 mV)
      - 0.226% (1.58 mV)
    * - functional, ``VSS``
-     - @TOPITEM:ir/drop/VSS@
+     - 1.373% (9.61 mV)
      - 0.225% (1.57 mV)
    * - shift, ``VDD``
-     - @TOPSHIFTITEM:ir/drop/VDD@
+     - 0.691% (4.84 mV)
      - 0.055% (0.38 mV)
    * - shift, ``VSS``
-     - @TOPSHIFTITEM:ir/drop/VSS@
+     - 0.621% (4.35 mV)
      - 0.061% (0.43 mV)
 
 The functional figures come from sign-off 58e51ae on the full-rate
-workload, where the top draws @TOP:power_mw@ mW and each slice 48.8 mW of
+workload, where the top draws 396.3 mW and each slice 48.8 mW of
 it. The shift figures come from the shift cases of the same run on
-random-fill shift at 200 MHz, where the top draws @TOPSHIFT:power_mw@ mW and
+random-fill shift at 200 MHz, where the top draws 187.2 mW and
 each slice 22.0 mW of it. Power is taken at TT. The drop of the block is
 the sum of a row, which must stay below 2.4%. Each level's figure is its
 worst point, and the two lie in different places, so the sum is an upper
@@ -201,28 +201,28 @@ Clocks
    * - ``clk``
      - the chip's core clock
      - 0.851 ns
-     - @TOP:clock_arrival_clk_func_SS_ns@ / @TOP:clock_arrival_clk_func_TT_ns@ /
-       @TOP:clock_arrival_clk_func_FF_ns@
+     - 0.5991 / 0.436 /
+       0.3415
    * - ``fab_clk``
      - the chip's fabric clock, the clock of the AHB master, asynchronous
        to ``clk``
      - 2.5 ns
-     - @TOP:clock_arrival_fab_clk_func_SS_ns@ / @TOP:clock_arrival_fab_clk_func_TT_ns@ /
-       @TOP:clock_arrival_fab_clk_func_FF_ns@
+     - 0.5711 / 0.3924 /
+       0.2934
    * - ``scan_clk``
      - a test pin, driven by the tester in shift only
      - 5.0 ns
-     - @TOP:clock_arrival_scan_clk_group0_shift_SS_ns@ /
-       @TOP:clock_arrival_scan_clk_group0_shift_TT_ns@ /
-       @TOP:clock_arrival_scan_clk_group0_shift_FF_ns@ for group 0, and groups
+     - 0.6149 /
+       0.4455 /
+       0.3474 for group 0, and groups
        1 to 3 a quarter period apart (the scan and BIST description, section
        Shift)
 
 The arrivals come from sign-off 58e51ae and count from the pin. You balance the
 chip's clock tree against them, because the port budgets below count from
 them. At SS the port registers of ``clk`` lie within
-@TOPITEM:clocks/port_skew/func/SS/clk@ of that mean, and those of ``fab_clk``
-within @TOPITEM:clocks/port_skew/func/SS/fab_clk@.
++25.6 ps (u_dequeue_merge.g_lane[4].input_command[12]/CLK) of that mean, and those of ``fab_clk``
+within +5.0 ps (u_register_block.u_crossing.held_wdata[29]/CLK).
 
 ``clk`` reaches the top's registers and all eight slices through four group
 muxes in the test controller, which pass ``clk`` in every mode but shift.
@@ -288,9 +288,9 @@ above. Minimum delays are 0 in every row.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
 with 4 fF. In sign-off 58e51ae the worst setup path at SS is
-@TOPITEM:slack/setup/func/SS@, and the worst output setup path is
-@TOPITEM:slack/output_setup/func/SS@. The worst output hold path is
-@TOPITEM:slack/output_hold/func/FF@ at FF. All three are estimates. The scan ports carry no function in
++20.0 ps (scan_in[3] to g_slice[1].u_slice/scan_in[1]), and the worst output setup path is
++135.7 ps (u_dequeue_merge.deq_valid[3]/QN to deq_valid[3]). The worst output hold path is
++62.4 ps (u_grant_ingress.in_ready[1]/QN to grant_ready[1]) at FF. All three are estimates. The scan ports carry no function in
 these modes, and your side of them gets 40% of the period, the share of one
 side of a slice boundary. Their shift-mode
 times are in the scan and BIST description, section Shift.
@@ -487,22 +487,22 @@ Results at hand-off
      - SIGNOFF PASS
    * - setup slack, SS, func (estimate)
      - +32.6 ps
-     - @TOP:setup_slack_ns@ ns, and +25.6 ps flat
+     - +20.0 ps, and +25.6 ps flat
    * - hold slack, FF, every mode (estimate)
      - +12.1 ps
-     - @TOP:hold_slack_ns@ ns, and +2.5 ps flat
+     - +7.4 ps, and +2.5 ps flat
    * - router violations, DRC in sampled windows
      - 0, 0 in 36 of 176 windows
-     - @TOP:router_violations@, @TOP:drc_violations@ in the sampled windows
+     - 0, 0 in the sampled windows
    * - utilization, final
      - 64.3%
      -
    * - power on the workload at TT (estimate)
      - 48.8 mW
-     - @TOP:power_mw@ mW with the slices
+     - 396.3 mW with the slices
    * - cells after synthesis
      - 41,763
-     - @TOP:synth_cells@
+     - 39,130
 
 These figures come from sign-off 58e51ae, the flat ones from its project
 checks on the same final netlists and layout.
@@ -523,13 +523,13 @@ Known limits
   527.4 ps into the period at SS in the core clock's modes, 16.8 ps past the
   510.6 ps (60%) that the slice is closed against. The flat paths keep at
   least 25.6 ps of setup. This is listed in ``signoff/pending``.
-* The top's setup margin in sign-off is @TOP:setup_slack_ns@ ns, on the path
-  @TOPITEM:slack/setup/func/SS@, so an input that arrives later than the
+* The top's setup margin in sign-off is +20.0 ps, on the path
+  +20.0 ps (scan_in[3] to g_slice[1].u_slice/scan_in[1]), so an input that arrives later than the
   specification allows can fail timing.
 * DRC ran on samples of windows, 36 of the slice's 176 and a sample of the
   top's 1,794. Markers of rules that stock blocks of the kit break too are
   not judged. The sampled windows held 20,838 such markers in 10 rules at
-  the slice and @TOP:drc_stock_markers@ at the top.
+  the slice and 784,866 at the top.
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   and vias to the cells' pins and extracted no devices, and at the top it
   traced the slices to their pins only.

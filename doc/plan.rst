@@ -776,7 +776,7 @@ power, which charges each macro about 6.3 mW of clock power at 1.175 GHz
 when its clocks run free. With every macro clock gated by its port's enable
 (section Clock gating), the measured slice draws 48.8 mW on the workload: 17.8
 mW of the register files' Liberty power, 16.8 mW of the specification's macro
-figures and 14.2 mW in the cells. The top draws @TOP:power_mw@ mW with the
+figures and 14.2 mW in the cells. The top draws 396.3 mW with the
 eight slices at that figure. These figures come from sign-off 58e51ae, and
 are estimates, since the register files' views are typical only.
 

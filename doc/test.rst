@@ -158,9 +158,9 @@ includes the latency of the slice's abstract. The specification's limits are
 a step of 1.25 ns within 15% at SS (1,062 to 1,438 ps) and at most 120 ps
 of skew within a group. Group 0 has 43.4 ps of skew at SS and 48.1 ps at FF.
 The FF steps are 0.52 to 0.55 of the SS target. Group 0's registers are
-clocked on average @TOP:clock_arrival_scan_clk_group0_shift_SS_ns@ ns after
-the ``scan_clk`` pin at SS, @TOP:clock_arrival_scan_clk_group0_shift_TT_ns@ ns
-at TT and @TOP:clock_arrival_scan_clk_group0_shift_FF_ns@ ns at FF (sign-off
+clocked on average 614.9 ps after
+the ``scan_clk`` pin at SS, 445.5 ps
+at TT and 347.4 ps at FF (sign-off
 58e51ae).
 
 Shift cycle timing
@@ -201,10 +201,10 @@ corners. ``scan_out`` is launched by a top
 register in group 0, so it changes shortly after group 0's edge.
 
 Sign-off 58e51ae timed shift at SS, TT and FF with these times. The worst
-setup path of shift at FF is @TOPITEM:slack/setup/shift/FF@, which bounds
+setup path of shift at FF is +209.4 ps (scan_in[14] to g_slice[7].u_slice/scan_in[0]), which bounds
 the margin of a late ``scan_in`` drive at FF. The worst output hold path in
-shift is @TOPITEM:slack/output_hold/shift/SS@ at SS and
-@TOPITEM:slack/output_hold/shift/FF@ at FF. All three figures are
+shift is +124.6 ps (u_register_block.cfg_wdata[5]/QN to scan_out[3]) at SS and
++62.4 ps (u_grant_ingress.in_ready[1]/QN to grant_ready[1]) at FF. All three figures are
 estimates.
 
 The other inputs are not captured in shift, and you may hold them static
@@ -218,7 +218,7 @@ group 0, so a chain of groups 1 to 3 crosses from a later group into an
 earlier one with whole steps of hold margin, and no chain needs a lockup
 latch. The specification derives these margins in section Shift clock
 groups. The worst hold slack of shift at the top is
-@TOP:hold_slack_shift_SS_ns@ ns at SS and @TOP:hold_slack_shift_FF_ns@ ns at
++20.3 ps at SS and +7.4 ps at
 FF, and flat timing of both levels' netlists gives +20.2 ps at SS and
 +7.5 ps at FF (sign-off 58e51ae). All four are estimates.
 
@@ -422,10 +422,10 @@ so a launch and a capture pulse of ``clk`` may be one period apart.
      - top
    * - setup slack, SS (estimate)
      - +32.6 ps
-     - @TOP:setup_slack_capture_SS_ns@ ns
+     - +20.0 ps
    * - hold slack, FF (estimate)
      - +12.1 ps
-     - @TOP:hold_slack_capture_FF_ns@ ns
+     - +7.4 ps
 
 These figures come from sign-off 58e51ae. Paths between ``clk`` and ``fab_clk``
 are bounded only by one ``clk`` period, as in function, and their hold is
@@ -561,9 +561,9 @@ Simulations and checks
        start states
      - sign-off 58e51ae
    * - shift power and IR drop
-     - the top bench's shift run, from @TOP:bench_shift_fill_ns@ to
-       @TOP:bench_shift_end_ns@ ns, once every chain is full
-     - @TOPSHIFT:power_mw@ mW and @TOPSHIFT:ir_drop_pct@% at the top,
+     - the top bench's shift run, from 2.316e+04 to
+       28163000.0 ps, once every chain is full
+     - 187.2 mW and 0.691% at the top,
        22.0 mW and 0.061% (VSS) in a slice, estimates
      - sign-off 58e51ae
    * - scan enable
