@@ -238,8 +238,8 @@ DEF of each level and reduced to 400 and 700 pixels wide by ImageMagick (``conve
 Not run or open
 ---------------
 
-- The release run (``signoff run --release``) has not been made on this
-  build.
+- The release run (``signoff run --release``) was not part of this run.
+  It followed on the same build (record Release 1.0).
 - The split at the slice inputs misses at SS (above) and is listed in
   ``signoff/pending``.
 - Flat timing gives the top 2.5 ps of hold at FF in func, against 7.4 ps at

@@ -33,4 +33,6 @@ closure                slice   a6d9bce   sign-off   0 (+33 ps)  0      +12.1 ps 
 closure                top     a6d9bce   sign-off   0 (+21 ps)  0      +7.4 ps      0         0           FAIL port_buffers
 closure                slice   58e51ae   sign-off   0 (+33 ps)  0      +12.1 ps     0         0           SIGNOFF PASS
 closure                top     58e51ae   sign-off   0 (+20 ps)  0      +7.4 ps      0         0           SIGNOFF PASS
+release                slice   58e51ae   release    0 (+33 ps)  0      +12.1 ps     0         0           SIGNOFF PASS
+release                top     58e51ae   release    0 (+20 ps)  0      +7.4 ps      0         0           SIGNOFF PASS
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
