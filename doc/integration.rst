@@ -482,7 +482,7 @@ Results at hand-off
    * - figure
      - slice
      - top
-   * - verdict
+   * - verdict, sign-off and release run
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack, SS, func (estimate)
@@ -493,7 +493,7 @@ Results at hand-off
      - +7.4 ps, and +2.5 ps flat
    * - router violations, DRC in sampled windows
      - 0, 0 in 36 of 176 windows
-     - 0, 0 in the sampled windows
+     - 0, 0 in 359 of 1,794 windows
    * - utilization, final
      - 64.3%
      -
@@ -505,7 +505,8 @@ Results at hand-off
      - 39,130
 
 These figures come from sign-off 58e51ae, the flat ones from its project
-checks on the same final netlists and layout.
+checks on the same final netlists and layout. The release runs on the same
+build gave the same verdicts and figures.
 
 Known limits
 ============
@@ -523,10 +524,16 @@ Known limits
   527.4 ps into the period at SS in the core clock's modes, 16.8 ps past the
   510.6 ps (60%) that the slice is closed against. The flat paths keep at
   least 25.6 ps of setup. This is listed in ``signoff/pending``.
-* The top's setup margin in sign-off is +20.0 ps, on the path
-  +20.0 ps (scan_in[3] to g_slice[1].u_slice/scan_in[1]), so an input that arrives later than the
-  specification allows can fail timing.
-* DRC ran on samples of windows, 36 of the slice's 176 and a sample of the
+* The top's setup margin in sign-off is +20.0 ps, on the path from
+  ``scan_in[3]`` to slice 1's ``scan_in[1]``, so an input that arrives
+  later than the specification allows can fail timing.
+* The hand-off SDC counts each port delay from one named register clock
+  pin, where sign-off counts from the mean arrival. ``make handoff-check``
+  read the top's views from 16.2 ps below to 17.5 ps above sign-off's
+  slack on the setup paths of sign-off's report at SS, and up to 55 ps
+  below it on outputs. Keep 25.6 ps (17.7 ps at FF) of margin at the
+  top's ports when you close on these views.
+* DRC ran on samples of windows, 36 of the slice's 176 and 359 of the
   top's 1,794. Markers of rules that stock blocks of the kit break too are
   not judged. The sampled windows held 20,838 such markers in 10 rules at
   the slice and 784,866 at the top.
@@ -546,4 +553,7 @@ sign-off 58e51ae    58e51ae   Closure with margin and the full sign-off. The mak
                               signoff run of both levels with their shift cases and
                               the project's checks, and the final layout and netlists
                               that it built and read.
+release 1.0         aa91303   Release 1.0. The release runs of both levels on the
+                              build of 58e51ae, the hand-off views and the
+                              integrator's check of the top's views.
 ==================  ========  ========================================================
