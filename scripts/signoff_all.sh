@@ -15,7 +15,6 @@ unset SIM_CHECK_RUN SIM_NETLIST_FLAGS
 
 jobs=${SIGNOFF_JOBS:-10}
 flags=${SIGNOFF_FLAGS:-}
-slice_threads=${SLICE_THREADS:-8}
 out=build/signoff
 summary=$out/summary.txt
 mkdir -p $out/logs
@@ -100,7 +99,7 @@ collect() {
 }
 
 # Build every level to GDS, the slice's abstract before the top
-part slice-build make gds abstract LEVEL=voqs_slice THREADS=$slice_threads || failed=1
+part slice-build make gds abstract LEVEL=voqs_slice || failed=1
 part top-build make gds LEVEL=voqs_top || failed=1
 if [ $failed -ne 0 ]; then
   verdict "FAIL the build did not finish, nothing is signed off"

@@ -10,3 +10,6 @@ FLOW_MACRO_LEFS    := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef
 FLOW_MACRO_LIBS_SS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 FLOW_MACRO_LIBS_FF := $(FLOW_MACRO_LIBS_SS)
 FLOW_MACRO_LIBS_TT := $(FLOW_MACRO_LIBS_SS)
+
+# Thread count, pinned because the placer's result depends on it
+THREADS := 8
