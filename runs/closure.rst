@@ -219,15 +219,15 @@ hold slack, FF, every mode        +12.1 ps                +7.4 ps
 power on the workload (estimate)  48.8 mW                 396.3 mW
 static IR drop (estimate)         0.226%                  1.524% VDD, 1.373% VSS
 shift case power and IR drop      22.0 mW, 0.061%         187.2 mW, 0.691%
-DRC                               0 in 36 of 176 windows  0 in 359 of 1794 sampled windows
+DRC                               0 in 36 of 176 windows  0 in 359 of 1,794 windows
 mutants caught, all and control   28 of 30, 17 of 20      28 of 30, 20 of 20
 coverage, lines and branches      99.7% and 98.8%         99.5% and 98.3%
 cells after synthesis             41,763                  39,130
 ================================  ======================  ================================
 
 The layout pictures below, ``images/closure_slice.png``
-and ``images/closure_top.png``, were written by ``make picture`` from the final
-DEF of each level and reduced to 400 and 700 pixels wide by ImageMagick (``convert -resize``).
+and ``images/closure_top.png``, were written by ``make picture
+PICTURE_FROM=build/LEVEL/12_finish.def`` from the final DEF of each level and reduced to 400 and 700 pixels wide by ImageMagick (``convert -resize``).
 
 .. image:: images/closure_slice.png
    :width: 200

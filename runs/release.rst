@@ -5,8 +5,9 @@ Release 1.0 is the design of commit ``58e51ae``, whose build the
 ``make signoff`` run of the record Closure with margin and the full
 sign-off made from a clean checkout. The release runs were made on that
 build from a checkout of ``aa91303``, which differs from ``58e51ae`` only
-in documents and run records, so every input that sign-off reads is the
-same. Each level ran alone, one after the other, with its own output
+in documents and run records. Among those is ``signoff.csv``, which the
+``make signoff`` run wrote with ``--record`` and which the release runs'
+``record`` check reads. Every other input that sign-off reads is the same. Each level ran alone, one after the other, with its own output
 folder:
 
 .. code-block:: sh
@@ -108,6 +109,39 @@ sign-off's report they read from 16.2 ps less to 17.5 ps more slack than
 sign-off. The check allows optimism up to sign-off's port-register spread
 (25.6 ps at SS, 17.7 ps at FF), so an integrator who closes on these views
 at the top's ports should keep that much margin.
+
+Thread count of the slice's checks
+----------------------------------
+
+The slice's stages 2 to 6 in the signed-off build were dated nine minutes
+after its final database. ``make signoff`` built the slice at 8 threads, but
+its floorplan and scan target check (``make check LEVEL=voqs_slice``) ran at
+the default of 4. The thread count is part of each stage's stamp, so that
+check rebuilt the floorplan to the stitched placement at 4 threads and
+judged that placement rather than the one that the final database came
+from. The final database, its netlist and SPEF, the sign-off runs and the
+other checks, which read the final files, were not affected.
+
+The check was run again with ``THREADS=8`` on the signed-off build. It
+rebuilt stages 2 to 6, and the clock tree stage's stamp then matched the one
+recorded, so the rebuilt stitched placement is byte for byte the one that
+the final database was built from. The targets were all met on it
+(``check: pass  utilization 62.4%, target 63% within 3 points``, chains of
+3,886 flops, every macro and pin target). The slice's ``config.mk`` now pins
+8 threads, as the top's pins 6, and ``make signoff`` no longer passes a
+thread count of its own, so that every make call for a level builds the
+same layout.
+
+The same hazard was met once more while the pictures were checked. ``make
+picture LEVEL=voqs_slice`` from the final DEF, without the pin, rebuilt the
+whole slice at 4 threads in the signed-off build. ``make gds
+LEVEL=voqs_slice THREADS=8`` then rebuilt it, and the final database,
+netlist and SPEF came out byte for byte equal to the checksums in the
+hand-off manifest. The GDS differed only in the date fields of its records,
+and the signed-off GDS was copied back from the hand-off folder. The
+committed pictures (``images/closure_slice.png`` and
+``images/closure_top.png``) are pixel for pixel those made again from the
+final DEFs with ``PICTURE_FROM=build/LEVEL/12_finish.def``.
 
 Not run or open
 ---------------

@@ -29,10 +29,11 @@ bench_survivors        top     6c41767   sign-off   0 (+2 ps)   0      +7.3 ps  
 bench_survivors        slice   b7427f1   mutants    n/a         n/a    n/a          n/a       n/a         mutants 28 and 17
 bench_survivors        top     182fd8c   mutants    n/a         n/a    n/a          n/a       n/a         mutants 28 and 20
 closure                top     5f3751e   eco        0 (+25 ps)  0      +7.4 ps      0         0           trim on 6c41767's top
+closure                top     5b2829c   checks     n/a         n/a    n/a          n/a       n/a         FAIL flat link
 closure                slice   a6d9bce   sign-off   0 (+33 ps)  0      +12.1 ps     0         0           SIGNOFF PASS
 closure                top     a6d9bce   sign-off   0 (+21 ps)  0      +7.4 ps      0         0           FAIL port_buffers
 closure                slice   58e51ae   sign-off   0 (+33 ps)  0      +12.1 ps     0         0           SIGNOFF PASS
 closure                top     58e51ae   sign-off   0 (+20 ps)  0      +7.4 ps      0         0           SIGNOFF PASS
-release                slice   58e51ae   release    0 (+33 ps)  0      +12.1 ps     0         0           SIGNOFF PASS
-release                top     58e51ae   release    0 (+20 ps)  0      +7.4 ps      0         0           SIGNOFF PASS
+release                slice   58e51ae   release    0 (+33 ps)  0      +12.1 ps     0         0           PASS, run at aa91303
+release                top     58e51ae   release    0 (+20 ps)  0      +7.4 ps      0         0           PASS, run at aa91303
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
