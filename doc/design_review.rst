@@ -90,8 +90,8 @@ items are named by their check.
        budgeted at 13 cycles.
      - ``voqs_top_tb +test=latency`` (``grant_latency_cycles`` over all
        slices), ``signoff slack`` on the lane paths, and ``make flat``, whose
-       split at the slice pins finds the lanes to the far columns 16.7 ps
-       past the slice's 60% at SS, with 26.0 ps of flat setup left
+       split at the slice pins finds the lanes to the far columns 16.8 ps
+       past the slice's 60% at SS, with 25.6 ps of flat setup left
        (``runs/closure.rst``, listed in ``signoff/pending``)
    * - 7
      - A next-eligible time beyond the 256-slot horizon was inserted modulo
@@ -120,7 +120,7 @@ items are named by their check.
      - ``voqs_top_tb +test=shift``, ``make groups`` at SS and FF, ``make
        check`` for the chains, ``make scan-shift`` on the final netlists,
        ``make flat`` and ``signoff slack`` for shift hold at both corners,
-       all run on the final top (``runs/top_signoff.rst``)
+       all run on the final top of sign-off 58e51ae (``runs/closure.rst``)
    * - 9
      - Resets did not stop the ports, and the crossing could not be reset.
        A core reset alone with an AHB write pending held ``ahb_readyout`` low
@@ -167,7 +167,8 @@ items are named by their check.
      - moderate
      - The macros are clocked about 60 ps ahead of the slice's flops, the
        budget has a repair line, and the slice outline is 91 x 137 um (top
-       410 x 350 um) (built 101.52 x 152.28 um, top 452.08 x 380.56 um).
+       410 x 350 um). As built they are 101.52 x 152.28 um and 452.08 x
+       380.56 um.
      - ``signoff slack`` for hold at SS and FF, ``make check`` for placed
        utilization and ``signoff placement`` for the final one
        (``runs/slice_outline.rst``)

@@ -30,9 +30,9 @@ local queue    ``q[8:0]``     queue within the pipeline, 512 a pipeline
 The block is built at full size from its first synthesis: eight slices of two
 pipelines, 80 SRAM macros and about 320,000 cells. The sizing parameter
 ``PIPELINES`` (pipelines a slice) is 2, and the RTL stops at elaboration for
-any other value. Synthesized at commit ``93b974d``, the block has 375,831
-cells, eight slices of 42,075 and a top of 39,231, which is 17% over the
-estimate; one pipeline a slice would halve the slices, so ``PIPELINES``
+any other value. Synthesized at commit ``58e51ae`` (release 1.0), the
+block has 373,234 cells, eight slices of 41,763 and a top of 39,130, which
+is 17% over the estimate; one pipeline a slice would halve the slices, so ``PIPELINES``
 stays at 2 (section Budgets). What the block shows at its ports and registers is given in
 the interface specification.
 
@@ -546,12 +546,12 @@ counted as placed area, and has the portrait shape 1:1.5::
 ``N`` is 36,000 cells, the plan's estimate until the first synthesis gives the
 count. ``a`` is the mean cell area, taken as 0.127 um\ :sup:`2`, which is about
 one scan flop (0.36 um\ :sup:`2`) in five cells and small gates (0.05 to 0.1
-um\ :sup:`2`) for the rest. Replace both with the synthesized figures.
+um\ :sup:`2`) for the rest.
 ``A_macro`` is eight 128x64 and two 64x64 macros, 2,715 um\ :sup:`2`, and
 ``U`` is 0.63. That gives 11,570 um\ :sup:`2`, a core of 87 x 133 um and an
 outline of 91 x 137 um (1:1.51).
 
-The built slice has 42,075 synthesized cells (commit ``93b974d``, with its
+The built slice has 41,763 synthesized cells (sign-off 58e51ae, with its
 clock gates), and its clock tree and hold
 buffers come after the placement that the formula sizes. Its outline is
 therefore 101.52 x 152.28 um, which puts the core at 62.4% when placed and
@@ -763,8 +763,8 @@ and both levels are signed off at measured power against these limits in the
 functional and the shift case.
 
 The functional power is estimated at about 225 mW: 134 mW for the macros at
-the requirements' 1.8 mW a 128x64 and 1.2 mW a 64x64, and about 91 mW for
-the cells. This is an estimate until the workload's power is measured. Over
+the specification's 1.8 mW a 128x64 and 1.2 mW a 64x64, and about 91 mW for
+the cells. The measured figures follow below. Over
 0.14 mm\ :sup:`2` that is 1.6 W/mm\ :sup:`2`. In the checkerboard each VDD bump
 feeds about 5,000 um\ :sup:`2`, or about 12.5 mA. A slice draws about 27 mW
 (43 mA). In the shift case the macros' enables come from scan flops and
@@ -805,14 +805,14 @@ Budgets
 ===========  ===================  ===========  ==================================================
 level        cells (estimate)     synthesized  of which (estimate)
 ===========  ===================  ===========  ==================================================
-slice        36,000               42,075       two pipelines of about 13,000, 6,000 shared, about
+slice        36,000               41,763       two pipelines of about 13,000, 6,000 shared, about
                                                4,000 of hold and timing repair
-top          30,000               39,231       ingress 4,000, spine 5,000, merge 10,000, register
+top          30,000               39,130       ingress 4,000, spine 5,000, merge 10,000, register
                                                block and time base 6,000, test and reset 2,000,
                                                tree and repair 3,000
 ===========  ===================  ===========  ==================================================
 
-The synthesized counts are from commit ``93b974d`` and are read by the
+The synthesized counts are from sign-off 58e51ae and are read by the
 whole sign-off of each level (``runs/signoff.csv``); tree and repair cells
 come after synthesis and are not in them.
 

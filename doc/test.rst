@@ -136,27 +136,29 @@ the specification asks only that the FF steps be reported.
      -
    * - 1
      - slices 1 and 5
-     - 1,259.5 ps
-     - 1,259.5 ps
-     - 656.2 ps
-     - 656.2 ps
+     - 1,259.0 ps
+     - 1,259.0 ps
+     - 655.9 ps
+     - 655.9 ps
    * - 2
      - slices 2 and 6
-     - 2,514.3 ps
-     - 1,254.8 ps
-     - 1,337.5 ps
-     - 681.3 ps
+     - 2,514.0 ps
+     - 1,255.0 ps
+     - 1,337.3 ps
+     - 681.4 ps
    * - 3
      - slices 3 and 7
-     - 3,756.1 ps
-     - 1,241.8 ps
-     - 2,013.2 ps
-     - 675.7 ps
+     - 3,755.3 ps
+     - 1,241.3 ps
+     - 2,012.7 ps
+     - 675.4 ps
 
 These figures are estimates (sign-off 58e51ae), because each slice's arrival
 includes the latency of the slice's abstract. The specification's limits are
 a step of 1.25 ns within 15% at SS (1,062 to 1,438 ps) and at most 120 ps
-of skew within a group. Group 0 has 43.4 ps of skew at SS and 48.1 ps at FF.
+of skew within a group. Group 0 has 43.1 ps of skew at SS and 48.1 ps at FF,
+and groups 1 to 3 have at most 1.0 ps at SS and 1.3 ps at FF. The steps and
+skews come from ``make groups`` in the ``make signoff`` run of 58e51ae.
 The FF steps are 0.52 to 0.55 of the SS target. Group 0's registers are
 clocked on average 614.9 ps after
 the ``scan_clk`` pin at SS, 445.5 ps
@@ -561,8 +563,8 @@ Simulations and checks
        start states
      - sign-off 58e51ae
    * - shift power and IR drop
-     - the top bench's shift run, from 2.316e+04 to
-       28163000.0 ps, once every chain is full
+     - the top bench's shift run, from 23,160 to 28,163 ns, once every
+       chain is full
      - 187.2 mW and 0.691% at the top,
        22.0 mW and 0.061% (VSS) in a slice, estimates
      - sign-off 58e51ae
