@@ -25,10 +25,15 @@
     "rtl/voqs_pipeline.sv",
     "rtl/voqs_slice.sv",
     "rtl/voqs_grant_ingress.sv",
+    "rtl/voqs_spine_stage.sv",
+    "rtl/voqs_config_stage.sv",
+    "rtl/voqs_control_stage.sv",
     "rtl/voqs_dequeue_merge.sv",
     "rtl/voqs_time_base.sv",
     "rtl/voqs_ahb_slave.sv",
     "rtl/voqs_register_crossing.sv",
+    "rtl/voqs_tie.sv",
+    "rtl/voqs_revision.sv",
     "rtl/voqs_register_block.sv",
     "rtl/voqs_test_controller.sv",
     "rtl/voqs_top.sv"

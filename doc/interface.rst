@@ -260,7 +260,7 @@ a valid rate wait, and are served once a RATE write makes the rate valid.
 A grant that makes an idle queue ready, on a port that has no other ready
 class and is eligible, gives its command at the dequeue pins at most 18
 cycles after the grant's transfer edge, with no other traffic and
-``deq_ready`` high.
+``deq_ready`` high. The design takes 15 cycles.
 
 Commands leave on the four dequeue lanes in no fixed order. Two commands for
 one queue can be in the block together only when a backlog update for it
@@ -316,9 +316,9 @@ Requests that meet
        is exceeded and no queue is lost, but their delay is not specified.
        Write GRANULARITY before the rates.
    * - an AHB access during a core reset or sweep
-     - ID and STATUS answer normally. Every other register gives ERROR and
-       has no effect. An access already waiting on the core when the core
-       reset comes ends with ERROR.
+     - ID, STATUS and REVISION answer normally. Every other register gives
+       ERROR and has no effect. An access already waiting on the core when
+       the core reset comes ends with ERROR.
    * - a core register access during a fabric reset
      - The access is dropped. A write either takes effect whole or not at
        all.
@@ -341,11 +341,11 @@ An ERROR takes two cycles, ``ahb_readyout`` low with ``ahb_resp`` high and
 then both high, and the access has no effect. These accesses get ERROR:
 
 * a size other than a word, or an unaligned address,
-* an address that no register uses (0x0030 to 0x0FFF and 0x2000 to 0xFFFF),
+* an address that no register uses (0x0034 to 0x0FFF and 0x2000 to 0xFFFF),
 * any access to a core register while the core is not ready (STATUS bit 0
   reads 0), including one that was waiting when that happened.
 
-ID and STATUS are answered on the fabric side with no wait state. A core
+ID, STATUS and REVISION are answered on the fabric side with no wait state. A core
 register access holds ``ahb_readyout`` low while it crosses to the core and
 back, for at most 64 ``fab_clk`` cycles. A write's OKAY comes after the
 write is in force in the core. Writes to read-only registers and to
@@ -389,6 +389,11 @@ Map
      - RO
      - 0x00000000
      - core
+   * - 0x0030
+     - REVISION
+     - RO
+     - 0x00000101
+     - fabric side
    * - 0x1000 + 4p, p = 0 to 1023
      - RATE
      - RW
@@ -439,6 +444,14 @@ Fields
      - fail
      - bit ``5p + m``: macro ``m`` of pipeline ``p`` of slice ``s`` failed
        (``m``: 0 and 1 record banks, 2 shaper, 3 heads and tails, 4 links)
+   * - REVISION
+     - [7:0]
+     - minor
+     - metal revision of the layout, 1 in release 1.1
+   * - REVISION
+     - [15:8]
+     - major
+     - base-layer revision of the layout, 1 in release 1.1
    * - RATE
      - [23:0]
      - R
@@ -452,6 +465,10 @@ STATUS follows the core through a synchronizer, so it shows a change in the
 core up to three ``fab_clk`` cycles late. The core sets bist_pass and the
 BIST_FAIL words before bist_done, so once you read bist_done as 1 they are
 final.
+
+Each REVISION bit is driven by a tie cell of its own, with a tie cell of the
+other value beside it, so a change in the metal layers alone can set a new
+value. Reset does not affect it, and a write is answered OKAY and ignored.
 
 The wheel covers 255 slots ahead, so its horizon is 255 x 2\ :sup:`G` cycles
 (4,080 at reset). A longer wait is still exact, because the full time
@@ -477,7 +494,7 @@ the crossing handshake. Longer is always allowed.
        merge (items in them are lost), GRANULARITY (to 4), the BIST state and
        results, the time base (to 0), and the core side of the crossing.
        ``grant_ready``, ``backlog_ready`` and ``deq_valid`` are low.
-     - The AHB slave. ID and STATUS answer, and core registers give ERROR.
+     - The AHB slave. ID, STATUS and REVISION answer, and core registers give ERROR.
    * - ``fab_rst_n`` alone
      - The AHB slave and both sides of the crossing. ``ahb_readyout`` is
        low.
@@ -556,7 +573,7 @@ M5       either      r0
 
 On an idle block, with no accepted item still in process and no command
 waiting for the dequeue pins, ``grant_ready`` and ``backlog_ready`` are low
-for exactly 1,427 ``clk`` cycles, counted from the first rising edge of
+for exactly 1,428 ``clk`` cycles, counted from the first rising edge of
 ``clk`` at which they are low to the first at which they are high again.
 Items still in the block add the time that they take to drain. From the start
 of the March test to the end of the sweep takes at most 2,000 ``clk`` cycles.
@@ -688,7 +705,7 @@ and every port is on ``clk`` but ``scan_in`` and ``scan_out``.
    * - ``grant_valid``
      - in
      - 4
-     - lane valid, the same to every slice
+     - lane valid, from the column's spine stage, the same to both slices of a column
    * - ``grant_data``
      - in
      - 128
@@ -701,7 +718,7 @@ and every port is on ``clk`` but ``scan_in`` and ``scan_out``.
    * - ``backlog_valid``
      - in
      - 4
-     - lane valid, the same to every slice
+     - lane valid, from the column's spine stage, the same to both slices of a column
    * - ``backlog_data``
      - in
      - 128

@@ -22,6 +22,7 @@ module voqs_ahb_slave
 
   // Status, already in this clock
   input  logic [3:0]  status,
+  input  logic [15:0] revision,
 
   // Crossing to the core
   output logic        request,
@@ -52,16 +53,16 @@ module voqs_ahb_slave
   assign unused_trans = ahb_trans[0];
 
   // Decode the address phase
-  // Only aligned words are legal. ID and STATUS are answered here; the
-  // rest of the map lives in the core.
+  // Only aligned words are legal. ID, STATUS and REVISION are answered
+  // here, and the rest of the map lives in the core.
   assign transfer = state == IDLE && ahb_sel && ahb_trans[1] && ahb_ready;
 
   always_comb begin
     legal = ahb_size == 3'b010 && ahb_addr[1:0] == 2'b00;
     if (ahb_addr[15:12] == 4'h1) begin
       local_register = 1'b0;
-    end else if (ahb_addr < ADDR_BIST_FAIL + 16'(4 * SLICES)) begin
-      local_register = ahb_addr == ADDR_ID || ahb_addr == ADDR_STATUS;
+    end else if (ahb_addr <= ADDR_REVISION) begin
+      local_register = ahb_addr == ADDR_ID || ahb_addr == ADDR_STATUS || ahb_addr == ADDR_REVISION;
     end else begin
       local_register = 1'b0;
       legal          = 1'b0;
@@ -164,7 +165,13 @@ module voqs_ahb_slave
     if (!fab_rst_n) begin
       ahb_rdata <= '0;
     end else if (transfer && legal && local_register && !ahb_write) begin
-      ahb_rdata <= ahb_addr == ADDR_ID ? ID_VALUE : {28'd0, status};
+      if (ahb_addr == ADDR_ID) begin
+        ahb_rdata <= ID_VALUE;
+      end else if (ahb_addr == ADDR_REVISION) begin
+        ahb_rdata <= {16'd0, revision};
+      end else begin
+        ahb_rdata <= {28'd0, status};
+      end
     end else if (state == WAIT_CORE && core_rst_n && response && !response_error) begin
       ahb_rdata <= response_rdata;
     end

@@ -51,8 +51,13 @@ package voqs_pkg;
   localparam logic [15:0] ADDR_GRANULARITY = 16'h0008;
   localparam logic [15:0] ADDR_BIST_CONTROL = 16'h000C;
   localparam logic [15:0] ADDR_BIST_FAIL   = 16'h0010;
+  localparam logic [15:0] ADDR_REVISION    = 16'h0030;
   localparam logic [15:0] ADDR_RATE        = 16'h1000;
   localparam logic [31:0] ID_VALUE         = 32'h564F5153;
   localparam logic [3:0]  GRANULARITY_RESET = 4'd4;
+
+  // Revision of the metal layers, read from tie cells
+  localparam logic [7:0]  REVISION_MAJOR   = 8'd1;
+  localparam logic [7:0]  REVISION_MINOR   = 8'd1;
 
 endpackage

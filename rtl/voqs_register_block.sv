@@ -47,6 +47,7 @@ module voqs_register_block
 );
 
   logic [3:0]  status_fab;
+  logic [15:0] revision;
 
   logic        fab_request;
   logic        fab_write;
@@ -77,6 +78,10 @@ module voqs_register_block
     .q     (status_fab)
   );
 
+  voqs_revision u_revision (
+    .revision (revision)
+  );
+
   voqs_ahb_slave u_ahb_slave (
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_n),
@@ -93,6 +98,7 @@ module voqs_register_block
     .ahb_resp        (ahb_resp),
     .ahb_rdata       (ahb_rdata),
     .status          ({status_fab[3:1], status_fab[0] && core_rst_n_fab}),
+    .revision        (revision),
     .request         (fab_request),
     .request_write   (fab_write),
     .request_address (fab_address),

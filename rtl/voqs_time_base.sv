@@ -9,7 +9,7 @@ module voqs_time_base
 );
 
   // Count core cycles from reset
-  // This one register feeds every slice, so all of them see the same time.
+  // This one register feeds every column's stage, so all slices see the same time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       time_now <= '0;

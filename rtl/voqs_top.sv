@@ -45,6 +45,7 @@ module voqs_top
 );
 
   localparam int FAIL_BITS = SLICES * MACROS_PER_SLICE;
+  localparam int COLUMNS   = SLICES / 2;
 
   // Clocks and resets
   logic [3:0] group_clk;
@@ -60,6 +61,19 @@ module voqs_top
   logic [LANES*ITEM_BITS-1:0]      grant_spine_data;
   logic [LANES-1:0]                backlog_spine_valid;
   logic [LANES*ITEM_BITS-1:0]      backlog_spine_data;
+  logic [COLUMNS-1:0][LANES-1:0]           grant_column_valid;
+  logic [COLUMNS-1:0][LANES*ITEM_BITS-1:0] grant_column_data;
+  logic [COLUMNS-1:0][LANES-1:0]           backlog_column_valid;
+  logic [COLUMNS-1:0][LANES*ITEM_BITS-1:0] backlog_column_data;
+  logic [COLUMNS-1:0]                      column_rst_n;
+  logic [COLUMNS-1:0][TIME_BITS-1:0]       column_time_now;
+  logic [COLUMNS-1:0][3:0]                 column_granularity;
+  logic [COLUMNS-1:0]                      column_bist_req;
+  logic [COLUMNS-1:0]                      column_bist_start;
+  logic [COLUMNS-1:0][1:0]                 column_cfg_valid;
+  logic [COLUMNS-1:0]                      column_cfg_write;
+  logic [COLUMNS-1:0][6:0]                 column_cfg_port;
+  logic [COLUMNS-1:0][31:0]                column_cfg_wdata;
   logic [SLICES*LANES-1:0]         grant_credit;
   logic [SLICES*LANES-1:0]         backlog_credit;
   logic [SLICES*PIPELINES-1:0]     slice_deq_valid;
@@ -233,32 +247,88 @@ module voqs_top
     .cfg_rdata      (cfg_rdata)
   );
 
+  // Stage the spine at each column
+  // The lanes run from the grant edge on the west and the backlog edge on
+  // the east to the far column, and the reset, time base, configuration and
+  // BIST controls from the middle of the spine to both ends, which takes
+  // more than the share of the cycle outside a slice. A register stage at
+  // each column splits that run.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    voqs_spine_stage u_grant_stage (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (grant_spine_valid),
+      .in_data   (grant_spine_data),
+      .out_valid (grant_column_valid[c]),
+      .out_data  (grant_column_data[c])
+    );
+
+    voqs_spine_stage u_backlog_stage (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (backlog_spine_valid),
+      .in_data   (backlog_spine_data),
+      .out_valid (backlog_column_valid[c]),
+      .out_data  (backlog_column_data[c])
+    );
+
+    voqs_control_stage u_control_stage (
+      .clk             (core_clk),
+      .rst_n           (core_rst_n),
+      .time_now        (time_now),
+      .granularity     (granularity),
+      .bist_req        (bist_req),
+      .bist_start      (bist_start),
+      .out_rst_n       (column_rst_n[c]),
+      .out_time_now    (column_time_now[c]),
+      .out_granularity (column_granularity[c]),
+      .out_bist_req    (column_bist_req[c]),
+      .out_bist_start  (column_bist_start[c])
+    );
+
+    voqs_config_stage u_config_stage (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .in_valid  ({cfg_valid[c + COLUMNS], cfg_valid[c]}),
+      .in_write  (cfg_write),
+      .in_port   (cfg_port),
+      .in_wdata  (cfg_wdata),
+      .out_valid (column_cfg_valid[c]),
+      .out_write (column_cfg_write[c]),
+      .out_port  (column_cfg_port[c]),
+      .out_wdata (column_cfg_wdata[c])
+    );
+  end
+
   // Slices, two rows of four about the spine
   // Slices s and s+4 share a column and its shift clock group.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     voqs_slice u_slice (
       .clk             (group_clk[s % 4]),
-      .rst_n           (core_rst_n),
+      .rst_n           (column_rst_n[s % COLUMNS]),
       .slice_id        (3'(s)),
-      .grant_valid     (grant_spine_valid),
-      .grant_data      (grant_spine_data),
+      .grant_valid     (grant_column_valid[s % COLUMNS]),
+      .grant_data      (grant_column_data[s % COLUMNS]),
       .grant_credit    (grant_credit[s*LANES +: LANES]),
-      .backlog_valid   (backlog_spine_valid),
-      .backlog_data    (backlog_spine_data),
+      .backlog_valid   (backlog_column_valid[s % COLUMNS]),
+      .backlog_data    (backlog_column_data[s % COLUMNS]),
       .backlog_credit  (backlog_credit[s*LANES +: LANES]),
       .deq_valid       (slice_deq_valid[s*PIPELINES +: PIPELINES]),
       .deq_data        (slice_deq_data[s*PIPELINES*COMMAND_BITS +: PIPELINES*COMMAND_BITS]),
       .deq_credit      (slice_deq_credit[s*PIPELINES +: PIPELINES]),
-      .cfg_valid       (cfg_valid[s]),
-      .cfg_write       (cfg_write),
-      .cfg_port        (cfg_port),
-      .cfg_wdata       (cfg_wdata),
+      .cfg_valid       (column_cfg_valid[s % COLUMNS][s / COLUMNS]),
+      .cfg_write       (column_cfg_write[s % COLUMNS]),
+      .cfg_port        (column_cfg_port[s % COLUMNS]),
+      .cfg_wdata       (column_cfg_wdata[s % COLUMNS]),
       .cfg_rvalid      (cfg_rvalid[s]),
       .cfg_rdata       (cfg_rdata[s*32 +: 32]),
-      .cfg_granularity (granularity),
-      .time_now        (time_now),
-      .bist_req        (bist_req),
-      .bist_start      (bist_start),
+      .cfg_granularity (column_granularity[s % COLUMNS]),
+      .time_now        (column_time_now[s % COLUMNS]),
+      .bist_req        (column_bist_req[s % COLUMNS]),
+      .bist_start      (column_bist_start[s % COLUMNS]),
       .slice_idle      (slice_idle[s]),
       .slice_ready     (slice_ready[s]),
       .bist_done       (slice_bist_done[s]),

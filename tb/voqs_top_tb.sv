@@ -11,15 +11,17 @@ module voqs_top_tb;
   localparam logic [15:0] ADDR_GRANULARITY = 16'h0008;
   localparam logic [15:0] ADDR_BIST_CONTROL = 16'h000C;
   localparam logic [15:0] ADDR_BIST_FAIL   = 16'h0010;
+  localparam logic [15:0] ADDR_REVISION    = 16'h0030;
   localparam logic [15:0] ADDR_RATE        = 16'h1000;
   localparam logic [31:0] ID_VALUE         = 32'h564F5153;
+  localparam logic [31:0] REVISION_VALUE   = 32'h0000_0101;
 
   localparam real RESET_MIN_NS = 10.0;
   localparam int  SWEEP_CYCLES = 128;
   localparam int  READY_LIMIT = 160;
   localparam int  WAIT_LIMIT = 64;
   localparam int  BIST_LIMIT = 2000;
-  localparam int  BIST_CYCLES = 1427;
+  localparam int  BIST_CYCLES = 1428;
   localparam int  LATENCY_LIMIT = 18;
   localparam int  THROUGHPUT_LIMIT = 3800;
 
@@ -947,6 +949,7 @@ module voqs_top_tb;
     $display("[%0d] config: identification and status", cycle);
     expect_read(ADDR_ID, ID_VALUE);
     expect_read(ADDR_STATUS, 32'h1, 32'hF);
+    expect_read(ADDR_REVISION, REVISION_VALUE);
     expect_read(ADDR_GRANULARITY, 32'd4, 32'hF);
     expect_read(ADDR_BIST_CONTROL, 32'h0);
     for (int s = 0; s < 8; s++)
@@ -984,7 +987,7 @@ module voqs_top_tb;
     expect_error(0, 16'h0002);
     expect_error(0, 16'h1006);
     expect_error(1, 16'h100D);
-    expect_error(0, 16'h0030);
+    expect_error(0, 16'h0034);
     expect_error(0, 16'h0100);
     expect_error(1, 16'h0FFC);
     expect_error(0, 16'h2000);
@@ -997,8 +1000,12 @@ module voqs_top_tb;
     ahb_write_word(ADDR_STATUS, 32'hF, resp);
     if (resp !== 1'b0)
       fail("write to STATUS: ERROR response");
+    ahb_write_word(ADDR_REVISION, ~REVISION_VALUE, resp);
+    if (resp !== 1'b0)
+      fail("write to REVISION: ERROR response");
     expect_read(ADDR_ID, ID_VALUE);
     expect_read(ADDR_STATUS, 32'h1, 32'hF);
+    expect_read(ADDR_REVISION, REVISION_VALUE);
     expect_read(ADDR_GRANULARITY, 32'd4, 32'hF);
 
     $display("[%0d] config: back-to-back accesses", cycle);
@@ -1223,6 +1230,9 @@ module voqs_top_tb;
         expect_error(0, ADDR_GRANULARITY);
         expect_error(1, ADDR_RATE + 16'(4 * source_ports[0]));
         expect_read(ADDR_ID, ID_VALUE);
+        expect_read(ADDR_REVISION, REVISION_VALUE);
+        if (rst_n !== 1'b0)
+          fail("accesses during core reset: the reset ended before the last one");
       end
     join
     check_after_core_reset();
@@ -1249,6 +1259,7 @@ module voqs_top_tb;
     if (4 * (total_commands - commands_before) < (cycle - start))
       fail($sformatf("fabric reset: only %0d commands in %0d cycles", total_commands - commands_before, cycle - start));
     expect_read(ADDR_ID, ID_VALUE);
+    expect_read(ADDR_REVISION, REVISION_VALUE);
     expect_read(ADDR_RATE + 16'(4 * source_ports[2]), {1'b1, 7'b0, 24'(model.rate[source_ports[2]])});
     expect_read(ADDR_GRANULARITY, 32'd7, 32'hF);
     write_granularity(4);
