@@ -7,7 +7,9 @@ had only the requirements and the plan. They worked concrete cases through
 it, in ordinary operation, at limits and mode changes, and against the
 budgets. The settled pipeline, wheel and reset design had a second review of
 the same kind. Rows 1 to 12 come from the first review and rows 13 to 18
-from the second. Every finding was accepted, and the specification holds
+from the second. Release 1.1's plan (spare cells, the REVISION register, the
+spine's column stages and pessimistic hand-off views) was read in the same
+way before its work began, and gave rows 19 to 22. Every finding was accepted, and the specification holds
 each fix.
 
 Top bench runs are named ``voqs_top_tb +test=NAME`` and slice bench runs
@@ -230,3 +232,43 @@ items are named by their check.
        before ``scan_en`` changes. The scan description and the shift
        simulation keep to this rule.
      - ``voqs_top_tb +test=shift``, ``make groups``
+   * - 19
+     - Spare flops broke every script that walks the flops by cell type. A
+       plain spare flop failed the target checks' rule that every register
+       is a scan flop, a scan spare was stitched into a chain and stopped
+       shifting with its clock tied, a tied scan enable failed the
+       scan-enable proof, and tied clock pins gave the clock tree stages'
+       mean arrival and group figures a value that is not a time.
+     - serious
+     - Every spare carries the prefix ``spare_``, and chain stitching, both
+       clock tree stages, both target checks, the scan-enable proof, scan
+       shift and flat timing skip it.
+     - ``make check``, ``make scan-shift``, ``make scan-enable`` and
+       ``make groups`` on the release 1.1 layout
+   * - 20
+     - A DRC run with another seed, left to its default folder, empties
+       ``build/signoff/LEVEL``, so the hand-off check and the top's
+       ``levels`` check read a missing or partial report.
+     - minor
+     - Each seed run has its own ``--out`` folder and runs after the release
+       runs and the hand-off check.
+     - the DRC seed runs of release 1.1
+   * - 21
+     - The timer keeps one reference pin for each port and clock edge, and
+       a second ``-reference_pin`` with ``-add_delay`` replaces the first. A
+       pair of references for setup and hold left one of them optimistic,
+       and for outputs the late and early sides are the mirror of the
+       inputs'.
+     - serious
+     - The hand-off SDC keeps one reference pin and folds the spread of the
+       register clock arrivals into the delays, the larger of the SS and FF
+       spreads.
+     - ``make handoff-check``, which fails on optimism over 1 ps and was
+       seen to fail on a view built with one reference and no spread
+   * - 22
+     - The kit has no two-input mux cell, so a spare-cell check that
+       required one would fail on every run.
+     - minor
+     - The spare mix is named by the kit's own cells. A mux is made from an
+       AO22 with a spare inverter on its select.
+     - the spare-cell check on both levels

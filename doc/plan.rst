@@ -60,7 +60,10 @@ slices and the logic that they share.
    * - top
      - spine distribution
      - Four grant lanes and four backlog lanes, driven from the spine
-       registers to every column in one cycle, and the credit returns.
+       registers to a stage at each column, which drives the column's two
+       slices, and the credit returns. The column stage also registers the
+       configuration bus, the time base, GRANULARITY, the BIST controls and
+       the core reset on their way to the slices.
    * - top
      - dequeue merge
      - A FIFO of eight for each of the 16 pipelines, a round-robin merge by
@@ -427,8 +430,9 @@ Latency
 The specification's limit for a grant to an idle, backlogged queue on an
 eligible port is 18 cycles from its acceptance at the ``grant_*`` pins to
 ``deq_valid``, without contention. The grant takes the direct path. Each
-segment below ends in one register stage. The lanes reach every column in one
-cycle, so the figure is the same for every slice.
+segment below ends in one register stage. The lanes reach each column's
+stage in one cycle and the slices in the next, so the figure is the same for
+every slice.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +444,9 @@ cycle, so the figure is the same for every slice.
      - 0
    * - skid buffer and steering, spine register
      - 1
-   * - spine lane, slice input register
+   * - spine lane, column stage register
+     - 1
+   * - column lane, slice input register
      - 1
    * - slice grant FIFO
      - 1
@@ -465,10 +471,16 @@ cycle, so the figure is the same for every slice.
    * - output skid buffer and east port register
      - 1
    * - total, against 18
-     - 13
+     - 14
 
-The five cycles of margin allow a register stage to be added where placed
-timing needs one. The top bench measures the figure on every slice.
+The top bench measures 15 cycles on every slice, one more than the table,
+as it measured 14 before the column stage was added in release 1.1. Without it, the lanes from the spine registers to
+the far column used more than the share of the cycle outside a slice (the
+latest slice input arrived 527.4 ps after the slice's clock at SS, against
+510.6 ps). The stage delays the core reset, the time base and the BIST
+controls at the slices by one cycle as well, so the slices see the time base
+start from 0 as they leave reset, and BIST keeps the ports low one cycle
+longer than before.
 
 Clocks, resets and modes
 ========================
@@ -607,6 +619,9 @@ and the merge at its east end, next to their pins. The register block, the
 time base and the test controller sit in the spine below the channel between
 columns 1 and 2, and the AHB pins are on the north edge above column 1,
 west of that channel.
+Each column's stage stands in a region of 56 x 24 um in the middle of the
+spine, under the middle 56 um of its slices' port edges, where their pins
+are.
 Each chain's ``scan_in`` and ``scan_out`` pins are on the north edge above its
 slice's column, which keeps the at-speed path from the pin to the slice
 within one period.
@@ -616,7 +631,9 @@ Keep-out
 
 The keep-out (40 x 40 um, for the die's process monitor) is centred on the
 channel between columns 0 and 1 and on the spine. It is a placement blockage
-and a routing blockage on M1 to M7. Along x it faces the outer 15 um of
+and a routing blockage on M1 to M7. The placement blockage reaches 2 um
+further on both sides, so the router has room to turn the lanes round the
+corners. Along x it faces the outer 15 um of
 column 0 (x 94.6 to 109.6) and of column 1 (x 119.5 to 134.6). Every slice
 is the same block, so all keep their pins in the middle 56 um of the port
 edge, which leaves 7.7 um between the keep-out and the nearest pin.
@@ -709,6 +726,12 @@ exact enable settles too late, the gate opens on an earlier superset of it.
      - 32
      - the port's ready and the skid's fill, and the spine register's head
        valid
+   * - top: spine column stages
+     - 32
+     - the lane's valid from the spine register
+   * - top: configuration column stages
+     - 4
+     - either slice's request strobe, and the reset
    * - top: register block, crossing and AHB slave data registers
      - 14
      - the request or answer that loads them, and each reset
