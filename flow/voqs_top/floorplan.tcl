@@ -82,7 +82,9 @@ set keep_right [expr {$keep_x + $keepout_size / 2}]
 set keep_bottom [expr {$keep_y - $keepout_size / 2}]
 set keep_top [expr {$keep_y + $keepout_size / 2}]
 puts [format "floorplan: keep-out x %.3f to %.3f, y %.3f to %.3f" $keep_left $keep_right $keep_bottom $keep_top]
-odb::dbBlockage_create $block [um $keep_left] [um $spine_bottom] [um $keep_right] [um $spine_top]
+set cell_left [expr {$keep_left - $keepout_clearance}]
+set cell_right [expr {$keep_right + $keepout_clearance}]
+odb::dbBlockage_create $block [um $cell_left] [um $spine_bottom] [um $cell_right] [um $spine_top]
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $name]
   odb::dbObstruction_create $block $layer [um $keep_left] [um $keep_bottom] [um $keep_right] [um $keep_top]
@@ -100,8 +102,8 @@ foreach row [$block getRows] {
   if {$row_y < [um $spine_bottom] || $row_y + [$site getHeight] > [um $spine_top]} {
     continue
   }
-  set west_sites [expr {([um $keep_left] - $row_x) / $site_width}]
-  set east_x [expr {$row_x + int(ceil(double([um $keep_right] - $row_x) / $site_width)) * $site_width}]
+  set west_sites [expr {([um $cell_left] - $row_x) / $site_width}]
+  set east_x [expr {$row_x + int(ceil(double([um $cell_right] - $row_x) / $site_width)) * $site_width}]
   set east_sites [expr {($row_end - $east_x) / $site_width}]
   odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
   odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width

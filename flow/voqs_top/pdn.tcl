@@ -94,7 +94,8 @@ foreach inst [$block getInsts] {
 # M8 and M9 mesh spreads the bump current. The M9 straps are the supply pins
 # under the bumps. M8 and M9 take the layers' widest strap, 2.0 um, at the
 # closest pitch that wide spacing allows, because the mesh carries most of
-# the drop: at 1.6 um every 8 um the top dropped 4.4% at 806 mW, and 3.1% so.
+# the drop: at 1.6 um every 8 um the top dropped 4.4% at 806 mW, and 3.1% at
+# 2.0 um every 6 um.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins

@@ -22,6 +22,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Buffer every port next to its pin
 buffer_ports -inputs -outputs
 
+# Hold each column's stage under its slices' pins
+# The stages split the lanes and controls that run the length of the spine,
+# so they only help where they stand: between the two slices of their
+# column, under the middle of the port edge where the pins are.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set rows_bottom [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
+set rows_top [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMax}]] end]
+set spine_middle [expr {($rows_bottom + $rows_top) / 2}]
+set slice_boxes [lsort -integer -index 0 -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "voqs_slice" ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] : [continue]}
+}]]
+for {set column 0} {$column < [llength $slice_boxes]} {incr column} {
+  lassign [lindex $slice_boxes $column] slice_left slice_right
+  set middle [expr {($slice_left + $slice_right) / 2}]
+  set half_width [expr {round($stage_region_width * $dbu / 2)}]
+  set half_height [expr {round($stage_region_height * $dbu / 2)}]
+  set region [odb::dbRegion_create $block column_$column]
+  odb::dbBox_create $region [expr {$middle - $half_width}] [expr {$spine_middle - $half_height}] \
+    [expr {$middle + $half_width}] [expr {$spine_middle + $half_height}]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "g_column\[$column\]." $name] == 0} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "place: no stage cells found for column $column"
+  }
+  puts [format "place: column %d stage of %d cells in x %.1f to %.1f um" $column $members \
+    [expr {($middle - $half_width) / double($dbu)}] [expr {($middle + $half_width) / double($dbu)}]]
+}
+
 # Global placement, timed
 # The cells may stand only on the spine rows, so the density is the share of
 # the spine that a crowd of them may fill.

@@ -12,6 +12,10 @@ set spine   60.0
 # spine, so it moves with the outline.
 set keepout_size 40.0
 
+# Cells stand this far clear of the keep-out's sides, in um, so that the
+# router has room to turn the lanes round its corners.
+set keepout_clearance 2.0
+
 # Pins
 # Grants enter at the west end of the spine, backlog and dequeue at the east
 # end, and the fabric, clock, reset and test control pins on the north edge
@@ -30,7 +34,11 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 
 # Placement
+# Each column's spine stage stands in a region under the middle of its
+# slices' port edge, where their pins are, in um.
 set place_density 0.55
+set stage_region_width  56.0
+set stage_region_height 24.0
 set tap_distance  25
 
 # Scan chains
