@@ -229,7 +229,7 @@ if {$level ne "voqs_top"} {
 
   # Find each slice's mean register clock arrival
   # Register files and clock gates are no sinks of the tree, as at the slice
-  # level. Without a LEF the register files don't read as macros, so they
+  # level, and spare flops have their clock tied low. Without a LEF the register files don't read as macros, so they
   # are known by their Liberty files.
   foreach part $parts {
     set clock_sum($part) 0.0
@@ -239,7 +239,8 @@ if {$level ne "voqs_top"} {
     set pin_name [get_full_name $clock_pin]
     set cell [get_cells -of_objects $clock_pin]
     set reference [get_property $cell ref_name]
-    if {[info exists macro($reference)] || [string match ICG* $reference]} {
+    if {[info exists macro($reference)] || [string match ICG* $reference]
+        || [regexp {(^|/)spare_} [get_full_name $cell]]} {
       continue
     }
     foreach part $parts {

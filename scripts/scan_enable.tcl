@@ -115,13 +115,17 @@ proc source_of {net} {
 
 # Scan enable pins of the scan flops and clock gates, and of the slices at the top
 # The shift constraints cut the paths into a gate's enable, which holds only
-# where scan_en drives the gate's test enable.
+# where scan_en drives the gate's test enable. Spare flops have their enable
+# tied low and are counted apart.
 set sinks {}
 set slice_pins 0
 set gate_pins 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match SDF* [$master getName]]} {
+  if {[string match SDF* [$master getName]] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDF* [$master getName]]} {
     lappend sinks [$inst findITerm SE]
   } elseif {[string match ICG* [$master getName]]} {
     lappend sinks [$inst findITerm SE]
@@ -164,7 +168,7 @@ if {[llength $exceptions] > 20} {
   puts "scan-enable:   and [expr {[llength $exceptions] - 20}] more"
 }
 verdict [expr {[llength $sinks] > 0 && [llength $exceptions] == 0}] \
-  "$level: [llength $sinks] scan enable pins ($gate_pins of them clock gates'[expr {$slice_pins ? ", $slice_pins slice pins" : ""}]), [llength $exceptions] not driven from scan_en through buffers or inverter pairs, $paired through inverter pairs, at most $deepest cells deep"
+  "$level: [llength $sinks] scan enable pins ($gate_pins of them clock gates'[expr {$slice_pins ? ", $slice_pins slice pins" : ""}], $spare_flops spare flops apart), [llength $exceptions] not driven from scan_en through buffers or inverter pairs, $paired through inverter pairs, at most $deepest cells deep"
 
 # Name the other loads of the tree
 # These are expected at the test controller, and are listed for review only.

@@ -111,6 +111,7 @@ proc drive_port {name net} {
 }
 
 # Remove tie cells whose nets have lost every load
+# Kept ties, such as the revision register's bits, stay.
 proc remove_idle_ties {nets} {
   foreach net [lsort -unique $nets] {
     if {$net eq "NULL" || [$net getBTermCount] > 0} {
@@ -119,7 +120,8 @@ proc remove_idle_ties {nets} {
     set loads 0
     set tie_cells {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]
+          && ![[$iterm getInst] isDoNotTouch]} {
         lappend tie_cells [$iterm getInst]
       } else {
         incr loads

@@ -165,10 +165,11 @@ foreach scan_in $scan_ins {
 }
 
 # Hold the chains to the design's scan cells and the top's shift groups
-# Chain k starts in slice k/2, whose group is (k/2) mod 4.
+# Chain k starts in slice k/2, whose group is (k/2) mod 4. Spare flops are
+# on no chain until a metal change uses them.
 set scan_cells 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_cells
   }
 }

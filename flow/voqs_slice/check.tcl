@@ -61,6 +61,7 @@ verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
 set placed_area 0.0
 set unplaced 0
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -75,6 +76,8 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[string match SDF* $name] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
   } elseif {[string match SDF* $name]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
@@ -166,13 +169,14 @@ verdict [expr {$high_wires == 0}] "no supply wire above $top_layer ($high_wires 
 
 # Check scan: every register a scan flop, enabled by scan_en
 # Repair builds the enable's tree from buffers and pairs of inverters,
-# clock inverters among them.
+# clock inverters among them. Spare flops have every input tied low and
+# stay off the chains until a metal change uses them.
 verdict [expr {[llength $plain_flops] == 0}] \
-  "every register a scan flop ($scan_flops scan, [llength $plain_flops] plain: [lrange $plain_flops 0 4])"
+  "every register a scan flop ($scan_flops scan, [llength $plain_flops] plain: [lrange $plain_flops 0 4]; $spare_flops spare flops apart)"
 set enable_port [$block findBTerm scan_en]
 set stray_enables 0
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm SE] getNet]

@@ -26,9 +26,11 @@ proc mean_arrival {pins kind} {
 }
 
 # Find the clock net at the registers
+# Spare flops have their clock tied low, so they are passed over here and
+# in every arrival figure below.
 set clock_net NULL
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set clock_net [[$inst findITerm CLK] getNet]
     break
   }
@@ -77,7 +79,10 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Collect the register clock pins
-set register_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"]
+set registers [lmap cell [get_cells -filter "ref_name =~ SDF*" *] {
+  expr {[string match spare_* [get_name $cell]] ? [continue] : $cell}
+}]
+set register_clocks [get_pins -of_objects $registers -filter "name == CLK"]
 
 # Find the tree's first buffer, the one with the earliest arrival
 set root NULL

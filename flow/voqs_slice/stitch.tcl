@@ -13,10 +13,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
-# Collect the scan flops where they stand
+# Collect the scan flops where they stand, spares left out
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops [list $inst {*}[box_center [$inst getBBox]]]
   }
 }

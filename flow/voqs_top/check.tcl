@@ -61,6 +61,7 @@ verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
 set slices {}
 set unplaced 0
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -69,6 +70,8 @@ foreach inst [$block getInsts] {
   }
   if {$master eq "voqs_slice"} {
     lappend slices $inst
+  } elseif {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
   } elseif {[string match SDF* $master]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
@@ -77,7 +80,7 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 verdict [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
-  "every top register a scan flop ($scan_flops scan, [llength $plain_flops] plain: [lrange $plain_flops 0 4])"
+  "every top register a scan flop ($scan_flops scan, [llength $plain_flops] plain: [lrange $plain_flops 0 4]; $spare_flops spare flops apart)"
 verdict [expr {[llength $slices] == 8}] "[llength $slices] slices, expected 8"
 set middle [expr {$die_height / 2 * $dbu}]
 set rows(bottom) {}

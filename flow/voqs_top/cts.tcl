@@ -48,9 +48,13 @@ proc mean_arrival {pins kind} {
 }
 
 # Sort the register clock pins by clock
+# Spare flops have their clock tied low, so they join no tree or group.
+set registers [lmap cell [get_cells -filter "ref_name =~ SDF*" *] {
+  expr {[string match spare_* [get_name $cell]] ? [continue] : $cell}
+}]
 set core_pins {}
 set fabric_pins {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == CLK"] {
+foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
   if {"fab_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
     lappend fabric_pins $pin
   } else {
@@ -136,7 +140,7 @@ foreach inst [$block getInsts] {
   if {$master eq "voqs_slice"} {
     regexp {\[(\d+)\\?\]} $name -> slice
     lappend members([expr {$slice % 4}]) [list [get_pins [get_full_name [get_cells $name]]/clk] $slice_latency]
-  } elseif {[string match SDF* $master]} {
+  } elseif {[string match SDF* $master] && ![string match spare_* $name]} {
     lappend members(0) [list [get_pins [get_full_name [get_cells $name]]/CLK] 0.0]
   }
 }

@@ -66,6 +66,7 @@ puts [format "groups: slice view latency %.1f ps" $slice_latency]
 
 # Collect the arrival of every member of each group
 # Group g is slices g and g+4, and group 0 also holds the top's registers.
+# Spare flops have their clock tied low and belong to no group.
 for {set group 0} {$group < 4} {incr group} {
   set members($group) {}
 }
@@ -79,7 +80,7 @@ foreach inst [$block getInsts] {
     set pin [get_pins [get_full_name [get_cells $name]]/clk]
     set arrival [expr {[get_property $pin arrival_max_rise] + $slice_latency}]
     lappend members([expr {$slice % 4}]) [list $name $arrival]
-  } elseif {[string match SDF* $master]} {
+  } elseif {[string match SDF* $master] && ![string match spare_* $name]} {
     set pin [get_pins [get_full_name [get_cells $name]]/CLK]
     lappend members(0) [list $name [get_property $pin arrival_max_rise]]
   }

@@ -35,10 +35,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend chains [list $chain $net [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# Collect the top's scan flops where they stand
+# Collect the top's scan flops where they stand, spares left out
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops [list $inst {*}[box_center [$inst getBBox]]]
   }
 }
