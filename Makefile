@@ -20,7 +20,7 @@ RTL_FILES    := $(shell python3 flow/common/design_files.py $(DESIGN) files)
 LAYOUT_SDC   := constraints/$(LEVEL)_layout.sdc
 SDC_FILES    := $(wildcard constraints/$(LEVEL)*.sdc)
 COMMON_TCL   := flow/common/open.tcl flow/common/lefs.tcl flow/common/scan_swap.tcl flow/common/scan_chain.tcl \
-                flow/common/reports.tcl
+                flow/common/reports.tcl flow/common/spare_cells.tcl flow/common/spare_mix.tcl
 LEVEL_TCL    := $(wildcard flow/$(LEVEL)/settings.tcl)
 MACRO_VIEWS   = $(sort $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS_SS) $(FLOW_MACRO_LIBS_FF))
 

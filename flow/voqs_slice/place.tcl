@@ -13,6 +13,9 @@ buffer_ports -inputs -outputs
 
 # Global placement, timed against the clock tree still to come
 global_placement -timing_driven -virtual_cts -density $place_density
+
+# Add the spare cell clusters ahead of legalization
+source flow/common/spare_cells.tcl
 estimate_parasitics -placement
 
 # Repair slew, load and wire length, then legalize

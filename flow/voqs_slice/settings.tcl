@@ -34,6 +34,14 @@ set clock_layers  M4-M6
 set place_density 0.70
 set tap_distance  25
 
+# Spare cells
+# Four columns and six rows of clusters over the 99.4 x 150.1 um core put
+# every row place within 12.4 um across and 12.5 um up or down of a cluster
+# centre. The stated distance leaves 5 um for the cluster's own spread.
+set spare_pitch    25.0
+set spare_rows     6
+set spare_distance 30.0
+
 # Scan chains
 # Bands of about 2.4 um balance each band's climb against the sideways steps
 # inside it, for some 3,900 flops over a 49 x 146 um half of the core.

@@ -26,6 +26,9 @@ buffer_ports -inputs -outputs
 # The cells may stand only on the spine rows, so the density is the share of
 # the spine that a crowd of them may fill.
 global_placement -timing_driven -density $place_density
+
+# Add the spare cell clusters ahead of legalization
+source flow/common/spare_cells.tcl
 estimate_parasitics -placement
 
 # Repair slew, load and wire length, then legalize

@@ -33,6 +33,15 @@ set clock_layers  M4-M7
 set place_density 0.55
 set tap_distance  25
 
+# Spare cells
+# Two rows of clusters along the 60 um spine, in columns at most 25 um
+# apart on each side of the keep-out, put every spine place within 15 um
+# up or down and 12.5 um across of a cluster centre. The stated distance
+# leaves the cluster's own spread, as in the slice.
+set spare_pitch    25.0
+set spare_rows     2
+set spare_distance 30.0
+
 # Scan chains
 # Each chain's segment takes a strip of about 27 x 60 um of the spine, and
 # bands of 3 um keep its steps short.
