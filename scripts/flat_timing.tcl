@@ -117,7 +117,8 @@ puts "flat: $name parasitics read for $level[expr {[llength $parts] ? " and [lle
 
 # Share of annotated drivers, for each slice instance and the rest
 # A driver that has no parasitics or reaches only some of its loads counts
-# as unannotated.
+# as unannotated. Spare cells are left out, because their outputs are open
+# and carry no parasitics until a metal change uses them.
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
@@ -134,6 +135,9 @@ foreach line [split $annotation \n] {
   }
   lappend listed $pin
   set pin [string map {\\ ""} $pin]
+  if {[regexp {(^|/)spare_[^/]*/[^/]+$} $pin]} {
+    continue
+  }
   set owner $level
   foreach part $parts {
     if {[string first "$part/" $pin] == 0} {
@@ -150,6 +154,9 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     continue
   }
   set pin_name [get_full_name $pin]
+  if {[regexp {(^|/)spare_[^/]*/[^/]+$} $pin_name]} {
+    continue
+  }
   set owner $level
   foreach part $parts {
     if {[string first "$part/" $pin_name] == 0} {
