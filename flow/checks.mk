@@ -2,7 +2,8 @@
 
 # Every check runs on four threads at most, whatever the level's layout uses
 CHECK_THREADS ?= 4
-CHECK_TARGETS := gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable bench-rules
+CHECK_TARGETS := gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable bench-rules spares \
+                 spares-fault
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
 export SIM_CHECK_RUN
@@ -41,7 +42,30 @@ bench-rules:
 slvt-share:
 	FLOW_INPUT=$(BUILD)/12_finish.odb $(PNR_RUN) scripts/slvt_share.tcl
 
-checks: gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable bench-rules
+checks: gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable bench-rules spares
+
+# Spare cells of the final database: the whole mix in every cluster, inputs
+# tied, outputs open, and every cell within reach of each kind
+SPARES_FROM ?= $(BUILD)/12_finish.odb
+spares:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	FLOW_INPUT=$(SPARES_FROM) $(PNR_RUN) scripts/spare_cells.tcl 2>&1 | tee $(BUILD)/logs/spares.log \
+	  | grep '^spares:'
+	@grep -q '^spares: $(LEVEL) PASS' $(BUILD)/logs/spares.log
+
+# The spare check on damaged copies of the final database, each of which it must fail
+SPARE_FAULTS := missing-kind driven-output open-input lost-cluster lone-revision-tie
+spares-fault: $(SPARES_FROM)
+	@mkdir -p $(BUILD)/faults
+	status=0; for fault in $(SPARE_FAULTS); do \
+	  copy=$(BUILD)/faults/spares_$$fault.odb; log=$(BUILD)/faults/spares_$$fault.log; \
+	  FLOW_INPUT=$(SPARES_FROM) FLOW_OUTPUT=$$copy SPARE_FAULT=$$fault \
+	    $(PNR_RUN) tests/cases/spare_faults.tcl 2>&1 | grep '^case:' || status=1; \
+	  FLOW_INPUT=$$copy $(PNR_RUN) scripts/spare_cells.tcl > $$log 2>&1; \
+	  grep '^spares: FAIL' $$log; \
+	  if grep -q '^spares: $(LEVEL) FAIL' $$log; then echo "spares-fault: $$fault failed the check"; \
+	  else echo "spares-fault: $$fault was not caught, see $$log"; status=1; fi; \
+	done; exit $$status
 
 # Flat timing of every mode and corner, the slices linked from their final netlist
 # The slice's abstract is not read: each instance gets the slice's netlist and

@@ -77,7 +77,7 @@ project_checks() {
   if [ $level = voqs_top ]; then
     part $short-groups make groups LEVEL=$level || status=1
   fi
-  part $short-checks make scan-shift reset-outputs netlist-bist slvt-share scan-enable flat bench-rules LEVEL=$level \
+  part $short-checks make scan-shift reset-outputs netlist-bist slvt-share scan-enable flat bench-rules spares LEVEL=$level \
     || status=1
   part $short-equiv make equiv LEVEL=$level || status=1
   return $status
