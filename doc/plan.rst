@@ -799,6 +799,97 @@ at once, started and read over AHB, and must pass in simulation on the final
 netlist. The element sequence and the register protocol are in the interface
 specification, section Memory BIST.
 
+Spare cells
+===========
+
+Both levels carry clusters of spare cells, so that release 1.1 can be
+changed in metal alone. Every cluster holds the same mix of RVT cells, the
+flavour of most of the design's cells:
+
+===========================  ========================  =====
+kind (name in the instance)  kit cell                  count
+===========================  ========================  =====
+``inv_x2``                   ``INVx2_ASAP7_75t_R``     2
+``inv_x4``                   ``INVx4_ASAP7_75t_R``     1
+``buf_x2``                   ``BUFx2_ASAP7_75t_R``     1
+``buf_x4``                   ``BUFx4_ASAP7_75t_R``     1
+``nand2``                    ``NAND2x1_ASAP7_75t_R``   2
+``nor2``                     ``NOR2x1_ASAP7_75t_R``    2
+``and2``                     ``AND2x2_ASAP7_75t_R``    1
+``or2``                      ``OR2x2_ASAP7_75t_R``     1
+``xor2``                     ``XOR2x1_ASAP7_75t_R``    1
+``ao22``                     ``AO22x1_ASAP7_75t_R``    2
+``oa22``                     ``OA22x2_ASAP7_75t_R``    1
+``aoi22``                    ``AOI22x1_ASAP7_75t_R``   1
+``oai22``                    ``OAI22x1_ASAP7_75t_R``   1
+``sdfh``                     ``SDFHx1_ASAP7_75t_R``    2
+``tiehi``                    ``TIEHIx1_ASAP7_75t_R``   1
+``tielo``                    ``TIELOx1_ASAP7_75t_R``   1
+===========================  ========================  =====
+
+The kit has no 2:1 mux, so you build one from an AO22 and the second small
+inverter on its select. The flops are the design's own scan flop, without
+an asynchronous reset. Two further ``TIELOx1`` cells in each cluster hold
+every spare input low, one for the gates and one for the flops (clock, scan
+enable, scan input and data). Every spare output is open. A cluster is 21
+spares and these two tie cells.
+
+Every name starts with ``spare_``, followed by the cluster and the kind, as
+in ``spare_c07_nand2_1``. The holding ties are ``spare_cNN_tieoff_0`` and
+``_1`` on the nets ``spare_cNN_low_gate`` and ``spare_cNN_low_flop``. The
+layout flow places the clusters after global placement and before
+legalization, so they are ordinary placed cells on the rails, in the
+extracted parasitics and in the power and IR analysis. The spare gates,
+their tie cells and the tie nets are dont_touch, which keeps them through
+every later repair, the clock tree, the routed repair and fill. The spare
+flops are left free, because the tree builder stops on a dont_touch flop.
+Every script that walks the flops by cell type passes over the prefix.
+
+The cluster centres lie on a grid over the rows. Each span of rows gets
+columns at most 25 um apart, and the rows of the grid are spread evenly
+over the rows' height. Every place in a span is then within half a column
+pitch across and half a row pitch up or down of a centre. Legalization
+spreads a cluster's 23 cells a few um about its centre, so the guaranteed
+distance leaves 5 um for that. Distance is taken between cell centres, as
+the sum of its x and y parts.
+
+=================================  =======================  ==========================
+figure                             slice                    top
+=================================  =======================  ==========================
+where                              whole core, between and  spine rows, on both sides
+                                   above the macro columns  of the keep-out
+grid                               4 columns by 6 rows      4 columns west and 13 east
+                                                            of the keep-out, 2 rows
+clusters                           24                       34
+column pitch                       24.8 um                  21.6 um west, 23.8 um east
+row pitch                          25.0 um                  29.8 um
+farthest place from a centre       24.9 um                  26.8 um
+guaranteed distance to each kind   30 um                    30 um
+farthest cell, measured            26.1 um                  27.7 um
+spares and their tie cells         504 and 48               714 and 68
+share of the other standard cells  1.17% of 47,234          1.40% of 56,026
+=================================  =======================  ==========================
+
+The slice keeps its outline. The spares add 0.43 points of utilization
+where they are placed (62.25% to 62.68%). The target check reads 62.7% on
+the stitched placement and 64.8% on the final layout, against 62.4% and
+64.2% without spares, so the slice stays near the specification's 63%.
+
+The top's register block will hold a REVISION register whose 16 bits each
+come from a kept tie cell (``u_register_block.u_revision.g_bit[N].u_tie.u_cell``).
+The spare step finds those tie cells by name and kind, sets them and their
+nets dont_touch, so that no repair removes, merges or copies them, and
+places beside each a spare tie of the other value (``spare_revN_tielo`` or
+``spare_revN_tiehi``). A metal change then flips a bit by moving its load
+onto that spare. Each revision tie must have its opposite within 5 um.
+Until the register exists the step places none and says so.
+
+``make spares`` lists every spare by cluster and kind from the final
+database and fails on a missing kind, an input that no tie cell drives, a
+connected output, a spare gate that has lost dont_touch, or a standard cell
+farther than the guaranteed distance from a spare of any kind. It also
+fails when a revision tie has no opposite within its 5 um.
+
 Budgets
 =======
 

@@ -16,6 +16,16 @@ when ``scan_en`` is high, so shift sees a free-running clock everywhere.
 The 80 register files are not on the chains. Each slice has a March C-
 engine for its ten register files, which you start and read over AHB.
 
+The spare flops (``spare_cNN_sdfh_I``, 48 in each slice and 68 at the top)
+are not on the chains either. They are unused ``SDFHx1`` cells of the spare
+cell clusters, with clock, scan enable, scan input and data tied low and the
+output open, and the counts above leave them out. Full scan covers every
+functional flop. A metal change that puts a spare flop to use must also
+connect its clock to the tree beside it and its scan enable to the
+``scan_en`` tree, and stitch it into its chain between two neighbouring
+flops, all in metal. The chain file and the chain's length then change with
+it, and ``make scan-shift`` must pass again.
+
 Figures come from the runs named in section Runs behind the figures. A
 figure marked as an estimate rests on the register files' typical-only
 views or on the slice's abstract. Every timing figure from the sign-off of
