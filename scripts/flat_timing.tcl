@@ -117,7 +117,8 @@ puts "flat: $name parasitics read for $level[expr {[llength $parts] ? " and [lle
 
 # Share of annotated drivers, for each slice instance and the rest
 # A driver that has no parasitics or reaches only some of its loads counts
-# as unannotated.
+# as unannotated. Spare cells are left out, because their outputs are open
+# and carry no parasitics until a metal change uses them.
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
@@ -134,6 +135,9 @@ foreach line [split $annotation \n] {
   }
   lappend listed $pin
   set pin [string map {\\ ""} $pin]
+  if {[regexp {(^|/)spare_[^/]*/[^/]+$} $pin]} {
+    continue
+  }
   set owner $level
   foreach part $parts {
     if {[string first "$part/" $pin] == 0} {
@@ -150,6 +154,9 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     continue
   }
   set pin_name [get_full_name $pin]
+  if {[regexp {(^|/)spare_[^/]*/[^/]+$} $pin_name]} {
+    continue
+  }
   set owner $level
   foreach part $parts {
     if {[string first "$part/" $pin_name] == 0} {
@@ -229,7 +236,7 @@ if {$level ne "voqs_top"} {
 
   # Find each slice's mean register clock arrival
   # Register files and clock gates are no sinks of the tree, as at the slice
-  # level. Without a LEF the register files don't read as macros, so they
+  # level, and spare flops have their clock tied low. Without a LEF the register files don't read as macros, so they
   # are known by their Liberty files.
   foreach part $parts {
     set clock_sum($part) 0.0
@@ -239,7 +246,8 @@ if {$level ne "voqs_top"} {
     set pin_name [get_full_name $clock_pin]
     set cell [get_cells -of_objects $clock_pin]
     set reference [get_property $cell ref_name]
-    if {[info exists macro($reference)] || [string match ICG* $reference]} {
+    if {[info exists macro($reference)] || [string match ICG* $reference]
+        || [regexp {(^|/)spare_} [get_full_name $cell]]} {
       continue
     }
     foreach part $parts {

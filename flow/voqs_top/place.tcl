@@ -61,6 +61,9 @@ for {set column 0} {$column < [llength $slice_boxes]} {incr column} {
 # The cells may stand only on the spine rows, so the density is the share of
 # the spine that a crowd of them may fill.
 global_placement -timing_driven -density $place_density
+
+# Add the spare cell clusters ahead of legalization
+source flow/common/spare_cells.tcl
 estimate_parasitics -placement
 
 # Repair slew, load and wire length, then legalize
