@@ -5,6 +5,10 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_THREADS ?= 1
 HANDOFF_MODES   := func shift capture bist
 HANDOFF_CORNERS := SS TT FF
+# Corners whose register clock arrivals widen the top's port delays
+# The slice's views keep the delays of its files.
+SPREAD_CORNERS_voqs_top := SS FF
+SPREAD_CORNERS          := $(SPREAD_CORNERS_$(LEVEL))
 
 # Name the final files by their real path
 # make then takes them as they stand and never reaches the layout stages'
@@ -28,8 +32,13 @@ HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
                  $(HANDOFF)/$(TOP)_scan_chains.txt
 
-.PHONY: handoff handoff-check handoff-check-fault handoff-sdc-fault
-handoff handoff-check handoff-check-fault handoff-sdc-fault $(HANDOFF_FILES): THREADS = $(HANDOFF_THREADS)
+HANDOFF_ARRIVALS = $(foreach corner,$(SPREAD_CORNERS),$(HANDOFF)/logs/arrivals_$(1)_$(corner).txt)
+
+.PHONY: handoff handoff-check handoff-check-fault handoff-sdc-fault handoff-spread-fault
+handoff handoff-check handoff-check-fault handoff-sdc-fault handoff-spread-fault $(HANDOFF_FILES): THREADS = $(HANDOFF_THREADS)
+HANDOFF_ARRIVAL_FILES := $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_ARRIVALS,$(mode)))
+$(HANDOFF_ARRIVAL_FILES): THREADS = $(HANDOFF_THREADS)
+.SECONDARY: $(HANDOFF_ARRIVAL_FILES)
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -70,13 +79,22 @@ $(HANDOFF)/$(TOP)_logic.v: $(FINAL).odb flow/handoff/netlist.tcl $(MACRO_FILES)
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ \
 	$(PNR_RUN) flow/handoff/netlist.tcl 2>&1 | tee $(@D)/logs/netlist.log
 
+# Measure the register clock arrivals of a mode, a corner in each session
+# A session that holds several corners times the fast corner wrongly.
+$(HANDOFF)/logs/arrivals_%.txt: $(FINAL).odb $(FINAL).spef flow/handoff/arrivals.tcl $(HANDOFF_SDC) $(MACRO_FILES)
+	@mkdir -p $(@D)
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_MODE=$(firstword $(subst _, ,$*)) FLOW_CORNER=$(lastword $(subst _, ,$*)) \
+	$(PNR_RUN) flow/handoff/arrivals.tcl 2>&1 | tee $(@D)/arrivals_$*.log
+
 # Write the flat constraints of each mode
+# The port delays are widened by the arrivals' spread as the files are read.
 # The flat file is read back in a session of its own, and the timer must
-# hold exactly what the mode's own files gave it.
+# hold exactly what the widened files gave it.
 $(HANDOFF)/$(TOP)_%.sdc: $(FINAL).odb $(FINAL).spef flow/handoff/sdc.tcl flow/handoff/sdc_read.tcl \
-                         $(HANDOFF_SDC) $(MACRO_FILES)
+                         $(HANDOFF_SDC) $(MACRO_FILES) $(call HANDOFF_ARRIVALS,%)
 	@mkdir -p $(@D)/logs
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_MODE=$* FLOW_CORNER="$(HANDOFF_CORNERS)" \
+	FLOW_ARRIVALS="$(call HANDOFF_ARRIVALS,$*)" \
 	FLOW_READ_SDC=$(@D)/logs/$*_source.sdc $(PNR_RUN) flow/handoff/sdc.tcl 2>&1 | tee $(@D)/logs/sdc_$*.log
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_CORNER="$(HANDOFF_CORNERS)" \
 	FLOW_READ_SDC=$(@D)/logs/$*_flat.sdc $(PNR_RUN) flow/handoff/sdc_read.tcl 2>&1 | tee -a $(@D)/logs/sdc_$*.log
@@ -152,4 +170,26 @@ handoff-check-fault: handoff
 	  echo "handoff-check-fault: PASS, the check fails on $(CHECK_FAULT_SDC)"; \
 	else \
 	  echo "handoff-check-fault: FAIL, the check did not fail on $(CHECK_FAULT_SDC) as it must"; exit 1; \
+	fi
+
+# See the load check fail on a view without the spread
+# The functional constraints are written from the reference registers'
+# arrivals alone, so the port delays count from one register as before, and
+# sign-off's own reported port paths must time optimistic against it.
+HANDOFF_SPREAD_FAULT ?= tests/cases/voqs_top_func_arrivals_reference.txt
+handoff-spread-fault: handoff
+	@mkdir -p $(HANDOFF)/check/fault/spread
+	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$(HANDOFF)/check/fault/spread/$(TOP)_func.sdc FLOW_MODE=func \
+	FLOW_CORNER="$(HANDOFF_CORNERS)" FLOW_ARRIVALS=$(HANDOFF_SPREAD_FAULT) \
+	FLOW_READ_SDC=$(HANDOFF)/check/fault/spread/func_source.sdc \
+	  $(PNR_RUN) flow/handoff/sdc.tcl > $(HANDOFF)/check/fault/spread/sdc.log 2>&1 \
+	  || { echo "handoff-spread-fault: FAIL, no view written from $(HANDOFF_SPREAD_FAULT)"; exit 1; }
+	log=$(HANDOFF)/check/fault/spread/func.log; \
+	CHECK_PART=func CHECK_OUT=$(HANDOFF)/check/fault/spread CHECK_SDC=$(HANDOFF)/check/fault/spread/$(TOP)_func.sdc \
+	$(CHECK_ENV) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/handoff_check.tcl 2>&1 | tee $$log | grep '^handoff-check:'; \
+	if grep -q "^handoff-check: func FAIL SS setup.rpt: .* more optimistic than sign-off" $$log \
+	    && ! grep -q "^handoff-check: func PASS$$" $$log; then \
+	  echo "handoff-spread-fault: PASS, the check fails on the view written from $(HANDOFF_SPREAD_FAULT)"; \
+	else \
+	  echo "handoff-spread-fault: FAIL, the check did not fail on the view written from $(HANDOFF_SPREAD_FAULT)"; exit 1; \
 	fi

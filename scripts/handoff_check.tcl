@@ -140,14 +140,7 @@ proc signoff_item {name} {
   lindex $items 1
 }
 
-# Allow the port-register spread of each mode and corner
-# Port delays count from a register near the mean clock arrival, and any
-# port register within the spread that sign-off measured about the mean
-# could stand for it. The views may be more pessimistic than sign-off by
-# any amount, but more optimistic only by that spread: their reference pin
-# is the one nearest the mean at every corner where sign-off picks one a
-# corner, so a port path shares another length of clock tree with it, and
-# the timing model gives every port register one clock arrival.
+# Find the spread of the port registers about the mean in sign-off
 proc spread {mode corner} {
   set widest 0.0
   dict for {name text} [signoff_items "port_skew/$mode/$corner/\[^\"\]*"] {
@@ -158,12 +151,19 @@ proc spread {mode corner} {
   }
   return $widest
 }
+
+# Judge a port path's slack against another timing of it
+# The views may be more pessimistic than sign-off by any amount, and more
+# optimistic by 1 ps at the most.
+# The model check allows the port-register spread against the netlist,
+# because the timing model gives every port register one clock arrival.
+set tolerance 0.001
 proc judged {line slack apart mode corner against} {
-  set tolerance [spread $mode $corner]
+  set allowed [expr {$against eq "sign-off" ? $::tolerance : [spread $mode $corner]}]
   if {$slack < 0} {
     fail "$line, negative"
-  } elseif {$apart > $tolerance} {
-    fail "$line, more optimistic than $against by more than the [ps $tolerance] ps port-register spread"
+  } elseif {$apart > $allowed} {
+    fail "$line, more optimistic than $against by more than [ps $allowed] ps"
   } else {
     say $line
   }

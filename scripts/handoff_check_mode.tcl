@@ -3,7 +3,11 @@
 set mode $part
 set netlist [need $handoff/${level}_logic.v]
 set spef [need $handoff/$level.spef]
-set sdc [need $handoff/${level}_$mode.sdc]
+set sdc $handoff/${level}_$mode.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
+need $sdc
 if {$extra_sdc ne ""} {
   need $extra_sdc
 }
@@ -160,15 +164,18 @@ foreach pin [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^
 }
 close $note
 
-# Find sign-off's worst input-port path of this mode in its own facts
-# Returns {slack_ns startpoint endpoint}.
+# List the ports by name
 set ports {}
 foreach port [get_ports *] {
   dict set ports [get_full_name $port] 1
 }
-proc signoff_input_worst {corner side} {
+
+# Find sign-off's worst paths that start at an input or end at an output
+# They come from sign-off's own facts, one path an endpoint. Returns
+# {inputs {{start end slack_ns} ...} outputs {...}}.
+proc signoff_port_paths {corner side} {
   set facts [need $::signoff/timing/$::mode/$corner/sta.tsv]
-  set found {}
+  set paths {inputs {} outputs {}}
   set channel [open $facts]
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
@@ -176,24 +183,34 @@ proc signoff_input_worst {corner side} {
       continue
     }
     lassign $fields - - role at_port slack end start
-    if {![dict exists $::ports $start]} {
-      continue
+    if {$at_port} {
+      dict lappend paths outputs [list $start $end $slack]
+    } elseif {[dict exists $::ports $start]} {
+      dict lappend paths inputs [list $start $end $slack]
     }
+  }
+  close $channel
+  return $paths
+}
+
+# Find sign-off's worst input-port path of this mode
+# Returns {slack_ns startpoint endpoint}.
+proc signoff_input_worst {corner side} {
+  set found {}
+  foreach path [dict get [signoff_port_paths $corner $side] inputs] {
+    lassign $path start end slack
     if {![llength $found] || $slack < [lindex $found 0]} {
       set found [list $slack $start $end]
     }
   }
-  close $channel
   return $found
 }
-
-say "sign-off's port-register spread: SS [ps [spread $mode SS]] ps, FF [ps [spread $mode FF]] ps"
 
 # Time the port paths against sign-off's worst
 # Inputs come from sign-off's own facts, outputs from its verdicts. The
 # figures are kept for the model check.
 set figures [open $out/${mode}_ports.txt w]
-foreach {corner side check} {SS max setup SS min hold FF min hold} {
+foreach {corner side check} {SS max setup SS min hold FF max setup FF min hold} {
   foreach {kind selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
     set here [worst {*}$selection -path_delay $side -corner $corner]
     if {$kind eq "inputs"} {
@@ -221,7 +238,7 @@ foreach {corner side check} {SS max setup SS min hold FF min hold} {
 close $figures
 
 # Time sign-off's own reported port paths again
-foreach {corner listing side} {SS setup.rpt max SS hold.rpt min FF hold.rpt min} {
+foreach {corner listing side} {SS setup.rpt max SS hold.rpt min FF setup.rpt max FF hold.rpt min} {
   set paths {}
   set channel [open [need $signoff/timing/$mode/$corner/$listing]]
   while {[gets $channel line] >= 0} {
@@ -248,7 +265,7 @@ foreach {corner listing side} {SS setup.rpt max SS hold.rpt min FF hold.rpt min}
     }
     set apart [expr {[lindex $here 0] - $slack}]
     lappend aparts $apart
-    if {[lindex $here 0] < 0 || $apart > [spread $mode $corner]} {
+    if {[lindex $here 0] < 0 || $apart > $tolerance} {
       judged "$corner $listing: $start to $end [ps [lindex $here 0]] ps here, [ps $slack] ps in sign-off" \
         [lindex $here 0] $apart $mode $corner sign-off
     }
@@ -259,4 +276,87 @@ foreach {corner listing side} {SS setup.rpt max SS hold.rpt min FF hold.rpt min}
   } else {
     say "$corner $listing: no port path in sign-off's report"
   }
+}
+
+# Time every port path of sign-off's facts again
+# The facts hold each endpoint's worst path. Those that start at an input
+# or end at an output are timed here between the same two points, found
+# together where this timer's worst path to the endpoint is the same one.
+proc endpoint_worst {side corner args} {
+  sta::redirect_string_begin
+  set failed [catch {sta::find_timing_paths {*}$args -path_delay $side -corner $corner \
+    -group_path_count 10000000 -endpoint_path_count 1} ends]
+  sta::redirect_string_end
+  if {$failed} {
+    stop "find_timing_paths $args: [lindex [split $ends \n] 0]"
+  }
+  set found {}
+  foreach end $ends {
+    set slack [expr {[$end slack] * 1e9}]
+    if {abs($slack) < 1e10} {
+      dict set found [get_full_name [$end pin]] [list $slack [get_full_name [get_property $end startpoint]]]
+    }
+  }
+  return $found
+}
+proc point {name} {
+  if {[dict exists $::ports $name]} {
+    return [get_ports $name]
+  }
+  return [get_cells -of_objects [get_pins $name]]
+}
+set optimistic 0
+foreach corner {SS FF} {
+  foreach {side check} {max setup min hold} {
+    set paths [signoff_port_paths $corner $side]
+    set here_worst [dict create inputs [endpoint_worst $side $corner -from [all_inputs -no_clocks]] \
+      outputs [endpoint_worst $side $corner -to [all_outputs]]]
+    dict for {kind listed} $paths {
+      if {![llength $listed]} {
+        continue
+      }
+      set most {}
+      set least {}
+      foreach path $listed {
+        lassign $path start end there
+        set there [expr {$there * 1.0}]
+        set here {}
+        if {[dict exists $here_worst $kind $end]} {
+          lassign [dict get $here_worst $kind $end] slack here_start
+          if {$here_start eq $start} {
+            set here $slack
+          }
+        }
+        if {$here eq ""} {
+          set found [worst -from [point $start] -to [expr {$kind eq "outputs" ? [get_ports $end] : [get_pins $end]}] \
+            -path_delay $side -corner $corner]
+          if {![llength $found]} {
+            fail "$corner $check $kind: no path from $start to $end here"
+            continue
+          }
+          set here [lindex $found 0]
+        }
+        set apart [expr {$here - $there}]
+        if {![llength $most] || $apart > [lindex $most 0]} {
+          set most [list $apart $start $end]
+        }
+        if {![llength $least] || $apart < [lindex $least 0]} {
+          set least [list $apart $start $end]
+        }
+        if {$apart > $tolerance} {
+          incr optimistic
+          if {$optimistic <= 20} {
+            fail "$corner $check $kind: $start to $end [ps $here] ps here, [ps $there] ps in sign-off,\
+              more optimistic by [ps $apart] ps"
+          }
+        }
+      }
+      say "$corner $check $kind: [llength $listed] port paths of sign-off's facts timed again,\
+        [ps [lindex $least 0]] ps ([lindex $least 1] to [lindex $least 2]) to\
+        [ps [lindex $most 0]] ps ([lindex $most 1] to [lindex $most 2]) against sign-off"
+    }
+  }
+}
+if {$optimistic > 20} {
+  fail "[expr {$optimistic - 20}] more port paths more optimistic than sign-off by over [ps $tolerance] ps"
 }
