@@ -468,9 +468,137 @@ slice ports are registered on both sides of the boundary and each side gets
 40% with 20% for the wire. Every exception in the files has
 its reason written above it.
 
+At the top, each port delay counts from the clock pin of one register, the
+one nearest the mean clock arrival at every corner, because the timer keeps
+one reference pin for each port and clock edge. Sign-off takes the register
+nearest the mean at each corner on its own extraction instead. So that no
+port path reads more optimistic than in sign-off, every delay is widened by
+the spread of the register clock arrivals about its reference pin, the
+larger of the SS and FF spreads. Input maximum and output minimum delays
+grow by the lead of the latest register, and input minimum and output
+maximum delays by the lag of the earliest one. The head of each file gives
+the figures. The slice's files keep the delays that its constraints set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 12 12
+
+   * - clock
+     - reference pin
+     - lead
+     - lag
+   * - ``clk``, and ``scan_clk_group0`` in shift
+     - ``u_dequeue_merge.g_lane[6].g_entry[4].entry[38]$_DFFE_PP_/CLK``
+     - 24.0 ps
+     - 9.2 ps
+   * - ``fab_clk``
+     - ``u_register_block.u_crossing.held_wdata[14]$_DFFE_PP_/CLK``
+     - 2.8 ps
+     - 4.0 ps
+
 **Scan chain file.** It lists every scan cell of every chain in shift order
 with its chain's ``scan_in`` and ``scan_out`` pins and its shift group. The
 scan and BIST description, section Chain file, explains how to read it.
+
+Hand-off timing against sign-off
+--------------------------------
+
+``make handoff-check LEVEL=voqs_top`` times every port path that sign-off
+lists as an endpoint's worst path again on the netlist, the SPEF and the SDC
+of each mode, at SS and FF. A path fails when it reads more than 1 ps more
+slack than in sign-off. The table gives the difference, here minus sign-off,
+of the path closest to sign-off and of the most pessimistic one. Outputs
+and inputs are taken together. The capture and BIST modes read exactly as
+the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 28 28
+
+   * - modes
+     - corner
+     - check
+     - closest to sign-off
+     - most pessimistic
+   * - func, capture, BIST
+     - SS
+     - setup
+     - -6.6 ps
+     - -81.0 ps
+   * - func, capture, BIST
+     - SS
+     - hold
+     - -2.1 ps
+     - -87.7 ps
+   * - func, capture, BIST
+     - FF
+     - setup
+     - -0.1 ps
+     - -46.3 ps
+   * - func, capture, BIST
+     - FF
+     - hold
+     - -1.6 ps
+     - -58.4 ps
+   * - shift
+     - SS
+     - setup
+     - -8.7 ps
+     - -104.9 ps
+   * - shift
+     - SS
+     - hold
+     - -31.2 ps
+     - -111.3 ps
+   * - shift
+     - FF
+     - setup
+     - -10.2 ps
+     - -60.5 ps
+   * - shift
+     - FF
+     - hold
+     - -22.9 ps
+     - -79.5 ps
+
+Three paths of the core clock's modes stay optimistic, and the check fails
+on them. None of them counts from a reference pin, so the widening does not
+reach them. The cause is the extraction: sign-off extracts the wires afresh,
+while the views carry the router's SPEF, and on sign-off's own extraction
+none of the three reads more than 0.1 ps above sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 12 16 30
+
+   * - path
+     - check
+     - here minus sign-off
+     - constraint
+   * - ``fab_rst_n`` to ``u_fab_reset_sync.meta``
+     - setup
+     - +10.3 ps at SS, +16.7 ps at FF
+     - the 851 ps reset bound
+   * - ``fab_rst_n`` to ``u_fab_reset_core_sync.meta``
+     - setup
+     - +10.7 ps at SS, +16.4 ps at FF
+     - the 851 ps reset bound
+   * - ``ahb_addr[10]`` to the enable of
+       ``u_register_block.u_crossing.u_request_gate``
+     - hold
+     - +2.8 ps at SS
+     - the clock gate's hold check
+
+Sign-off keeps more than 630 ps of the reset bound and 386 ps of hold on
+these paths. The widened budgets cost margin on the paths that they
+reach. The worst functional input setup slack in the views is +2.3 ps at
+SS (``grant_data[15]``), where sign-off's worst is +20.0 ps, and the worst
+input hold slack is +3.8 ps at FF (``grant_data[7]``), where sign-off has
++15.3 ps. Through the Liberty view with the same budgets, that hold path
+reads -1.5 ps at FF, which the model check reports.
+
+These figures come from the release 1.0 build of commit 58e51ae, and they
+will be renewed on the next release.
 
 Results at hand-off
 ===================
@@ -527,12 +655,13 @@ Known limits
 * The top's setup margin in sign-off is +20.0 ps, on the path from
   ``scan_in[3]`` to slice 1's ``scan_in[1]``, so an input that arrives
   later than the specification allows can fail timing.
-* The hand-off SDC counts each port delay from one named register clock
-  pin, where sign-off counts from the mean arrival. ``make handoff-check``
-  read the top's views from 16.2 ps below to 17.5 ps above sign-off's
-  slack on the setup paths of sign-off's report at SS, and up to 55 ps
-  below it on outputs. Keep 25.6 ps (17.7 ps at FF) of margin at the
-  top's ports when you close on these views.
+* The top's hand-off SDC widens each port delay by the spread of the
+  register clock arrivals, so its port paths read equal to sign-off or
+  more pessimistic, by up to 111.3 ps. Two reset paths and one clock
+  gate's hold still read up to 16.7 ps optimistic, because the views carry
+  the router's extraction (section Hand-off timing against sign-off). Keep
+  17 ps of the reset bound and 3 ps of that hold when you close on the
+  views.
 * DRC ran on samples of windows, 36 of the slice's 176 and 359 of the
   top's 1,794. Markers of rules that stock blocks of the kit break too are
   not judged. The sampled windows held 20,838 such markers in 10 rules at
