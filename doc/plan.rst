@@ -898,14 +898,14 @@ where they are placed (62.25% to 62.68%). The target check reads 62.7% on
 the stitched placement and 64.8% on the final layout, against 62.4% and
 64.2% without spares, so the slice stays near the specification's 63%.
 
-The top's register block will hold a REVISION register whose 16 bits each
-come from a kept tie cell (``u_register_block.u_revision.g_bit[N].u_tie.u_cell``).
+The top's register block holds the REVISION register, whose 16 bits each
+come from a kept tie cell (``u_register_block.u_revision.g_bit[N].u_tie.g_high.u_cell``
+for a 1, ``g_low`` for a 0).
 The spare step finds those tie cells by name and kind, sets them and their
 nets dont_touch, so that no repair removes, merges or copies them, and
 places beside each a spare tie of the other value (``spare_revN_tielo`` or
 ``spare_revN_tiehi``). A metal change then flips a bit by moving its load
 onto that spare. Each revision tie must have its opposite within 5 um.
-Until the register exists the step places none and says so.
 
 ``make spares`` lists every spare by cluster and kind from the final
 database and fails on a missing kind, an input that no tie cell drives, a

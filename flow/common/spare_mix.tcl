@@ -27,5 +27,5 @@ set spare_tieoff_master TIELOx1_ASAP7_75t_R
 
 # Revision register bits, one kept tie cell each
 # Each has a spare tie of the other value within this many um.
-set revision_tie_pattern {*u_revision.*u_tie.u_cell}
+set revision_tie_pattern {*u_revision.*u_tie.*u_cell}
 set revision_spare_distance 5.0

@@ -54,7 +54,7 @@ switch $fault {
   lone-revision-tie {
     # Add a revision bit's tie with no spare of the other value
     set master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
-    set inst [odb::dbInst_create $block $master {u_register_block.u_revision.g_bit\[0\].u_tie.u_cell}]
+    set inst [odb::dbInst_create $block $master {u_register_block.u_revision.g_bit\[0\].u_tie.g_high.u_cell}]
     $inst setLocation {*}[[$block findInst spare_c01_inv_x2_0] getLocation]
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
