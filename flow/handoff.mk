@@ -15,6 +15,11 @@ SPREAD_CORNERS          := $(SPREAD_CORNERS_$(LEVEL))
 # rules for them, which would rebuild the level from its content stamps.
 FINAL        := $(realpath $(BUILD))/12_finish
 MACRO_FILES  := $(MACRO_VIEWS) $(FLOW_MACRO_LIBS_TT)
+
+# Parasitics of the views: sign-off's own extraction of the final layout
+# The router's extraction differs from it by up to 17 ps on some port
+# paths, and views timed on it read those paths better than sign-off did.
+HANDOFF_SPEF ?= $(realpath build)/signoff/$(LEVEL)/parasitics/SS.spef
 HANDOFF_SDC  := $(SDC_FILES) /opt/signoff/sdc.tcl
 
 # Drop the top's drivers for its timing view in a script of its own
@@ -38,6 +43,8 @@ HANDOFF_ARRIVALS = $(foreach corner,$(SPREAD_CORNERS),$(HANDOFF)/logs/arrivals_$
 handoff handoff-check handoff-check-fault handoff-sdc-fault handoff-spread-fault $(HANDOFF_FILES): THREADS = $(HANDOFF_THREADS)
 HANDOFF_ARRIVAL_FILES := $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_ARRIVALS,$(mode)))
 $(HANDOFF_ARRIVAL_FILES): THREADS = $(HANDOFF_THREADS)
+handoff handoff-check handoff-check-fault handoff-sdc-fault handoff-spread-fault $(HANDOFF_FILES) \
+  $(HANDOFF_ARRIVAL_FILES): export FLOW_SPEF = $(HANDOFF_SPEF)
 .SECONDARY: $(HANDOFF_ARRIVAL_FILES)
 
 handoff: $(HANDOFF)/manifest.txt
@@ -45,7 +52,7 @@ handoff: $(HANDOFF)/manifest.txt
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) flow/handoff/manifest.py FORCE
 	python3 flow/handoff/manifest.py $(LEVEL) $(HANDOFF) $(notdir $(HANDOFF_FILES))
 
-# Copy the stream, netlist and parasitics that the final stage wrote
+# Copy the stream and netlist that the final stage wrote, and sign-off's parasitics
 # The kit has one extraction corner, so one SPEF serves the maximum and the
 # minimum RC corner, as in sign-off.
 $(HANDOFF)/$(TOP).gds: $(FINAL).gds
@@ -56,7 +63,7 @@ $(HANDOFF)/$(TOP).v: $(FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).spef: $(FINAL).spef
+$(HANDOFF)/$(TOP).spef: $(HANDOFF_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -67,7 +74,7 @@ $(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/common/abstract_lef.tcl $(MACRO_FILES)
 	$(PNR_RUN) flow/common/abstract_lef.tcl 2>&1 | tee $(@D)/logs/lef.log
 
 # Write a timing view a corner, each in a session of its own
-$(HANDOFF)/$(TOP)_%.lib: $(FINAL).odb $(FINAL).spef $(HANDOFF_LIB_TCL) flow/common/abstract_lib.tcl \
+$(HANDOFF)/$(TOP)_%.lib: $(FINAL).odb $(HANDOFF_SPEF) $(HANDOFF_LIB_TCL) flow/common/abstract_lib.tcl \
                          $(HANDOFF_SDC) $(MACRO_FILES)
 	@mkdir -p $(@D)/logs
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_CORNER=$* \
@@ -81,7 +88,7 @@ $(HANDOFF)/$(TOP)_logic.v: $(FINAL).odb flow/handoff/netlist.tcl $(MACRO_FILES)
 
 # Measure the register clock arrivals of a mode, a corner in each session
 # A session that holds several corners times the fast corner wrongly.
-$(HANDOFF)/logs/arrivals_%.txt: $(FINAL).odb $(FINAL).spef flow/handoff/arrivals.tcl $(HANDOFF_SDC) $(MACRO_FILES)
+$(HANDOFF)/logs/arrivals_%.txt: $(FINAL).odb $(HANDOFF_SPEF) flow/handoff/arrivals.tcl $(HANDOFF_SDC) $(MACRO_FILES)
 	@mkdir -p $(@D)
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_MODE=$(firstword $(subst _, ,$*)) FLOW_CORNER=$(lastword $(subst _, ,$*)) \
 	$(PNR_RUN) flow/handoff/arrivals.tcl 2>&1 | tee $(@D)/arrivals_$*.log
@@ -90,7 +97,7 @@ $(HANDOFF)/logs/arrivals_%.txt: $(FINAL).odb $(FINAL).spef flow/handoff/arrivals
 # The port delays are widened by the arrivals' spread as the files are read.
 # The flat file is read back in a session of its own, and the timer must
 # hold exactly what the widened files gave it.
-$(HANDOFF)/$(TOP)_%.sdc: $(FINAL).odb $(FINAL).spef flow/handoff/sdc.tcl flow/handoff/sdc_read.tcl \
+$(HANDOFF)/$(TOP)_%.sdc: $(FINAL).odb $(HANDOFF_SPEF) flow/handoff/sdc.tcl flow/handoff/sdc_read.tcl \
                          $(HANDOFF_SDC) $(MACRO_FILES) $(call HANDOFF_ARRIVALS,%)
 	@mkdir -p $(@D)/logs
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_MODE=$* FLOW_CORNER="$(HANDOFF_CORNERS)" \

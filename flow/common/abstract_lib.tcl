@@ -9,7 +9,11 @@ read_db $::env(FLOW_INPUT)
 source $platform/setRC.tcl
 
 # Time a routed level on its extracted wires and built tree, else on estimates
+# The hand-off names sign-off's own extraction in place of the router's.
 set spef [file rootname $::env(FLOW_INPUT)].spef
+if {[info exists ::env(FLOW_SPEF)]} {
+  set spef $::env(FLOW_SPEF)
+}
 set ::clock_tree_built [file exists $spef]
 set ::timing_view 1
 read_sdc constraints/$::env(FLOW_LEVEL)_func.sdc

@@ -7,7 +7,7 @@ set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 
 read_db $::env(FLOW_INPUT)
-read_spef [file rootname $::env(FLOW_INPUT)].spef
+read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
 source constraints/${level}_$mode.sdc
 

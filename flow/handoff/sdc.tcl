@@ -11,7 +11,7 @@ if {[info exists ::env(FLOW_MODE_SDC)]} {
 }
 
 read_db $::env(FLOW_INPUT)
-read_spef [file rootname $::env(FLOW_INPUT)].spef
+read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
 
 namespace eval ::handoff {

@@ -3,7 +3,7 @@
 source flow/common/open.tcl
 
 read_db $::env(FLOW_INPUT)
-read_spef [file rootname $::env(FLOW_INPUT)].spef
+read_spef $::env(FLOW_SPEF)
 read_sdc $::env(FLOW_OUTPUT)
 write_sdc -no_timestamp -digits 6 $::env(FLOW_READ_SDC)
 puts "sdc: read $::env(FLOW_OUTPUT) back"
