@@ -52,12 +52,24 @@ switch $fault {
     }
   }
   lone-revision-tie {
-    # Add a revision bit's tie with no spare of the other value
-    set master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
-    set inst [odb::dbInst_create $block $master {u_register_block.u_revision.g_bit\[0\].u_tie.g_high.u_cell}]
-    $inst setLocation {*}[[$block findInst spare_c01_inv_x2_0] getLocation]
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
+    # Leave the revision bits that read 1 without a spare of the other value
+    # At the top every spare TIELO beside the register goes, because the
+    # bits stand close enough to share their spares. The slice has no
+    # revision register, so a tie is added there without one.
+    set opposites [lmap inst [$block getInsts] {
+      expr {[string match spare_rev*_tielo [$inst getName]] ? $inst : [continue]}
+    }]
+    if {[llength $opposites]} {
+      foreach inst $opposites {
+        odb::dbInst_destroy [spare [$inst getName]]
+      }
+    } else {
+      set master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
+      set inst [odb::dbInst_create $block $master {u_register_block.u_revision.g_bit\[0\].u_tie.g_high.u_cell}]
+      $inst setLocation {*}[[$block findInst spare_c01_inv_x2_0] getLocation]
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+    }
   }
   default {
     error "case: no fault named $fault"
