@@ -144,6 +144,15 @@ picture: $(PICTURE_FROM)
 	FLOW_INPUT=$(PICTURE_FROM) FLOW_OUTPUT=$(PICTURE) \
 	$(VIEW_RUN) flow/common/picture.tcl
 
+# Picture of the final layout with its spare cells marked
+SPARE_PICTURE ?= $(BUILD)/spares.png
+SPARE_PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                      $(FLOW_MACRO_LEFS)
+.PHONY: spare-picture
+spare-picture: flow/common/spare_picture.py
+	$(PYTHON_EXE) flow/common/spare_picture.py $(realpath $(BUILD))/12_finish.def $(SPARE_PICTURE) spare_ $(SPARE_PICTURE_LEFS)
+
 # Full sign-off of both levels from their sources
 # Builds the slice, its abstract and the top to GDS, then signs off each
 # level with its project checks and its shift case of power and IR drop
