@@ -888,12 +888,14 @@ column pitch                       24.8 um                  21.6 um west, 23.8 u
 row pitch                          25.0 um                  29.8 um
 farthest place from a centre       24.9 um                  26.8 um
 guaranteed distance to each kind   30 um                    30 um
-farthest cell, measured            26.1 um                  27.7 um
-spares and their tie cells         504 and 48               714 and 68
-share of the other standard cells  1.17% of 47,234          1.40% of 56,026
+farthest cell, measured            26.1 um                  27.6 um
+spares and their tie cells         504 and 48               714 and 68, and 16 beside
+                                                            the revision ties
+share of the other standard cells  1.17% of 47,234          1.30% of 61,248
 =================================  =======================  ==========================
 
-The slice keeps its outline. The spares add 0.43 points of utilization
+The measured figures come from ``make spares`` in the ``make signoff`` run
+of e9aad92. The slice keeps its outline. The spares add 0.43 points of utilization
 where they are placed (62.25% to 62.68%). The target check reads 62.7% on
 the stitched placement and 64.8% on the final layout, against 62.4% and
 64.2% without spares, so the slice stays near the specification's 63%.

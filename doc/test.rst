@@ -96,7 +96,7 @@ step  action
 3     With ``scan_clk``, ``clk`` and ``fab_clk`` low for at least 10 ns, set
       ``scan_en`` to 1, and keep all three low for 10 ns more.
 4     Run ``scan_clk`` for as many cycles as the longest chain you load
-      (4,495 cycles for a full load).
+      (4,581 cycles for a full load in release 1.1).
 5     Stop ``scan_clk`` low. After 10 ns set ``scan_en`` to 0, and wait 10 ns
       more.
 6     Pulse ``clk`` (and ``fab_clk`` where the pattern needs it) for the
@@ -493,9 +493,9 @@ ends it and clears its results.
 The interface specification, section Memory BIST, bounds the time from the
 start of the March test to the end of the sweep by 2,000 ``clk`` cycles. The
 drain before it depends on ``deq_ready``. In the final netlists' BIST runs
-of sign-off 58e51ae, a slice took 1,286 cycles from its start pulse to its
-``bist_done``, and the top took 1,479 cycles from the BIST_CONTROL write in
-mid-traffic to ready ports.
+of the ``make signoff`` run of e9aad92 (release 1.1), a slice took 1,286
+cycles from its start pulse to its ``bist_done``, and the top took 1,488
+cycles from the BIST_CONTROL write in mid-traffic to ready ports.
 
 Failure report
 --------------

@@ -36,4 +36,11 @@ closure                slice   58e51ae   sign-off   0 (+33 ps)  0      +12.1 ps 
 closure                top     58e51ae   sign-off   0 (+20 ps)  0      +7.4 ps      0         0           SIGNOFF PASS
 release                slice   58e51ae   release    0 (+33 ps)  0      +12.1 ps     0         0           PASS, run at aa91303
 release                top     58e51ae   release    0 (+20 ps)  0      +7.4 ps      0         0           PASS, run at aa91303
+release_1_1            top     <795e8d9  route      n/a         n/a    n/a          0         4           lanes staged, shorts
+release_1_1            top     <795e8d9  finish     0 (+27 ps)  0      +9.4 ps      0         0           split 516.5 ps, cfg
+release_1_1            top     <795e8d9  finish     0 (+30 ps)  0      +8.2 ps      0         0           split 527.8 ps, reset
+release_1_1            top     <795e8d9  finish     0 (+33 ps)  0      +8.9 ps      0         0           split 515.6 ps, place
+release_1_1            top     <01ba85d  finish     0 (+27 ps)  0      +8.0 ps      0         0           split 426.6 ps
+release_1_1            slice   e9aad92   sign-off   0 (+31 ps)  0      +11.7 ps     0         0           SIGNOFF PASS, spares
+release_1_1            top     e9aad92   sign-off   0 (+22 ps)  0      +9.3 ps      0         0           SIGNOFF PASS
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
