@@ -16,10 +16,15 @@ SPREAD_CORNERS          := $(SPREAD_CORNERS_$(LEVEL))
 FINAL        := $(realpath $(BUILD))/12_finish
 MACRO_FILES  := $(MACRO_VIEWS) $(FLOW_MACRO_LIBS_TT)
 
-# Parasitics of the views: sign-off's own extraction of the final layout
-# The router's extraction differs from it by up to 17 ps on some port
-# paths, and views timed on it read those paths better than sign-off did.
-HANDOFF_SPEF ?= $(realpath build)/signoff/$(LEVEL)/parasitics/SS.spef
+# Parasitics of the views
+# The top's views take sign-off's own extraction of the final layout,
+# because the router's differs from it by up to 17 ps on some port paths
+# and views timed on it read those paths better than sign-off did. The
+# slice's views stay on the router's extraction, which its abstract and so
+# the top's sign-off used.
+HANDOFF_SPEF_voqs_slice := $(FINAL).spef
+HANDOFF_SPEF_voqs_top   := $(realpath build)/signoff/voqs_top/parasitics/SS.spef
+HANDOFF_SPEF            ?= $(HANDOFF_SPEF_$(LEVEL))
 HANDOFF_SDC  := $(SDC_FILES) /opt/signoff/sdc.tcl
 
 # Drop the top's drivers for its timing view in a script of its own
@@ -182,10 +187,16 @@ handoff-check-fault: handoff
 # See the load check fail on a view without the spread
 # The functional constraints are written from the reference registers'
 # arrivals alone, so the port delays count from one register as before, and
-# sign-off's own reported port paths must time optimistic against it.
-HANDOFF_SPREAD_FAULT ?= tests/cases/voqs_top_func_arrivals_reference.txt
+# sign-off's own reported port paths must time optimistic against it. The
+# reference registers are those that the level's own view names.
+HANDOFF_SPREAD_FAULT := $(HANDOFF)/check/fault/spread/reference_arrivals.txt
 handoff-spread-fault: handoff
 	@mkdir -p $(HANDOFF)/check/fault/spread
+	grep -o -- '-reference_pin \[get_pins {[^}]*}\]' $(HANDOFF)/$(TOP)_func.sdc | sed 's/.*{\(.*\)}.*/{\1}/' \
+	  | sort -u > $(HANDOFF)/check/fault/spread/references.txt
+	grep -h -F -f $(HANDOFF)/check/fault/spread/references.txt $(call HANDOFF_ARRIVALS,func) > $(HANDOFF_SPREAD_FAULT)
+	@test $$(wc -l < $(HANDOFF_SPREAD_FAULT)) -ge 2 \
+	  || { echo "handoff-spread-fault: FAIL, no reference arrivals found for $(HANDOFF)/$(TOP)_func.sdc"; exit 1; }
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$(HANDOFF)/check/fault/spread/$(TOP)_func.sdc FLOW_MODE=func \
 	FLOW_CORNER="$(HANDOFF_CORNERS)" FLOW_ARRIVALS=$(HANDOFF_SPREAD_FAULT) \
 	FLOW_READ_SDC=$(HANDOFF)/check/fault/spread/func_source.sdc \

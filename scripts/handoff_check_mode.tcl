@@ -108,7 +108,8 @@ foreach file [glob $handoff/${level}_*.sdc] {
 # A listed endpoint stands when a bound reaches it (the reset synchronizers'
 # set_max_delay) or when it is an input that drives nothing. A listed
 # input stands when it is another mode's clock, when its paths are bounded
-# or when no path starts there.
+# or when no path starts there. An unclocked register stands only when it
+# is a spare flop whose clock pin a tie cell holds.
 set text [captured {check_setup -verbose}]
 set heading ""
 set stood {}
@@ -139,6 +140,15 @@ foreach line [split $text \n] {
       dict lappend stood "inputs with no timed path" $name
     } else {
       fail "input $name has no input delay"
+    }
+  } elseif {[string match "*unclocked register*" $heading] && [string match spare_* $name]} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] \
+      -filter "direction == output"]
+    if {[llength $drivers] == 1
+        && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      dict lappend stood "spare flops with their clock tied" $name
+    } else {
+      fail "check_setup: $heading: $name, a spare flop whose clock is not tied"
     }
   } else {
     fail "check_setup: $heading: $name"
