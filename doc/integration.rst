@@ -488,13 +488,13 @@ the figures. The slice's files keep the delays that its constraints set.
      - lead
      - lag
    * - ``clk``, and ``scan_clk_group0`` in shift
-     - ``u_dequeue_merge.g_lane[6].g_entry[4].entry[38]$_DFFE_PP_/CLK``
-     - 24.0 ps
-     - 9.2 ps
+     - ``u_dequeue_merge.g_lane[14].g_entry[2].entry[28]$_DFFE_PP_/CLK``
+     - 22.2 ps
+     - 12.4 ps
    * - ``fab_clk``
-     - ``u_register_block.u_crossing.held_wdata[14]$_DFFE_PP_/CLK``
-     - 2.8 ps
-     - 4.0 ps
+     - ``u_register_block.u_ahb_slave.ahb_rdata[2]$_DFFE_PP_/CLK``
+     - 1.7 ps
+     - 1.7 ps
 
 **Scan chain file.** It lists every scan cell of every chain in shift order
 with its chain's ``scan_in`` and ``scan_out`` pins and its shift group. The
@@ -523,82 +523,60 @@ the functional mode.
    * - func, capture, BIST
      - SS
      - setup
-     - -6.6 ps
-     - -81.0 ps
+     - 0.0 ps
+     - -68.2 ps
    * - func, capture, BIST
      - SS
      - hold
-     - -2.1 ps
-     - -87.7 ps
+     - +0.2 ps
+     - -77.8 ps
    * - func, capture, BIST
      - FF
      - setup
-     - -0.1 ps
-     - -46.3 ps
+     - 0.0 ps
+     - -41.0 ps
    * - func, capture, BIST
      - FF
      - hold
-     - -1.6 ps
+     - -1.1 ps
+     - -50.7 ps
+   * - shift
+     - SS
+     - setup
+     - -34.9 ps
+     - -81.9 ps
+   * - shift
+     - SS
+     - hold
+     - -25.6 ps
+     - -91.4 ps
+   * - shift
+     - FF
+     - setup
+     - -26.1 ps
+     - -48.5 ps
+   * - shift
+     - FF
+     - hold
+     - -20.4 ps
      - -58.4 ps
-   * - shift
-     - SS
-     - setup
-     - -8.7 ps
-     - -104.9 ps
-   * - shift
-     - SS
-     - hold
-     - -31.2 ps
-     - -111.3 ps
-   * - shift
-     - FF
-     - setup
-     - -10.2 ps
-     - -60.5 ps
-   * - shift
-     - FF
-     - hold
-     - -22.9 ps
-     - -79.5 ps
 
-Three paths of the core clock's modes stay optimistic, and the check fails
-on them. None of them counts from a reference pin, so the widening does not
-reach them. The cause is the extraction: sign-off extracts the wires afresh,
-while the views carry the router's SPEF, and on sign-off's own extraction
-none of the three reads more than 0.1 ps above sign-off.
+The views are timed on sign-off's own extraction of the final layout
+(``build/signoff/voqs_top/parasitics/SS.spef``, which ``make handoff``
+copies as the hand-off SPEF). On the router's extraction, two reset paths
+and one clock gate's hold read up to 16.7 ps above sign-off on the release
+1.0 build, so ``make handoff`` now needs the top's sign-off run first.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 42 12 16 30
+The widened budgets cost margin on the paths that they reach. The worst
+functional input setup slack in the views is +2.6 ps at SS
+(``grant_data[123]``), where sign-off's worst is +21.7 ps, and the worst
+input hold slack is +7.9 ps at SS (``backlog_data[94]``), where sign-off
+has +17.5 ps. Through the Liberty view with the same budgets, the worst
+input hold slack is +7.6 ps at FF (``grant_data[9]``).
 
-   * - path
-     - check
-     - here minus sign-off
-     - constraint
-   * - ``fab_rst_n`` to ``u_fab_reset_sync.meta``
-     - setup
-     - +10.3 ps at SS, +16.7 ps at FF
-     - the 851 ps reset bound
-   * - ``fab_rst_n`` to ``u_fab_reset_core_sync.meta``
-     - setup
-     - +10.7 ps at SS, +16.4 ps at FF
-     - the 851 ps reset bound
-   * - ``ahb_addr[10]`` to the enable of
-       ``u_register_block.u_crossing.u_request_gate``
-     - hold
-     - +2.8 ps at SS
-     - the clock gate's hold check
-
-Sign-off keeps more than 630 ps of the reset bound and 386 ps of hold on
-these paths. The widened budgets cost margin on the paths that they
-reach. The worst functional input setup slack in the views is +2.3 ps at
-SS (``grant_data[15]``), where sign-off's worst is +20.0 ps, and the worst
-input hold slack is +3.8 ps at FF (``grant_data[7]``), where sign-off has
-+15.3 ps. Through the Liberty view with the same budgets, that hold path
-reads -1.5 ps at FF, which the model check reports.
-
-These figures come from the release 1.0 build of commit 58e51ae, and they
-will be renewed on the next release.
+These figures come from ``make handoff-check LEVEL=voqs_top`` on the
+``make signoff`` build of e9aad92 (release 1.1), with the hand-off scripts
+of commit 16ac2f1.
 
 Results at hand-off
 ===================
@@ -648,24 +626,17 @@ Known limits
   timing of both levels' netlists and SPEF times the whole paths, but it
   takes the mean clock arrival over every register of the hierarchy, so it
   reads the top's input ports about 17 ps optimistic.
-* The slice inputs fed by the spine's lanes to the far columns arrive
-  527.4 ps into the period at SS in the core clock's modes, 16.8 ps past the
-  510.6 ps (60%) that the slice is closed against. The flat paths keep at
-  least 25.6 ps of setup. This is listed in ``signoff/pending``.
-* The top's setup margin in sign-off is +20.0 ps, on the path from
-  ``scan_in[3]`` to slice 1's ``scan_in[1]``, so an input that arrives
-  later than the specification allows can fail timing.
+* The top's setup margin in sign-off is +21.7 ps (release 1.1), on the
+  path from ``grant_data[123]`` to its port register, so an input that
+  arrives later than the specification allows can fail timing.
 * The top's hand-off SDC widens each port delay by the spread of the
-  register clock arrivals, so its port paths read equal to sign-off or
-  more pessimistic, by up to 111.3 ps. Two reset paths and one clock
-  gate's hold still read up to 16.7 ps optimistic, because the views carry
-  the router's extraction (section Hand-off timing against sign-off). Keep
-  17 ps of the reset bound and 3 ps of that hold when you close on the
-  views.
+  register clock arrivals, so its port paths read equal to sign-off (at
+  most 0.2 ps above) or more pessimistic, by up to 91.4 ps (section
+  Hand-off timing against sign-off).
 * DRC ran on samples of windows, 36 of the slice's 176 and 359 of the
   top's 1,794. Markers of rules that stock blocks of the kit break too are
-  not judged. The sampled windows held 20,838 such markers in 10 rules at
-  the slice and 784,866 at the top.
+  not judged. In release 1.1 the sampled windows held 20,679 such markers
+  in 11 rules at the slice and 803,787 in 15 rules at the top.
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   and vias to the cells' pins and extracted no devices, and at the top it
   traced the slices to their pins only.
@@ -685,4 +656,8 @@ sign-off 58e51ae    58e51ae   Closure with margin and the full sign-off. The mak
 release 1.0         aa91303   Release 1.0. The release runs of both levels on the
                               build of 58e51ae, the hand-off views and the
                               integrator's check of the top's views.
+sign-off e9aad92    e9aad92   Release 1.1. The make signoff run of the release 1.1
+                              design, and the hand-off views and the integrator's
+                              check written on its build with the scripts of
+                              16ac2f1.
 ==================  ========  ========================================================
