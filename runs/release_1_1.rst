@@ -220,15 +220,37 @@ slice       b1dd165289afba7a    df7c4ae89b18fb30    091f4c014489238b
 top         aeb4480adf680862    6d961bf1335188ff    bb97f2543e1e23e4
 ==========  ==================  ==================  ==================
 
+Hand-off views
+--------------
+
+``make handoff`` at both levels and ``make handoff-check LEVEL=voqs_top``
+ran on this build with the hand-off scripts of ``16ac2f1``. The top's
+views are now timed on sign-off's own extraction and their port delays are
+widened by the register clock spread (22.2 ps lead and 12.4 ps lag for
+``clk``). The first check failed on the 68 spare flops, whose clock pins
+are tied, and on nothing else; the check now lets a spare flop stand only
+when a tie cell holds its clock. Then:
+
+.. code-block:: text
+
+   handoff-check: func SS setup inputs: worst 2.6 ps, grant_data[123] to u_grant_ingress.g_lane[3].port_item[27]$_DFFE_PP_/D; sign-off 21.7 ps (...), -19.1 ps
+   handoff-check: func SS hold inputs: 584 port paths of sign-off's facts timed again, -31.8 ps (...) to 0.2 ps (...) against sign-off
+   handoff-check: macro PASS
+   handoff-check: voqs_top PASS
+   handoff-spread-fault: PASS, the check fails on the view written from build/voqs_top/handoff/check/fault/spread/reference_arrivals.txt
+
+Every port path reads at most 0.2 ps above sign-off, against 17.5 ps in
+release 1.0. The slice's hand-off Liberty stays on the router's extraction
+and equals the abstract that the top was signed off with, byte for byte.
+
 Not yet made
 ------------
 
-The release runs (``signoff run --release``) on this build, the hand-off
-views of 1.1 with ``make handoff-check``, the four further DRC draws at
-each level, and the new-user read of the repository remain for the release
-declaration. Two mutant survivors of the top's new draw (28 and 114) have
-no answer yet. The scan and BIST description's chain table still gives
-the chain lengths of 1.0 (608 or 609 top flops a chain, now 694 or 695).
-The top's shift case takes the slice's shift power as 22.01 mW, and the
-1.1 slice gives 22.23 mW, which the shift power check passed at 0.97%
-apart against its 1% bar.
+The release runs (``signoff run --release``) on this build, the four
+further DRC draws at each level, and the new-user read of the repository
+remain for the release declaration. Two mutant survivors of the top's new
+draw (28 and 114) have no answer yet. The scan and BIST description's
+chain table still gives the chain lengths of 1.0 (608 or 609 top flops a
+chain, now 694 or 695). The top's shift case takes the slice's shift power
+as 22.01 mW, and the 1.1 slice gives 22.23 mW, which the shift power check
+passed at 0.97% apart against its 1% bar.
