@@ -237,10 +237,11 @@ FF, and flat timing of both levels' netlists gives +20.2 ps at SS and
 Chains
 ======
 
-Each slice chain holds 3,886 scan flops, and each top segment 608 or 609.
+Each slice chain holds 3,886 scan flops, and each top segment 694 or 695.
 The lengths below are those of the hand-off chain file, and they equal the
 stitch stage's chain reports and the lengths that ``make scan-shift``
-checked on the final netlists of sign-off 58e51ae.
+checked on the final netlists of the ``make signoff`` run of e9aad92
+(release 1.1).
 The pins stand on the north edge, at the x given in um from the origin of
 the block.
 
@@ -258,131 +259,131 @@ the block.
      - ``scan_out``
    * - 0
      - M7, x 32.08
-     - M5, x 90.59
+     - M7, x 91.79
      - 0
      - 0
-     - 608
-     - 4,494
+     - 694
+     - 4,580
      - as driven
    * - 1
      - M7, x 31.89
-     - M5, x 91.16
+     - M5, x 92.32
      - 0
      - 0
-     - 608
-     - 4,494
-     - as driven
+     - 695
+     - 4,581
+     - inverted
    * - 2
      - M7, x 143.63
-     - M7, x 197.01
+     - M5, x 163.16
      - 1
      - 1
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
    * - 3
      - M7, x 143.44
-     - M5, x 197.72
+     - M7, x 163.98
      - 1
      - 1
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
    * - 4
      - M5, x 254.94
-     - M7, x 241.74
+     - M5, x 241.31
      - 2
      - 2
-     - 608
-     - 4,494
+     - 694
+     - 4,580
      - as driven
    * - 5
      - M5, x 254.75
-     - M7, x 242.13
+     - M5, x 241.88
      - 2
      - 2
-     - 608
-     - 4,494
-     - as driven
+     - 695
+     - 4,581
+     - inverted
    * - 6
      - M7, x 366.54
-     - M5, x 353.05
+     - M7, x 353.49
      - 3
      - 3
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
    * - 7
      - M7, x 366.35
-     - M7, x 353.68
+     - M5, x 354.20
      - 3
      - 3
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
    * - 8
      - M5, x 32.03
-     - M5, x 91.74
+     - M5, x 93.08
      - 4
      - 0
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
    * - 9
      - M5, x 31.84
-     - M5, x 92.32
+     - M5, x 93.66
      - 4
      - 0
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
    * - 10
      - M5, x 143.58
-     - M5, x 195.80
+     - M7, x 161.68
      - 5
      - 1
-     - 608
-     - 4,494
-     - as driven
+     - 695
+     - 4,581
+     - inverted
    * - 11
      - M5, x 143.39
-     - M7, x 196.43
+     - M5, x 162.40
      - 5
      - 1
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
    * - 12
      - M7, x 254.99
      - M5, x 241.12
      - 6
      - 2
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
    * - 13
      - M7, x 254.80
      - M7, x 241.17
      - 6
      - 2
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
    * - 14
      - M5, x 366.49
      - M5, x 352.48
      - 7
      - 3
-     - 608
-     - 4,494
-     - as driven
+     - 695
+     - 4,581
+     - inverted
    * - 15
      - M5, x 366.30
-     - M7, x 352.53
+     - M7, x 352.91
      - 7
      - 3
-     - 609
-     - 4,495
+     - 695
+     - 4,581
      - inverted
 
 Chain ``k`` uses chain ``k mod 2`` of its slice. The last column says how a

@@ -249,8 +249,6 @@ Not yet made
 The release runs (``signoff run --release``) on this build, the four
 further DRC draws at each level, and the new-user read of the repository
 remain for the release declaration. Two mutant survivors of the top's new
-draw (28 and 114) have no answer yet. The scan and BIST description's
-chain table still gives the chain lengths of 1.0 (608 or 609 top flops a
-chain, now 694 or 695). The top's shift case takes the slice's shift power
+draw (28 and 114) have no answer yet. The top's shift case takes the slice's shift power
 as 22.01 mW, and the 1.1 slice gives 22.23 mW, which the shift power check
 passed at 0.97% apart against its 1% bar.
