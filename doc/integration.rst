@@ -588,31 +588,32 @@ Results at hand-off
    * - figure
      - slice
      - top
-   * - verdict, sign-off and release run
+   * - verdict, sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack, SS, func (estimate)
-     - +32.6 ps
-     - +20.0 ps, and +25.6 ps flat
+     - +31.1 ps
+     - +21.7 ps, and +22.9 ps flat
    * - hold slack, FF, every mode (estimate)
-     - +12.1 ps
-     - +7.4 ps, and +2.5 ps flat
+     - +11.7 ps
+     - +9.3 ps, and +9.5 ps flat
    * - router violations, DRC in sampled windows
      - 0, 0 in 36 of 176 windows
      - 0, 0 in 359 of 1,794 windows
    * - utilization, final
-     - 64.3%
+     - 64.8%
      -
    * - power on the workload at TT (estimate)
-     - 48.8 mW
-     - 396.3 mW with the slices
+     - 49.9 mW
+     - 406.0 mW with the slices
    * - cells after synthesis
      - 41,763
-     - 39,130
+     - 43,372
 
-These figures come from sign-off 58e51ae, the flat ones from its project
-checks on the same final netlists and layout. The release runs on the same
-build gave the same verdicts and figures.
+These figures come from the ``make signoff`` run of e9aad92 (release 1.1),
+the flat ones from its project checks on the same final netlists and
+layout. The slice's release run on the same build gave the same verdict and
+figures.
 
 Known limits
 ============

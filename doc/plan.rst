@@ -30,9 +30,9 @@ local queue    ``q[8:0]``     queue within the pipeline, 512 a pipeline
 The block is built at full size from its first synthesis: eight slices of two
 pipelines, 80 SRAM macros and about 320,000 cells. The sizing parameter
 ``PIPELINES`` (pipelines a slice) is 2, and the RTL stops at elaboration for
-any other value. Synthesized at commit ``58e51ae`` (release 1.0), the
-block has 373,234 cells, eight slices of 41,763 and a top of 39,130, which
-is 17% over the estimate; one pipeline a slice would halve the slices, so ``PIPELINES``
+any other value. Synthesized at commit ``e9aad92`` (release 1.1), the
+block has 376,899 cells, eight slices of 41,763 and a top of 43,372, which
+is 18% over the estimate; one pipeline a slice would halve the slices, so ``PIPELINES``
 stays at 2 (section Budgets). What the block shows at its ports and registers is given in
 the interface specification.
 
@@ -923,12 +923,13 @@ level        cells (estimate)     synthesized  of which (estimate)
 ===========  ===================  ===========  ==================================================
 slice        36,000               41,763       two pipelines of about 13,000, 6,000 shared, about
                                                4,000 of hold and timing repair
-top          30,000               39,130       ingress 4,000, spine 5,000, merge 10,000, register
+top          30,000               43,372       ingress 4,000, spine 5,000, merge 10,000, register
                                                block and time base 6,000, test and reset 2,000,
-                                               tree and repair 3,000
+                                               tree and repair 3,000, and the column stages
+                                               (about 1,400 flops and gates, release 1.1)
 ===========  ===================  ===========  ==================================================
 
-The synthesized counts are from sign-off 58e51ae and are read by the
+The synthesized counts are from the ``make signoff`` run of e9aad92 and are read by the
 whole sign-off of each level (``runs/signoff.csv``); tree and repair cells
 come after synthesis and are not in them.
 
