@@ -243,11 +243,30 @@ Every port path reads at most 0.2 ps above sign-off, against 17.5 ps in
 release 1.0. The slice's hand-off Liberty stays on the router's extraction
 and equals the abstract that the top was signed off with, byte for byte.
 
+Release runs
+------------
+
+The release runs are made on the ``make signoff`` build from the clone
+brought to the commit that holds the renewed ``runs/signoff.csv`` and the
+records, one level at a time with its own output folder:
+
+.. code-block:: sh
+
+   signoff run signoff/voqs_slice.toml --release --out build/release/voqs_slice
+   signoff run signoff/voqs_top.toml --release --out build/release/voqs_top
+
+The slice's run, from ``dab5fba``, gave SIGNOFF PASS with the record check
+passing against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS voqs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not yet made
 ------------
 
-The release runs (``signoff run --release``) on this build, the four
-further DRC draws at each level, and the new-user read of the repository
+The top's release run, the four further DRC draws at each level, and the new-user read of the repository
 remain for the release declaration. Two mutant survivors of the top's new
 draw (28 and 114) have no answer yet. The top's shift case takes the slice's shift power
 as 22.01 mW, and the 1.1 slice gives 22.23 mW, which the shift power check
