@@ -263,11 +263,31 @@ passing against ``runs/signoff.csv``:
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS voqs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Mutant survivors of the new draw
+--------------------------------
+
+The 1.1 RTL changed the top's draw of mutants, and two of its survivors
+were new: 28, a tap of shift group 3's delay chain stuck at 0
+(``u_test_controller.u_delay_3.tap[17]``), and 114, a wheel's
+``start_pending`` stuck at 1 as the load condition of ``head_hold``. Each
+was written into a copy of its file and run through the bench runs with the
+bound rules (``scripts/bench_rules.py LEVEL --replace FILE=COPY``), and
+each failed there:
+
+.. code-block:: text
+
+   rules: voqs_top: FAIL +test=shift: ERROR: tb/voqs_slice_clock_check.sv:82: shift clock check: period 1: slice 3 (group 3) clock rose 0 times, last at 144.414 ns
+   rules: voqs_slice: FAIL +test=hazards: ERROR: rtl/voqs_pipeline.sv:695: voqs_pipeline: pop of queue 0 that is not ready or not on the wheel
+
+Mutant 28 is caught by the bound shift clock check, as 25 was in 1.0, and
+mutant 114 by the pipeline's own assertion in the slice's hazards and
+classes runs. Sign-off's bench cannot hold a bind, so both stay survivors
+in its count.
+
 Not yet made
 ------------
 
 The top's release run, the four further DRC draws at each level, and the new-user read of the repository
-remain for the release declaration. Two mutant survivors of the top's new
-draw (28 and 114) have no answer yet. The top's shift case takes the slice's shift power
+remain for the release declaration. The top's shift case takes the slice's shift power
 as 22.01 mW, and the 1.1 slice gives 22.23 mW, which the shift power check
 passed at 0.97% apart against its 1% bar.
