@@ -588,7 +588,7 @@ Results at hand-off
    * - figure
      - slice
      - top
-   * - verdict, sign-off
+   * - verdict, sign-off and release run
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack, SS, func (estimate)
@@ -612,7 +612,7 @@ Results at hand-off
 
 These figures come from the ``make signoff`` run of e9aad92 (release 1.1),
 the flat ones from its project checks on the same final netlists and
-layout. The slice's release run on the same build gave the same verdict and
+layout. The release runs on the same build gave the same verdicts and
 figures.
 
 Known limits

@@ -263,6 +263,18 @@ passing against ``runs/signoff.csv``:
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS voqs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The top's run, from ``f61e2b7`` (documents, hand-off scripts and tests
+only since ``dab5fba``), gave SIGNOFF PASS in about 45 minutes:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=43372 ... power_mw=406.03 ...
+   SIGNOFF PASS voqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs give the figures of the ``make signoff`` run, and the release
+bars raised nothing to fix.
+
 Mutant survivors of the new draw
 --------------------------------
 
@@ -287,7 +299,7 @@ in its count.
 Not yet made
 ------------
 
-The top's release run, the four further DRC draws at each level, and the new-user read of the repository
-remain for the release declaration. The top's shift case takes the slice's shift power
+The four further DRC draws at each level, and the new-user read of the repository
+remain. The top's shift case takes the slice's shift power
 as 22.01 mW, and the 1.1 slice gives 22.23 mW, which the shift power check
 passed at 0.97% apart against its 1% bar.

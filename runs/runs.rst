@@ -43,4 +43,6 @@ release_1_1            top     <795e8d9  finish     0 (+33 ps)  0      +8.9 ps  
 release_1_1            top     <01ba85d  finish     0 (+27 ps)  0      +8.0 ps      0         0           split 426.6 ps
 release_1_1            slice   e9aad92   sign-off   0 (+31 ps)  0      +11.7 ps     0         0           SIGNOFF PASS, spares
 release_1_1            top     e9aad92   sign-off   0 (+22 ps)  0      +9.3 ps      0         0           SIGNOFF PASS
+release_1_1            slice   e9aad92   release    0 (+31 ps)  0      +11.7 ps     0         0           PASS, run at dab5fba
+release_1_1            top     e9aad92   release    0 (+22 ps)  0      +9.3 ps      0         0           PASS, run at f61e2b7
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
