@@ -299,7 +299,7 @@ in its count.
 Not yet made
 ------------
 
-The four further DRC draws at each level, and the new-user read of the repository
-remain. The top's shift case takes the slice's shift power
-as 22.01 mW, and the 1.1 slice gives 22.23 mW, which the shift power check
+The four further DRC draws at each level and the rest of the new-user
+read remain. The top's shift case takes the slice's shift power as
+22.01 mW, and the 1.1 slice gives 22.23 mW, which the shift power check
 passed at 0.97% apart against its 1% bar.
