@@ -17,7 +17,7 @@ figure marked as an estimate rests on the register files' typical-only
 views or on the slice's abstract. Every timing figure from the sign-off of
 the top is such an estimate, because that sign-off times the slices by their
 abstract. Flat timing of both levels' netlists checks the same paths across
-the slice boundary, but it reads the top's input ports about 17 ps
+the slice boundary, but it reads the top's input ports a few ps
 optimistic (section Known limits).
 
 Outline
@@ -25,7 +25,7 @@ Outline
 
 The origin is the lower-left corner of the die, and the block is drawn in
 R0. Every coordinate below is in um from that origin, as the final layout
-of sign-off 58e51ae has it.
+of sign-off e9aad92 (release 1.1) has it.
 
 ==========================  ======================================================
 item                        place
@@ -62,26 +62,26 @@ GDS.
    * - west (x 0)
      - ``grant_valid[3:0]``, ``grant_data[127:0]``, ``grant_ready[3:0]``
      - M4, M6
-     - y 177.18 to 202.19, within the spine
+     - y 172.62 to 202.33, within the spine
    * - east (x 452.08)
      - ``backlog_valid[3:0]``, ``backlog_data[127:0]``,
        ``backlog_ready[3:0]``, ``deq_valid[3:0]``, ``deq_data[191:0]``,
        ``deq_ready[3:0]``
      - M4, M6
-     - y 171.86 to 204.44, within the spine
+     - y 174.93 to 207.95, within the spine
    * - north (y 380.56)
-     - ``clk`` (M5, x 226.33), ``rst_n`` (M5, x 222.11)
-     - M5
-     - x 222.11 to 226.33
-   * - north
-     - ``fab_clk`` (M7, x 221.01), ``fab_rst_n`` (M5, x 185.05), ``ahb_*``
+     - ``clk`` (M7, x 226.58), ``rst_n`` (M5, x 222.11)
      - M5, M7
-     - x 166.48 to 221.01, and the unused ``ahb_trans[0]`` at x 156.06
+     - x 222.11 to 226.58
+   * - north
+     - ``fab_clk`` (M7, x 221.01), ``fab_rst_n`` (M5, x 189.28), ``ahb_*``
+     - M5, M7
+     - x 168.78 to 221.01, and the unused ``ahb_trans[0]`` at x 156.06
    * - north
      - ``scan_clk`` (M5, x 231.13), ``test_mode`` (M7, x 232.72),
-       ``scan_en`` (M5, x 241.50)
+       ``scan_en`` (M5, x 244.96)
      - M5, M7
-     - x 231.13 to 241.50
+     - x 231.13 to 244.96
    * - north
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - M5, M7
@@ -109,9 +109,11 @@ between columns 0 and 1 and on the spine. You place the monitor inside it.
 
 The block leaves the square as follows:
 
-* No standard cell is placed over the keep-out's width anywhere in the
-  spine (x 94.552 to 134.552, y 160.38 to 220.05), so the bands of about
-  9.8 um above and below the square hold no cells either. The lanes to
+* No standard cell is placed over the keep-out's width, widened by 2 um on
+  each side, anywhere in the spine (x 92.552 to 136.552, y 160.38 to
+  220.05), so the bands of about 9.8 um above and below the square hold no
+  cells either. The 2 um keep the cells on each side clear of the router's
+  wires at the square's corners. The lanes to
   column 0 pass through those bands.
 * No wire, via or pin on M1 to M7 lies over the square. The M7 supply straps
   stop just short of its edges.
@@ -159,23 +161,23 @@ are estimates.
      - top (share 2.0%)
      - slice (share 0.4%)
    * - functional, ``VDD``
-     - 1.524% (10.7 mV)
-     - 0.226% (1.58 mV)
+     - 1.557% (10.9 mV)
+     - 0.196% (1.37 mV)
    * - functional, ``VSS``
-     - 1.373% (9.61 mV)
-     - 0.225% (1.57 mV)
+     - 1.405% (9.83 mV)
+     - 0.185% (1.29 mV)
    * - shift, ``VDD``
-     - 0.691% (4.84 mV)
-     - 0.055% (0.38 mV)
+     - 0.694% (4.86 mV)
+     - 0.049% (0.35 mV)
    * - shift, ``VSS``
-     - 0.621% (4.35 mV)
-     - 0.061% (0.43 mV)
+     - 0.623% (4.36 mV)
+     - 0.051% (0.36 mV)
 
-The functional figures come from sign-off 58e51ae on the full-rate
-workload, where the top draws 396.3 mW and each slice 48.8 mW of
+The functional figures come from sign-off e9aad92 (release 1.1) on the
+full-rate workload, where the top draws 406.0 mW and each slice 49.9 mW of
 it. The shift figures come from the shift cases of the same run on
-random-fill shift at 200 MHz, where the top draws 187.2 mW and
-each slice 22.0 mW of it. Power is taken at TT. The drop of the block is
+random-fill shift at 200 MHz, where the top draws 188.4 mW and counts
+each slice at 22.0 mW, against the 22.2 mW of the slice's own shift case. Power is taken at TT. The drop of the block is
 the sum of a row, which must stay below 2.4%. Each level's figure is its
 worst point, and the two lie in different places, so the sum is an upper
 bound.
@@ -201,28 +203,29 @@ Clocks
    * - ``clk``
      - the chip's core clock
      - 0.851 ns
-     - 0.5991 / 0.436 /
-       0.3415
+     - 0.5895 / 0.4181 /
+       0.3203
    * - ``fab_clk``
      - the chip's fabric clock, the clock of the AHB master, asynchronous
        to ``clk``
      - 2.5 ns
-     - 0.5711 / 0.3924 /
-       0.2934
+     - 0.5885 / 0.3976 /
+       0.2911
    * - ``scan_clk``
      - a test pin, driven by the tester in shift only
      - 5.0 ns
-     - 0.6149 /
-       0.4455 /
-       0.3474 for group 0, and groups
+     - 0.6158 /
+       0.4356 /
+       0.3327 for group 0, and groups
        1 to 3 a quarter period apart (the scan and BIST description, section
        Shift)
 
-The arrivals come from sign-off 58e51ae and count from the pin. You balance the
-chip's clock tree against them, because the port budgets below count from
-them. At SS the port registers of ``clk`` lie within
-+25.6 ps (u_dequeue_merge.g_lane[4].input_command[12]/CLK) of that mean, and those of ``fab_clk``
-within +5.0 ps (u_register_block.u_crossing.held_wdata[29]/CLK).
+The arrivals are the means over the port registers in sign-off e9aad92
+(release 1.1), and count from the pin. You balance the chip's clock tree
+against them, because the port budgets below count from them. At SS the
+port registers of ``clk`` lie within +24.3 ps
+(u_grant_ingress.g_lane[1].port_item[30]/CLK) of that mean, and those of
+``fab_clk`` within +2.6 ps (u_register_block.u_ahb_slave.ahb_resp/CLK).
 
 ``clk`` reaches the top's registers and all eight slices through four group
 muxes in the test controller, which pass ``clk`` in every mode but shift.
@@ -287,10 +290,12 @@ above. Minimum delays are 0 in every row.
      -
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
-with 4 fF. In sign-off 58e51ae the worst setup path at SS is
-+20.0 ps (scan_in[3] to g_slice[1].u_slice/scan_in[1]), and the worst output setup path is
-+135.7 ps (u_dequeue_merge.deq_valid[3]/QN to deq_valid[3]). The worst output hold path is
-+62.4 ps (u_grant_ingress.in_ready[1]/QN to grant_ready[1]) at FF. All three are estimates. The scan ports carry no function in
+with 4 fF. In sign-off e9aad92 (release 1.1) the worst setup path at SS is
++21.7 ps (grant_data[123] to u_grant_ingress.g_lane[3].port_item[27]/D),
+and the worst output setup path is +111.3 ps
+(u_grant_ingress.in_ready[1]/QN to grant_ready[1]). The worst output hold
+path is +73.3 ps (u_dequeue_merge.deq_valid[2]/QN to deq_valid[2]) at FF.
+All three are estimates. The scan ports carry no function in
 these modes, and your side of them gets 40% of the period, the share of one
 side of a slice boundary. Their shift-mode
 times are in the scan and BIST description, section Shift.
@@ -626,7 +631,9 @@ Known limits
 * Sign-off of the top times the slices by their Liberty abstract. Flat
   timing of both levels' netlists and SPEF times the whole paths, but it
   takes the mean clock arrival over every register of the hierarchy, so it
-  reads the top's input ports about 17 ps optimistic.
+  reads the top's input ports optimistic: on the worst input path of the
+  make signoff run of e9aad92 its input delay counts from 629.0 ps at SS,
+  where sign-off counts from 634.0 ps (17 ps apart in release 1.0).
 * The top's setup margin in sign-off is +21.7 ps (release 1.1), on the
   path from ``grant_data[123]`` to its port register, so an input that
   arrives later than the specification allows can fail timing.

@@ -563,11 +563,13 @@ um\ :sup:`2`) for the rest.
 ``U`` is 0.63. That gives 11,570 um\ :sup:`2`, a core of 87 x 133 um and an
 outline of 91 x 137 um (1:1.51).
 
-The built slice has 41,763 synthesized cells (sign-off 58e51ae, with its
-clock gates), and its clock tree and hold
+The built slice has 41,763 synthesized cells (sign-off 58e51ae and
+sign-off e9aad92 alike, with its clock gates), and its clock tree and hold
 buffers come after the placement that the formula sizes. Its outline is
 therefore 101.52 x 152.28 um, which puts the core at 62.4% when placed and
-64.3% in the final layout of sign-off 58e51ae.
+64.3% in the final layout of sign-off 58e51ae. With the spare cells of
+release 1.1 (section Spare cells) the same outline is at 62.7% placed and
+64.8% final (sign-off e9aad92).
 
 Each pipeline has two macro columns with its logic between them. The outer
 column, against the slice's side edge, holds the two record banks and the
@@ -797,11 +799,12 @@ full-rate power scaled by 200/1,175: 0.306 mW a 128x64 and 0.204 mW a 64x64.
 Note that sign-off adds these figures to the register files' own Liberty
 power, which charges each macro about 6.3 mW of clock power at 1.175 GHz
 when its clocks run free. With every macro clock gated by its port's enable
-(section Clock gating), the measured slice draws 48.8 mW on the workload: 17.8
+(section Clock gating), the measured slice draws 49.9 mW on the workload: 17.8
 mW of the register files' Liberty power, 16.8 mW of the specification's macro
-figures and 14.2 mW in the cells. The top draws 396.3 mW with the
-eight slices at that figure. These figures come from sign-off 58e51ae, and
-are estimates, since the register files' views are typical only.
+figures and 15.3 mW in the cells. The top draws 406.0 mW with the
+eight slices at that figure. These figures come from sign-off e9aad92
+(release 1.1; 48.8 mW and 396.3 mW in sign-off 58e51ae), and are
+estimates, since the register files' views are typical only.
 
 Test
 ====

@@ -146,34 +146,33 @@ the specification asks only that the FF steps be reported.
      -
    * - 1
      - slices 1 and 5
-     - 1,259.0 ps
-     - 1,259.0 ps
-     - 655.9 ps
-     - 655.9 ps
+     - 1,249.2 ps
+     - 1,249.2 ps
+     - 656.4 ps
+     - 656.4 ps
    * - 2
      - slices 2 and 6
-     - 2,514.0 ps
-     - 1,255.0 ps
-     - 1,337.3 ps
-     - 681.4 ps
+     - 2,517.9 ps
+     - 1,268.7 ps
+     - 1,343.5 ps
+     - 687.1 ps
    * - 3
      - slices 3 and 7
-     - 3,755.3 ps
-     - 1,241.3 ps
-     - 2,012.7 ps
-     - 675.4 ps
+     - 3,778.7 ps
+     - 1,260.8 ps
+     - 2,040.6 ps
+     - 697.1 ps
 
-These figures are estimates (sign-off 58e51ae), because each slice's arrival
-includes the latency of the slice's abstract. The specification's limits are
-a step of 1.25 ns within 15% at SS (1,062 to 1,438 ps) and at most 120 ps
-of skew within a group. Group 0 has 43.1 ps of skew at SS and 48.1 ps at FF,
-and groups 1 to 3 have at most 1.0 ps at SS and 1.3 ps at FF. The steps and
-skews come from ``make groups`` in the ``make signoff`` run of 58e51ae.
-The FF steps are 0.52 to 0.55 of the SS target. Group 0's registers are
-clocked on average 614.9 ps after
-the ``scan_clk`` pin at SS, 445.5 ps
-at TT and 347.4 ps at FF (sign-off
-58e51ae).
+These figures are estimates (sign-off e9aad92, release 1.1), because each
+slice's arrival includes the latency of the slice's abstract. The
+specification's limits are a step of 1.25 ns within 15% at SS (1,062 to
+1,438 ps) and at most 120 ps of skew within a group. Group 0 has 59.4 ps of
+skew at SS and 33.5 ps at FF, and groups 1 to 3 have at most 6.5 ps at SS
+and 3.0 ps at FF. The steps and skews come from ``make groups`` in the
+``make signoff`` run of e9aad92. The FF steps are 0.53 to 0.56 of the SS
+target. Group 0's registers at the top's ports are clocked on average
+615.8 ps after the ``scan_clk`` pin at SS, 435.6 ps at TT and 332.7 ps at
+FF (sign-off e9aad92, its clock check).
 
 Shift cycle timing
 ------------------
@@ -212,12 +211,13 @@ after a rising edge of ``scan_clk``, lies in the ``scan_out`` window at both
 corners. ``scan_out`` is launched by a top
 register in group 0, so it changes shortly after group 0's edge.
 
-Sign-off 58e51ae timed shift at SS, TT and FF with these times. The worst
-setup path of shift at FF is +209.4 ps (scan_in[14] to g_slice[7].u_slice/scan_in[0]), which bounds
-the margin of a late ``scan_in`` drive at FF. The worst output hold path in
-shift is +124.6 ps (u_register_block.cfg_wdata[5]/QN to scan_out[3]) at SS and
-+62.4 ps (u_grant_ingress.in_ready[1]/QN to grant_ready[1]) at FF. All three figures are
-estimates.
+Sign-off e9aad92 (release 1.1) timed shift at SS, TT and FF with these
+times. The worst setup path of shift at FF is +258.9 ps (scan_in[7] to
+g_slice[3].u_slice/scan_in[1]), which bounds the margin of a late
+``scan_in`` drive at FF. The worst output hold path in shift is +129.4 ps
+(u_dequeue_merge.deq_valid[2]/QN to deq_valid[2]) at SS and +67.5 ps
+(u_register_block.u_ahb_slave.ahb_rdata[6]/QN to ahb_rdata[6]) at FF. All
+three figures are estimates.
 
 The other inputs are not captured in shift, and you may hold them static
 instead of changing them. The resets are among them.
@@ -230,9 +230,9 @@ group 0, so a chain of groups 1 to 3 crosses from a later group into an
 earlier one with whole steps of hold margin, and no chain needs a lockup
 latch. The specification derives these margins in section Shift clock
 groups. The worst hold slack of shift at the top is
-+20.3 ps at SS and +7.4 ps at
-FF, and flat timing of both levels' netlists gives +20.2 ps at SS and
-+7.5 ps at FF (sign-off 58e51ae). All four are estimates.
++25.3 ps at SS and +9.3 ps at
+FF, and flat timing of both levels' netlists gives +24.3 ps at SS and
++9.5 ps at FF (sign-off e9aad92). All four are estimates.
 
 Chains
 ======
@@ -434,13 +434,13 @@ so a launch and a capture pulse of ``clk`` may be one period apart.
      - slice
      - top
    * - setup slack, SS (estimate)
-     - +32.6 ps
-     - +20.0 ps
+     - +31.1 ps
+     - +21.7 ps
    * - hold slack, FF (estimate)
-     - +12.1 ps
-     - +7.4 ps
+     - +11.7 ps
+     - +9.3 ps
 
-These figures come from sign-off 58e51ae. Paths between ``clk`` and ``fab_clk``
+These figures come from sign-off e9aad92 (release 1.1). Paths between ``clk`` and ``fab_clk``
 are bounded only by one ``clk`` period, as in function, and their hold is
 not checked. The register files are not scanned, so their outputs in
 capture depend on what they held before. The repository holds no capture
@@ -459,8 +459,8 @@ compared with the expected word when it returns. The top starts the
 engines only after the ports are held not ready and the pipelines and the
 merge have drained. Sign-off times the BIST paths at speed in its bist
 mode, where the slice holds every wrapper on its BIST port. The slice has
-+32.6 ps of setup slack there at SS and +12.1 ps of hold slack at FF
-(sign-off 58e51ae, estimates).
++31.1 ps of setup slack there at SS and +11.7 ps of hold slack at FF
+(sign-off e9aad92, estimates).
 
 Register sequence
 -----------------
@@ -545,7 +545,8 @@ engine keeps no failing address, data bit or element.
 
 The first bit of each row is pipeline 0 and the second pipeline 1. The
 last two columns give each macro's lower-left corner and orientation in the
-final slice layout (sign-off 58e51ae), in um within the slice drawn in R0.
+final slice layout (sign-off e9aad92, the same as in 58e51ae), in um within
+the slice drawn in R0.
 The top places slices 4 to 7 mirrored (MX).
 
 Simulations and checks
@@ -565,47 +566,48 @@ Simulations and checks
        every bit at ``scan_out`` against the lengths and inversion of the
        stitch reports
      - passes, 16 chains at the top and 2 in the slice
-     - sign-off 58e51ae
+     - sign-off e9aad92
    * - shift in the benches
      - ``+test=shift`` of each bench holds the resets, stops the clocks,
        shifts random ``scan_in`` for 5,600 cycles at the top (4,600 in the
        slice), and then checks the return to function
      - passes on RTL, and on the synthesized and final netlists from four
        start states
-     - sign-off 58e51ae
+     - sign-off e9aad92
    * - shift power and IR drop
-     - the top bench's shift run, from 23,160 to 28,163 ns, once every
+     - the top bench's shift run, from 23,163 to 28,165 ns, once every
        chain is full
-     - 187.2 mW and 0.691% at the top,
-       22.0 mW and 0.061% (VSS) in a slice, estimates
-     - sign-off 58e51ae
+     - 188.4 mW and 0.694% at the top,
+       22.2 mW and 0.051% (VSS) in a slice, estimates
+     - sign-off e9aad92
    * - scan enable
      - ``make scan-enable`` proves that every scan enable and every clock
        gate's test enable is driven from ``scan_en`` through buffers or
        inverter pairs
-     - 9,948 pins at the top, 202 of them clock gates, and 248 clock gates
-       in the slice
-     - sign-off 58e51ae
+     - 11,364 pins at the top, 238 of them clock gates, and 8,020 pins in
+       the slice, 248 of them clock gates; the spare flops (68 and 48) are
+       outside the count
+     - sign-off e9aad92
    * - shift groups
      - ``make groups`` at SS and FF on the final top
      - passes (section Shift clock groups)
-     - sign-off 58e51ae
+     - sign-off e9aad92
    * - shift and capture timing
      - sign-off's shift and capture modes at SS, TT and FF, and ``make
        flat`` on both levels' netlists
      - passes (sections Shift and Capture at speed)
-     - sign-off 58e51ae
+     - sign-off e9aad92
    * - BIST on the final netlists
      - ``make netlist-bist`` runs the bench's ``+test=bist`` on the final
        netlist of each level, the top with the slices' final netlists in
      - passes
-     - sign-off 58e51ae
+     - sign-off e9aad92
    * - BIST in the benches
      - ``+test=bist`` of each bench requests BIST in mid-traffic, and then
        runs traffic before and after the rates are written again
      - passes on RTL, and on the synthesized and final netlists from four
        start states
-     - sign-off 58e51ae
+     - sign-off e9aad92
 
 The netlist simulations run without cell delays, so they show the chains'
 order, length and inversion and the BIST function. The shift stagger and
@@ -633,4 +635,8 @@ sign-off 58e51ae    58e51ae   Closure with margin and the full sign-off. The mak
                               signoff run of both levels with their shift cases,
                               benches and the project's checks, and the final layout
                               and netlists that it built and read.
+sign-off e9aad92    e9aad92   Release 1.1. The make signoff run of the release 1.1
+                              design with its shift cases, benches and the
+                              project's checks, and the final layout and netlists
+                              that it built and read.
 ==================  ========  ========================================================
