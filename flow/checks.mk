@@ -9,7 +9,7 @@ $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 export SIM_CHECK_RUN
 export SIM_NETLIST_FLAGS
 
-.PHONY: $(CHECK_TARGETS) checks
+.PHONY: $(CHECK_TARGETS) checks drc-seeds drc-windows drc-windows-fault
 
 # Flow gate on the last stage reached, or on GATE_STAGE (5_place, 9_route...)
 GATE_STAGE ?= $(basename $(notdir $(lastword $(sort $(wildcard $(BUILD)/[2-9]_*.odb)) \
@@ -65,6 +65,36 @@ spares-fault: $(SPARES_FROM)
 	  grep '^spares: FAIL' $$log; \
 	  if grep -q '^spares: $(LEVEL) FAIL' $$log; then echo "spares-fault: $$fault failed the check"; \
 	  else echo "spares-fault: $$fault was not caught, see $$log"; status=1; fi; \
+	done; exit $$status
+
+# Sign-off's DRC with further window draws, each run in a folder of its own,
+# because a run empties its folder and build/signoff/LEVEL is read by the
+# levels check and the hand-off check
+DRC_SEEDS    ?= 1 2 3 4
+DRC_SEED_OUT ?= build/drc_seed
+DRC_CORES    ?= 12
+drc-seeds:
+	status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(LEVEL).toml --only drc --seed $$seed -j $(DRC_CORES) \
+	    --out $(DRC_SEED_OUT)/$(LEVEL)_$$seed | tail -1 || status=1; \
+	done; exit $$status
+
+# Windows that the default draw and the seed runs covered together
+DRC_RUNS ?= build/signoff/$(LEVEL) $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_OUT)/$(LEVEL)_$(seed))
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/12_finish.gds $(DRC_RUNS)
+
+# The window count on damaged copies of the default draw, each of which it must fail
+DRC_WINDOW_FAULTS := missing-window repeated-window empty-window
+drc-windows-fault:
+	@mkdir -p $(BUILD)/faults
+	$(PYTHON_EXE) tests/cases/drc_window_faults.py build/signoff/$(LEVEL) $(BUILD)/faults/drc
+	status=0; for fault in $(DRC_WINDOW_FAULTS); do \
+	  log=$(BUILD)/faults/drc_$$fault.log; \
+	  $(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/12_finish.gds $(BUILD)/faults/drc/$$fault > $$log 2>&1; \
+	  grep '^drc-windows: FAIL' $$log; \
+	  if grep -q '^drc-windows: FAIL' $$log; then echo "drc-windows-fault: $$fault failed the check"; \
+	  else echo "drc-windows-fault: $$fault was not caught, see $$log"; status=1; fi; \
 	done; exit $$status
 
 # Flat timing of every mode and corner, the slices linked from their final netlist
