@@ -250,9 +250,12 @@ items are named by their check.
        ``build/signoff/LEVEL``, so the hand-off check and the top's
        ``levels`` check read a missing or partial report.
      - minor
-     - Each seed run has its own ``--out`` folder and runs after the release
-       runs and the hand-off check.
-     - the DRC seed runs of release 1.1
+     - Each seed run has its own ``--out`` folder (``make drc-seeds`` writes
+       ``build/drc_seed/LEVEL_SEED``) and runs after the release runs and
+       the hand-off check.
+     - the DRC seed runs of release 1.1, seeds 1 to 4 at the top and 1 to
+       10 at the slice, made after the release runs and ``make
+       handoff-check`` on the same build
    * - 21
      - The timer keeps one reference pin for each port and clock edge, and
        a second ``-reference_pin`` with ``-add_delay`` replaces the first. A

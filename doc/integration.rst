@@ -602,9 +602,9 @@ Results at hand-off
    * - hold slack, FF, every mode (estimate)
      - +11.7 ps
      - +9.3 ps, and +9.5 ps flat
-   * - router violations, DRC in sampled windows
-     - 0, 0 in 36 of 176 windows
-     - 0, 0 in 359 of 1,794 windows
+   * - router violations, DRC in drawn windows
+     - 0, 0 in 36 of 176 windows (0 in 139 over 11 draws)
+     - 0, 0 in 359 of 1,794 windows (0 in at least 774 over 5 draws)
    * - utilization, final
      - 64.8%
      -
@@ -618,7 +618,8 @@ Results at hand-off
 These figures come from the ``make signoff`` run of e9aad92 (release 1.1),
 the flat ones from its project checks on the same final netlists and
 layout. The release runs on the same build gave the same verdicts and
-figures.
+figures, and the further DRC draws (seeds 1 to 10 at the slice, 1 to 4 at
+the top) ran on that build too.
 
 Known limits
 ============
@@ -641,10 +642,12 @@ Known limits
   register clock arrivals, so its port paths read equal to sign-off (at
   most 0.2 ps above) or more pessimistic, by up to 91.4 ps (section
   Hand-off timing against sign-off).
-* DRC ran on samples of windows, 36 of the slice's 176 and 359 of the
-  top's 1,794. Markers of rules that stock blocks of the kit break too are
-  not judged. In release 1.1 the sampled windows held 20,679 such markers
-  in 11 rules at the slice and 803,787 in 15 rules at the top.
+* DRC ran on draws of windows. In release 1.1, eleven draws covered 139
+  of the slice's 176 windows and five draws 774 to 801 of the top's 1,794,
+  each draw with no violation. Markers of rules that stock blocks of the
+  kit break too are not judged. The default draw of release 1.1 held
+  20,679 such markers in 11 rules at the slice and 803,787 in 15 rules at
+  the top.
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   and vias to the cells' pins and extracted no devices, and at the top it
   traced the slices to their pins only.

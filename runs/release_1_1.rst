@@ -296,10 +296,68 @@ mutant 114 by the pipeline's own assertion in the slice's hazards and
 classes runs. Sign-off's bench cannot hold a bind, so both stay survivors
 in its count.
 
+Further DRC draws
+-----------------
+
+Sign-off's DRC judges a draw of windows, 36 of the slice's 176 and 359 of
+the top's 1,794, favouring those that hold the most signal wire. Once the
+release runs and ``make handoff-check`` had read their reports, the drc
+check was run again on the same build with further seeds, each into a
+folder of its own (``make drc-seeds``, 12 cores at the top and 3 at the
+slice):
+
+.. code-block:: sh
+
+   signoff run signoff/voqs_top.toml --only drc --seed 1 -j 12 --out build/drc_seed/voqs_top_1
+
+The top ran seeds 1 to 4 and the slice seeds 1 to 10, since a slice draw
+takes about 9 minutes against about 35 at the top. Every draw passed with
+no violation beyond the stock rules:
+
+======  ============  =======================  ==========================  ======================
+level   seed          result                   stock markers, not judged   time
+======  ============  =======================  ==========================  ======================
+slice   0 (sign-off)  PASS, 0 violations       20,679 in 11 rules          657 s, in the whole run
+slice   1 to 10       PASS, 0 violations each  20,107 to 21,889            476 to 599 s each
+top     0 (sign-off)  PASS, 0 violations       803,787 in 15 rules         3,687 s, in the whole run
+top     1 to 4        PASS, 0 violations each  803,135 to 812,137          1,870 to 2,130 s each
+======  ============  =======================  ==========================  ======================
+
+``make drc-windows`` places each cut window of a run by the extent of its
+via cuts and counts the windows that the draws covered together:
+
+.. code-block:: text
+
+   drc-windows: build/drc_seed/voqs_slice_4 36 windows, 36 placed (9 not drawn before), 0 fitting two squares or more, 0 violations
+   drc-windows: build/drc_seed/voqs_slice_10 36 windows, 36 placed (2 not drawn before), 0 fitting two squares or more, 0 violations
+   drc-windows: PASS 139 to 139 of 176 windows covered by 11 draws (79.0% at least)
+   drc-windows: build/drc_seed/voqs_top_4 359 windows, 356 placed (88 not drawn before), 3 fitting two squares or more, 0 violations
+   drc-windows: PASS 774 to 801 of 1794 windows covered by 5 draws (43.1% at least)
+
+=====  =============  ====================  ==============
+level  draws          windows covered       of the die
+=====  =============  ====================  ==============
+slice  seeds 0 to 4   107 of 176            60.8%
+slice  seeds 0 to 10  139 of 176            79.0%
+top    seeds 0 to 4   774 to 801 of 1,794   43.1 to 44.6%
+=====  =============  ====================  ==============
+
+The top's count is a range because a window at the die's top or bottom
+edge can hold vias only in its margin, and then fits the square beside it
+as well. The covered windows at the top lie mostly in the spine, where
+the top's own cells and wires are: 207 of the 230 windows that lie wholly
+within it were drawn. Over the slices the top draws few windows, and the
+slice's own draws judge what lies inside them. Of the slice's 37 windows
+that no draw reached, 32 lie over the four macro columns, where the GDS
+holds only the slice's wiring above the register files, because those have
+no layout. Four lie along the slice's edge opposite the ports and one in
+the logic between the west pipeline's macro columns. No marker was found,
+so nothing was changed.
+
 Not yet made
 ------------
 
-The four further DRC draws at each level and the rest of the new-user
-read remain. The top's shift case takes the slice's shift power as
+The top's shift case takes the slice's shift power as
 22.01 mW, and the 1.1 slice gives 22.23 mW, which the shift power check
-passed at 0.97% apart against its 1% bar.
+passed at 0.97% apart against its 1% bar. About 56% of the top's windows
+and 21% of the slice's have not been drawn by sign-off's DRC.
