@@ -253,7 +253,7 @@ items are named by their check.
      - Each seed run has its own ``--out`` folder (``make drc-seeds`` writes
        ``build/drc_seed/LEVEL_SEED``) and runs after the release runs and
        the hand-off check.
-     - the DRC seed runs of release 1.1, seeds 1 to 4 at the top and 1 to
+     - the DRC seed runs of release 1.1, seeds 1 to 8 at the top and 1 to
        10 at the slice, made after the release runs and ``make
        handoff-check`` on the same build
    * - 21

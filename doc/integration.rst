@@ -604,7 +604,7 @@ Results at hand-off
      - +9.3 ps, and +9.5 ps flat
    * - router violations, DRC in drawn windows
      - 0, 0 in 36 of 176 windows (0 in 139 over 11 draws)
-     - 0, 0 in 359 of 1,794 windows (0 in at least 774 over 5 draws)
+     - 0, 0 in 359 of 1,794 windows (0 in at least 1,056 over 9 draws)
    * - utilization, final
      - 64.8%
      -
@@ -618,7 +618,7 @@ Results at hand-off
 These figures come from the ``make signoff`` run of e9aad92 (release 1.1),
 the flat ones from its project checks on the same final netlists and
 layout. The release runs on the same build gave the same verdicts and
-figures, and the further DRC draws (seeds 1 to 10 at the slice, 1 to 4 at
+figures, and the further DRC draws (seeds 1 to 10 at the slice, 1 to 8 at
 the top) ran on that build too.
 
 Known limits
@@ -643,7 +643,7 @@ Known limits
   most 0.2 ps above) or more pessimistic, by up to 91.4 ps (section
   Hand-off timing against sign-off).
 * DRC ran on draws of windows. In release 1.1, eleven draws covered 139
-  of the slice's 176 windows and five draws 774 to 801 of the top's 1,794,
+  of the slice's 176 windows and nine draws 1,056 to 1,105 of the top's 1,794,
   each draw with no violation. Markers of rules that stock blocks of the
   kit break too are not judged. The default draw of release 1.1 held
   20,679 such markers in 11 rules at the slice and 803,787 in 15 rules at

@@ -310,8 +310,9 @@ slice):
 
    signoff run signoff/voqs_top.toml --only drc --seed 1 -j 12 --out build/drc_seed/voqs_top_1
 
-The top ran seeds 1 to 4 and the slice seeds 1 to 10, since a slice draw
-takes about 9 minutes against about 35 at the top. Every draw passed with
+The top ran seeds 1 to 4 on 12 cores, about 35 minutes each, and then
+seeds 5 to 8 two at a time on 7 cores each, about 50 minutes a pair. The
+slice ran seeds 1 to 10, about 9 minutes each. Every draw passed with
 no violation beyond the stock rules:
 
 ======  ============  =======================  ==========================  ======================
@@ -320,7 +321,7 @@ level   seed          result                   stock markers, not judged   time
 slice   0 (sign-off)  PASS, 0 violations       20,679 in 11 rules          657 s, in the whole run
 slice   1 to 10       PASS, 0 violations each  20,107 to 21,889            476 to 599 s each
 top     0 (sign-off)  PASS, 0 violations       803,787 in 15 rules         3,687 s, in the whole run
-top     1 to 4        PASS, 0 violations each  803,135 to 812,137          1,870 to 2,130 s each
+top     1 to 8        PASS, 0 violations each  796,427 to 812,137          1,870 to 2,976 s each
 ======  ============  =======================  ==========================  ======================
 
 ``make drc-windows`` places each cut window of a run by the extent of its
@@ -332,7 +333,8 @@ via cuts and counts the windows that the draws covered together:
    drc-windows: build/drc_seed/voqs_slice_10 36 windows, 36 placed (2 not drawn before), 0 fitting two squares or more, 0 violations
    drc-windows: PASS 139 to 139 of 176 windows covered by 11 draws (79.0% at least)
    drc-windows: build/drc_seed/voqs_top_4 359 windows, 356 placed (88 not drawn before), 3 fitting two squares or more, 0 violations
-   drc-windows: PASS 774 to 801 of 1794 windows covered by 5 draws (43.1% at least)
+   drc-windows: build/drc_seed/voqs_top_8 359 windows, 357 placed (63 not drawn before), 2 fitting two squares or more, 0 violations
+   drc-windows: PASS 1056 to 1105 of 1794 windows covered by 9 draws (58.9% at least)
 
 =====  =============  ====================  ==============
 level  draws          windows covered       of the die
@@ -340,12 +342,13 @@ level  draws          windows covered       of the die
 slice  seeds 0 to 4   107 of 176            60.8%
 slice  seeds 0 to 10  139 of 176            79.0%
 top    seeds 0 to 4   774 to 801 of 1,794   43.1 to 44.6%
+top    seeds 0 to 8   1,056 to 1,105        58.9 to 61.6%
 =====  =============  ====================  ==============
 
 The top's count is a range because a window at the die's top or bottom
 edge can hold vias only in its margin, and then fits the square beside it
 as well. The covered windows at the top lie mostly in the spine, where
-the top's own cells and wires are: 207 of the 230 windows that lie wholly
+the top's own cells and wires are: 217 of the 230 windows that lie wholly
 within it were drawn. Over the slices the top draws few windows, and the
 slice's own draws judge what lies inside them. Of the slice's 37 windows
 that no draw reached, 32 lie over the four macro columns, where the GDS
@@ -354,10 +357,10 @@ no layout. Four lie along the slice's edge opposite the ports and one in
 the logic between the west pipeline's macro columns. No marker was found,
 so nothing was changed.
 
-Not yet made
-------------
+Still open
+----------
 
 The top's shift case takes the slice's shift power as
 22.01 mW, and the 1.1 slice gives 22.23 mW, which the shift power check
-passed at 0.97% apart against its 1% bar. About 56% of the top's windows
+passed at 0.97% apart against its 1% bar. About 40% of the top's windows
 and 21% of the slice's have not been drawn by sign-off's DRC.

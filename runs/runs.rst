@@ -46,5 +46,5 @@ release_1_1            top     e9aad92   sign-off   0 (+22 ps)  0      +9.3 ps  
 release_1_1            slice   e9aad92   release    0 (+31 ps)  0      +11.7 ps     0         0           PASS, run at dab5fba
 release_1_1            top     e9aad92   release    0 (+22 ps)  0      +9.3 ps      0         0           PASS, run at f61e2b7
 release_1_1            slice   e9aad92   drc        n/a         n/a    n/a          n/a       n/a         0 DRC, seeds 1 to 10
-release_1_1            top     e9aad92   drc        n/a         n/a    n/a          n/a       n/a         0 DRC, seeds 1 to 4
+release_1_1            top     e9aad92   drc        n/a         n/a    n/a          n/a       n/a         0 DRC, seeds 1 to 8
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
