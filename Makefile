@@ -2,8 +2,25 @@
 
 LEVEL   ?= voqs_slice
 THREADS ?= 4
-DESIGN  ?= designs/$(LEVEL).json
-BUILD   ?= build/$(LEVEL)
+RELEASE ?= 1.1
+
+# Release 1.2 changes the top in metal alone, from sources patched in its
+# build folder (flow/eco.mk). The slice and the top's base layers are 1.1's.
+ifeq ($(LEVEL)-$(RELEASE),voqs_top-1.2)
+SIGNOFF_NAME  ?= voqs_top_1_2
+DESIGN        ?= designs/voqs_top_1_2.json
+BUILD         ?= build/voqs_top_1_2
+SOURCE        ?= $(BUILD)/src
+RELEASE_FINAL ?= $(BUILD)/13_eco
+else
+SIGNOFF_NAME  ?= $(LEVEL)
+DESIGN        ?= designs/$(LEVEL).json
+BUILD         ?= build/$(LEVEL)
+SOURCE        ?= .
+CONSTRAINTS   ?= constraints
+RELEASE_FINAL ?= $(BUILD)/12_finish
+endif
+CONSTRAINTS   ?= $(SOURCE)/constraints
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -13,12 +30,13 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
+include flow/eco.mk
 
 STAMP        := flow/common/stamp.sh
 TOP          := $(shell python3 flow/common/design_files.py $(DESIGN) top)
 RTL_FILES    := $(shell python3 flow/common/design_files.py $(DESIGN) files)
-LAYOUT_SDC   := constraints/$(LEVEL)_layout.sdc
-SDC_FILES    := $(wildcard constraints/$(LEVEL)*.sdc)
+LAYOUT_SDC   := $(CONSTRAINTS)/$(LEVEL)_layout.sdc
+SDC_FILES    := $(patsubst constraints/%,$(CONSTRAINTS)/%,$(wildcard constraints/$(LEVEL)*.sdc))
 COMMON_TCL   := flow/common/open.tcl flow/common/lefs.tcl flow/common/scan_swap.tcl flow/common/scan_chain.tcl \
                 flow/common/reports.tcl flow/common/spare_cells.tcl flow/common/spare_mix.tcl
 LEVEL_TCL    := $(wildcard flow/$(LEVEL)/settings.tcl)
@@ -35,11 +53,18 @@ export FLOW_MACRO_LIBS_SS
 export FLOW_MACRO_LIBS_FF
 export FLOW_MACRO_LIBS_TT
 
+# What the project's checks read: the release's sources, design and final layout
+export FLOW_CONSTRAINTS := $(CONSTRAINTS)
+export CHECK_NAME       := $(SIGNOFF_NAME)
+export CHECK_SOURCE     := $(SOURCE)
+export CHECK_DESIGN     := $(DESIGN)
+export CHECK_FINAL      := $(RELEASE_FINAL)
+
 .PHONY: all synth floorplan pdn scan place stitch cts groute route fill eco finish gds abstract check picture clean FORCE
 all: place
 
 # Synthesis
-$(BUILD)/stamps/synth.stamp: FORCE
+$(BUILD)/stamps/synth.stamp: $(SOURCE_READY) FORCE
 	@$(STAMP) $@ $(DESIGN) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(FLOW_MACRO_LIBS_SS) -- $(BLACKBOXES)
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.stamp
