@@ -11,6 +11,10 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Place and route takes OpenROAD's command line
 PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 
+# Router commands that OpenROAD lacks, which the metal-only change calls by
+# the procedures of this file
+export FLOW_ROUTER_TCL := tools/eco_route.tcl
+
 # Pictures and DEF reading by the open tool
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
 
