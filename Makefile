@@ -12,6 +12,7 @@ DESIGN        ?= designs/voqs_top_1_2.json
 BUILD         ?= build/voqs_top_1_2
 SOURCE        ?= $(BUILD)/src
 RELEASE_FINAL ?= $(BUILD)/13_eco
+SOURCE_READY  := $(SOURCE)/patched
 else
 SIGNOFF_NAME  ?= $(LEVEL)
 DESIGN        ?= designs/$(LEVEL).json
@@ -30,7 +31,6 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 include flow/$(LEVEL)/config.mk
-include flow/eco.mk
 
 STAMP        := flow/common/stamp.sh
 TOP          := $(shell python3 flow/common/design_files.py $(DESIGN) top)
@@ -91,6 +91,16 @@ $(BUILD)/$(1)_$(2).odb: $(BUILD)/stamps/$(2).stamp
 $(2): $(BUILD)/$(1)_$(2).odb
 endef
 
+# Layout stream: the final DEF with the cells' own layouts
+# The register files have no layout and stay black boxes with their pins.
+KLAYOUT         ?= klayout
+GDS_CELLS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fakeregfile_.*
+GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_MACRO_LEFS)
+
+# Release 1.2 takes the layout stages' results from release 1.1's build
+ifneq ($(LEVEL)-$(RELEASE),voqs_top-1.2)
 $(eval $(call stage,2,floorplan,$(BUILD)/1_synth.v))
 $(eval $(call stage,3,pdn,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage,4,scan,$(BUILD)/3_pdn.odb))
@@ -103,14 +113,6 @@ $(eval $(call stage,10,fill,$(BUILD)/9_route.odb))
 $(eval $(call stage,11,eco,$(BUILD)/10_fill.odb))
 $(eval $(call stage,12,finish,$(BUILD)/11_eco.odb))
 
-# Layout stream: the final DEF with the cells' own layouts
-# The register files have no layout and stay black boxes with their pins.
-KLAYOUT         ?= klayout
-GDS_CELLS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_ALLOW_EMPTY ?= fakeregfile_.*
-GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_MACRO_LEFS)
-
 $(BUILD)/12_finish.gds: $(BUILD)/12_finish.odb flow/common/gds.py
 	$(KLAYOUT) -zz -r flow/common/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd def_file=$(BUILD)/12_finish.def -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
@@ -121,11 +123,14 @@ gds: $(BUILD)/12_finish.gds
 # Hardened blocks' layouts, which a level's config.mk names in GDS_BLOCKS
 $(BUILD)/12_finish.gds: GDS_CELLS += $(GDS_BLOCKS)
 $(BUILD)/12_finish.gds: $(GDS_BLOCKS)
+endif
 
 # Shift clock group arrivals of a level, one corner a session
+# The database is named by its real path, so that make takes it as it stands
+# and never runs the stage that wrote it again for the check's thread count.
 .PHONY: groups
-GROUPS_FROM ?= $(BUILD)/12_finish.odb
-groups: $(GROUPS_FROM)
+GROUPS_FROM ?= $(RELEASE_FINAL).odb
+groups: $(realpath $(GROUPS_FROM))
 	@mkdir -p $(BUILD)/reports
 	status=0; for corner in SS FF; do \
 	  FLOW_INPUT=$(GROUPS_FROM) FLOW_CORNER=$$corner $(PNR_RUN) flow/$(LEVEL)/shift_groups.tcl 2>&1 \
@@ -176,7 +181,7 @@ SPARE_PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(v
                       $(FLOW_MACRO_LEFS)
 .PHONY: spare-picture
 spare-picture: flow/common/spare_picture.py
-	$(PYTHON_EXE) flow/common/spare_picture.py $(realpath $(BUILD))/12_finish.def $(SPARE_PICTURE) spare_ $(SPARE_PICTURE_LEFS)
+	$(PYTHON_EXE) flow/common/spare_picture.py $(realpath $(dir $(RELEASE_FINAL)))/$(notdir $(RELEASE_FINAL)).def $(SPARE_PICTURE) spare_ $(SPARE_PICTURE_LEFS)
 
 # Full sign-off of both levels from their sources
 # Builds the slice, its abstract and the top to GDS, then signs off each
@@ -193,3 +198,4 @@ clean:
 FORCE:
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
