@@ -1,6 +1,6 @@
 # Equivalence of the final netlist with the RTL
 
-EQUIV_NETLIST ?= $(BUILD)/12_finish.v
+EQUIV_NETLIST ?= $(RELEASE_FINAL).v
 EQUIV_DIR     ?= $(BUILD)/equiv
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET  ?= 2400
