@@ -13,7 +13,7 @@ SPREAD_CORNERS          := $(SPREAD_CORNERS_$(LEVEL))
 # Name the final files by their real path
 # make then takes them as they stand and never reaches the layout stages'
 # rules for them, which would rebuild the level from its content stamps.
-FINAL        := $(realpath $(BUILD))/12_finish
+FINAL        := $(realpath $(dir $(RELEASE_FINAL)))/$(notdir $(RELEASE_FINAL))
 MACRO_FILES  := $(MACRO_VIEWS) $(FLOW_MACRO_LIBS_TT)
 
 # Parasitics of the views
@@ -23,7 +23,7 @@ MACRO_FILES  := $(MACRO_VIEWS) $(FLOW_MACRO_LIBS_TT)
 # slice's views stay on the router's extraction, which its abstract and so
 # the top's sign-off used.
 HANDOFF_SPEF_voqs_slice := $(FINAL).spef
-HANDOFF_SPEF_voqs_top   := $(realpath build)/signoff/voqs_top/parasitics/SS.spef
+HANDOFF_SPEF_voqs_top   := $(realpath build)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
 HANDOFF_SPEF            ?= $(HANDOFF_SPEF_$(LEVEL))
 HANDOFF_SDC  := $(SDC_FILES) /opt/signoff/sdc.tcl
 
@@ -111,8 +111,8 @@ $(HANDOFF)/$(TOP)_%.sdc: $(FINAL).odb $(HANDOFF_SPEF) flow/handoff/sdc.tcl flow/
 	FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$@ FLOW_CORNER="$(HANDOFF_CORNERS)" \
 	FLOW_READ_SDC=$(@D)/logs/$*_flat.sdc $(PNR_RUN) flow/handoff/sdc_read.tcl 2>&1 | tee -a $(@D)/logs/sdc_$*.log
 	@diff $(@D)/logs/$*_source.sdc $(@D)/logs/$*_flat.sdc > $(@D)/logs/sdc_$*.diff \
-	  || { echo "sdc: FAIL $@ reads back unlike constraints/$(LEVEL)_$*.sdc, see $(@D)/logs/sdc_$*.diff"; exit 1; }
-	@echo "sdc: $@ reads back as constraints/$(LEVEL)_$*.sdc"
+	  || { echo "sdc: FAIL $@ reads back unlike $(CONSTRAINTS)/$(LEVEL)_$*.sdc, see $(@D)/logs/sdc_$*.diff"; exit 1; }
+	@echo "sdc: $@ reads back as $(CONSTRAINTS)/$(LEVEL)_$*.sdc"
 
 # See the flat constraint writer refuse a bad input
 # A mode file that sets a constraint inside a proc must be refused, because
@@ -148,7 +148,7 @@ CHECK_MACRO_LIBS_voqs_slice = $(FLOW_MACRO_LIBS_$(1))
 CHECK_MACRO_LIBS_voqs_top   = build/voqs_slice/handoff/voqs_slice_$(1).lib
 CHECK_MACRO_LEFS_voqs_slice := $(FLOW_MACRO_LEFS)
 CHECK_MACRO_LEFS_voqs_top   := build/voqs_slice/handoff/voqs_slice.lef
-CHECK_ENV = CHECK_HANDOFF=$(HANDOFF) CHECK_SIGNOFF=build/signoff/$(LEVEL) \
+CHECK_ENV = CHECK_HANDOFF=$(HANDOFF) CHECK_SIGNOFF=build/signoff/$(SIGNOFF_NAME) \
             CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS_$(LEVEL))" \
             CHECK_MACRO_LIBS_SS="$(call CHECK_MACRO_LIBS_$(LEVEL),SS)" \
             CHECK_MACRO_LIBS_FF="$(call CHECK_MACRO_LIBS_$(LEVEL),FF)"

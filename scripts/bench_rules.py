@@ -2,7 +2,6 @@
 # Bench runs with the bound internal rules
 
 import argparse
-import os
 import sys
 from pathlib import Path
 
@@ -17,8 +16,8 @@ def bench_files(level, replaced):
     # Sign-off's bench reads the design description, which cannot hold a
     # bind, so these rules run only here.
     files = []
-    for entry in sim.need_file(f"tb/{level}_tb.f").read_text().split():
-        files.append(sim.need_file(replaced.pop(entry, os.path.expandvars(entry))))
+    for entry in sim.need_file(sim.source_path(f"tb/{level}_tb.f")).read_text().split():
+        files.append(sim.need_file(replaced.pop(entry, None) or sim.source_path(entry)))
     if replaced:
         raise sim.CheckError(f"not in tb/{level}_tb.f: {', '.join(replaced)}")
     return files
@@ -33,7 +32,7 @@ def main():
                         help="simulate FILE in place of a listed file")
     arguments = parser.parse_args()
     level = arguments.level
-    folder = Path(f"build/checks/{level}_rules")
+    folder = Path(f"build/checks/{sim.check_name(level)}_rules")
 
     failures = []
     try:
@@ -44,7 +43,7 @@ def main():
             raise sim.CheckError(f"tb/{level}_tb.f lists no bound rules")
         runs = arguments.run or sim.design(level)["bench"]["plusargs"]
         if not runs:
-            raise sim.CheckError(f"designs/{level}.json lists no bench runs")
+            raise sim.CheckError(f"{sim.design_path(level)} lists no bench runs")
         sim.say(TAG, f"{level}: {len(runs)} runs with {', '.join(path.name for path in bound)}")
         for plusarg in runs:
             name = f"{level}_{plusarg.lstrip('+').replace('=', '_')}"
@@ -58,7 +57,7 @@ def main():
     except sim.CheckError as error:
         failures.append(str(error))
 
-    key = f"{level}-bench-rules"
+    key = f"{sim.check_name(level)}-bench-rules"
     reason = sim.pending_reason(key)
     if failures and reason:
         sim.say(TAG, f"{level}: {'; '.join(failures)}; pending ({key}: {reason})")

@@ -7,7 +7,11 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLOW_CORNER)
 set platform $::env(FLOW_PLATFORM)
 set report_file $::env(FLAT_REPORT)
-set sdc constraints/${level}_$mode.sdc
+set constraints constraints
+if {[info exists ::env(FLOW_CONSTRAINTS)] && $::env(FLOW_CONSTRAINTS) ne ""} {
+  set constraints $::env(FLOW_CONSTRAINTS)
+}
+set sdc $constraints/${level}_$mode.sdc
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
   set sdc $::env(FLAT_SDC)
 }
@@ -386,7 +390,11 @@ close $channel
 set timing_ok [expr {$worst(setup) >= 0 && $worst(hold) >= 0}]
 set detail [format "setup %.1f ps (TNS %.1f, %d violating), hold %.1f ps (TNS %.1f, %d violating), annotated at least %.2f%%" \
   $worst(setup) $tns(setup) $violators(setup) $worst(hold) $tns(hold) $violators(hold) $lowest]
-set key $level-flat-$mode-$corner
+set check_name $level
+if {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne ""} {
+  set check_name $::env(CHECK_NAME)
+}
+set key $check_name-flat-$mode-$corner
 set reason [pending_reason $key]
 if {!$annotation_ok} {
   puts "flat: $name FAIL $detail, under 99% in: $shares"
@@ -402,7 +410,7 @@ if {!$annotation_ok} {
 }
 
 # Judge the split at the slice pins
-set split_key $level-flat-split-$mode-$corner
+set split_key $check_name-flat-split-$mode-$corner
 set split_reason [pending_reason $split_key]
 if {[llength $split_misses] && $split_reason ne ""} {
   puts "flat: $name pending $detail, split over budget ($split_key: $split_reason)"

@@ -4,6 +4,10 @@ source flow/common/open.tcl
 source scripts/pending.tcl
 
 set level $::env(FLOW_LEVEL)
+set check_name $level
+if {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne ""} {
+  set check_name $::env(CHECK_NAME)
+}
 set build $::env(FLOW_BUILD)
 set stage $::env(FLOW_STAGE)
 set sdc $::env(FLOW_SDC)
@@ -17,7 +21,7 @@ puts "gate: $level at $stage"
 # Record one item, or take it as pending when signoff/pending lists it
 set results {}
 proc verdict {item ok detail} {
-  set key $::level-gate-$item
+  set key $::check_name-gate-$item
   set reason [pending_reason $key]
   if {$ok eq "n/a"} {
     set word n/a
@@ -234,12 +238,18 @@ if {$routed} {
 
 # Count the router's DRC markers of each routing stage reached
 # An empty report counts only when its log shows that the router finished.
+# A release's metal change is counted by the router's check of its whole
+# final layout, since the base's stages ran in the base's folder.
 if {$routed} {
   run_item drc {
     set markers 0
     set notes {}
     set faults {}
-    foreach router_stage {9_route 11_eco} {
+    set router_stages {9_route 11_eco}
+    if {$stage_number >= 13} {
+      set router_stages {13_eco}
+    }
+    foreach router_stage $router_stages {
       if {[lindex [split $router_stage _] 0] > $stage_number} {
         continue
       }

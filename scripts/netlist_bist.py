@@ -15,7 +15,7 @@ TAG = "bist"
 def bench_files(level, netlists):
     # Take the bench's own file list with the final netlists for the RTL
     # Packages stay, because the bench imports them.
-    listed = sim.need_file(f"tb/{level}_tb.f").read_text().split()
+    listed = sim.need_file(sim.source_path(f"tb/{level}_tb.f")).read_text().split()
     files = []
     for entry in listed:
         if entry.startswith("rtl/") and not entry.endswith("_pkg.sv"):
@@ -25,7 +25,7 @@ def bench_files(level, netlists):
         # Skip the bound internal rules, which name RTL signals that a netlist lacks
         if entry.endswith("_rules.sv"):
             continue
-        files.append(sim.need_file(entry))
+        files.append(sim.need_file(sim.source_path(entry)))
     package_index = max(index for index, path in enumerate(files) if str(path).endswith("_pkg.sv"))
     return files[:package_index + 1] + netlists + files[package_index + 1:]
 
@@ -37,7 +37,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     level = arguments.level
-    folder = Path(f"build/checks/{level}")
+    folder = Path(f"build/checks/{sim.check_name(level)}")
 
     try:
         netlists = [sim.need_file(path) for path in arguments.netlist] if arguments.netlist \
@@ -53,7 +53,7 @@ def main():
     except sim.CheckError as error:
         failed, detail, code = True, str(error), None
 
-    key = f"{level}-netlist-bist"
+    key = f"{sim.check_name(level)}-netlist-bist"
     reason = sim.pending_reason(key)
     if failed and reason:
         sim.say(TAG, f"{level}: {detail}; pending ({key}: {reason})")

@@ -19,7 +19,7 @@ def main():
     parser.add_argument("--netlist", action="append", help="netlist in place of the final one")
     arguments = parser.parse_args()
     level = arguments.level
-    folder = Path(f"build/checks/{level}")
+    folder = Path(f"build/checks/{sim.check_name(level)}")
     bench = f"{level}_reset_tb"
 
     failures = 0
@@ -35,7 +35,7 @@ def main():
             else:
                 raise sim.CheckError(f"unknown view {view}")
             files = sim.cell_models(sim.model_folder()) + sim.macro_models() + design_files \
-                + [sim.need_file(f"tests/{bench}.sv")]
+                + [sim.need_file(sim.source_path(f"tests/{bench}.sv"))]
             code, lines = sim.simulate(name, files, bench, 1, [], view == "netlist", folder)
         except sim.CheckError as error:
             sim.say(TAG, f"{view}: FAIL {error}")
@@ -50,7 +50,7 @@ def main():
         else:
             sim.say(TAG, f"{view}: pass, {summary[-1][7:]}")
 
-    key = f"{level}-reset-outputs"
+    key = f"{sim.check_name(level)}-reset-outputs"
     reason = sim.pending_reason(key)
     if failures and reason:
         sim.say(TAG, f"{level}: {failures} views failed, pending ({key}: {reason})")

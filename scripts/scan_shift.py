@@ -59,7 +59,7 @@ def main():
     parser.add_argument("--chains", help="stitch report in place of the level's")
     arguments = parser.parse_args()
     level = arguments.level
-    folder = Path(f"build/checks/{level}")
+    folder = Path(f"build/checks/{sim.check_name(level)}")
     expected_chains = 2 if level == "voqs_slice" else 16
 
     try:
@@ -72,7 +72,8 @@ def main():
         netlists = [sim.need_file(path) for path in arguments.netlist] if arguments.netlist \
             else sim.final_netlists(level)
         files = sim.cell_models(sim.model_folder()) + sim.macro_models() + netlists \
-            + [sim.need_file("tests/scan_shift_driver.sv"), sim.need_file(f"tests/{level}_shift_tb.sv")]
+            + [sim.need_file(sim.source_path("tests/scan_shift_driver.sv")),
+               sim.need_file(sim.source_path(f"tests/{level}_shift_tb.sv"))]
         plusargs = []
         for chain, (length, inverting) in sorted(chains.items()):
             plusargs += [f"+chain{chain}={length}", f"+invert{chain}={int(inverting)}"]
@@ -99,7 +100,7 @@ def main():
         sim.say(TAG, f"simulation did not pass (exit {code})")
         failures += 1
 
-    key = f"{level}-scan-shift"
+    key = f"{sim.check_name(level)}-scan-shift"
     if failures:
         reason = sim.pending_reason(key)
         if reason:

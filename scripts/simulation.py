@@ -33,8 +33,32 @@ def pending_reason(key):
     return result.stdout.strip() if result.returncode == 0 else ""
 
 
+def check_name(level):
+    # Name of the release's check folders and pending keys
+    return os.environ.get("CHECK_NAME") or level
+
+
+def design_path(level):
+    return Path(os.environ.get("CHECK_DESIGN") or f"designs/{level}.json")
+
+
 def design(level):
-    return json.loads(need_file(f"designs/{level}.json").read_text())
+    return json.loads(need_file(design_path(level)).read_text())
+
+
+def source_path(entry):
+    # Find a source file in the release's copy of the trees
+    # A tree that the copy holds is read from it alone, so that a file
+    # missing there is never taken from another release. Other files, such
+    # as the macro models, come from the repository.
+    path = Path(os.path.expandvars(entry))
+    source = os.environ.get("CHECK_SOURCE") or "."
+    if path.is_absolute() or Path(source).resolve() == Path(".").resolve():
+        return path
+    copy = Path(source) / path
+    if copy.exists() or (Path(source) / path.parts[0]).is_dir():
+        return copy
+    return path
 
 
 def rtl_files(level):
@@ -48,7 +72,8 @@ def package_files(level):
 def final_netlists(level):
     # The top's netlist holds the slice as a block, so the slice's own final
     # netlist supplies its module.
-    netlists = [need_file(f"build/{level}/12_finish.v")]
+    final = os.environ.get("CHECK_FINAL") or f"build/{level}/12_finish"
+    netlists = [need_file(f"{final}.v")]
     if level == "voqs_top":
         netlists.append(need_file("build/voqs_slice/12_finish.v"))
     return netlists

@@ -33,7 +33,11 @@ set total [expr {$counts(R) + $counts(L) + $counts(SL)}]
 puts "slvt: $database: $total logic cells ($counts(R) RVT, $counts(L) LVT, $counts(SL) SLVT), $physical others left out"
 
 # Judge the share
-set key $level-slvt-share
+set check_name $level
+if {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne ""} {
+  set check_name $::env(CHECK_NAME)
+}
+set key $check_name-slvt-share
 set reason [pending_reason $key]
 if {[llength $unknown] || $total == 0} {
   set ok 0

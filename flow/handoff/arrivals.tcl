@@ -9,7 +9,11 @@ set corner $::env(FLOW_CORNER)
 read_db $::env(FLOW_INPUT)
 read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
-source constraints/${level}_$mode.sdc
+set constraints constraints
+if {[info exists ::env(FLOW_CONSTRAINTS)] && $::env(FLOW_CONSTRAINTS) ne ""} {
+  set constraints $::env(FLOW_CONSTRAINTS)
+}
+source $constraints/${level}_$mode.sdc
 
 # Write the early and late arrival of every register that a reference may name
 # These are the rising-edge registers that the mean clock arrival counts,

@@ -2,6 +2,7 @@
 # Hand-off manifest
 
 import hashlib
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -58,9 +59,10 @@ def main():
         print(f"manifest: {name} {rows[-1][1]} bytes")
 
     # Name the final files that the views come from
+    final = os.environ.get("CHECK_FINAL") or f"build/{level}/12_finish"
     sources = []
     for ending in ("odb", "v", "spef", "gds"):
-        path = Path(f"build/{level}/12_finish.{ending}")
+        path = Path(f"{final}.{ending}")
         sources.append((str(path), path.stat().st_size, digest(path)))
 
     width = max(len(name) for name, *_ in rows)

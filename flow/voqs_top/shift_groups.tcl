@@ -34,7 +34,11 @@ set block [ord::get_db_block]
 # Time the shift mode with the built trees
 # Routed wires are extracted, placed ones estimated as in the flow.
 set ::clock_tree_built 1
-read_sdc constraints/voqs_top_shift.sdc
+set constraints constraints
+if {[info exists ::env(FLOW_CONSTRAINTS)] && $::env(FLOW_CONSTRAINTS) ne ""} {
+  set constraints $::env(FLOW_CONSTRAINTS)
+}
+read_sdc $constraints/voqs_top_shift.sdc
 source $platform/setRC.tcl
 set routed 0
 foreach net [$block getNets] {

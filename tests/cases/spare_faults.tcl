@@ -1,8 +1,28 @@
-# Damaged copies of a final database for the spare check
+# Damaged inputs of the spare check
+
+set fault $::env(SPARE_FAULT)
+
+# Leave the first used spare out of a metal change's list
+# The copy is a list, not a database: the spare stays connected in the
+# layout, as when a change uses a spare that its list forgets.
+if {$fault eq "unlisted-spare"} {
+  set channel [open $::env(SPARES_USED)]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set index [lsearch -regexp $lines {^\s*spare\s}]
+  if {$index < 0} {
+    error "case: $::env(SPARES_USED) lists no used spare"
+  }
+  set removed [lindex [regexp -all -inline {\S+} [lindex $lines $index]] 1]
+  set channel [open $::env(FLOW_OUTPUT) w]
+  puts $channel [join [lreplace $lines $index $index] \n]
+  close $channel
+  puts "case: $fault, $removed left out of $::env(SPARES_USED), written to $::env(FLOW_OUTPUT)"
+  exit 0
+}
 
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
-set fault $::env(SPARE_FAULT)
 
 # Free a spare for editing
 proc spare {name} {
@@ -70,6 +90,34 @@ switch $fault {
       $inst setPlacementStatus PLACED
       $inst setDoNotTouch 1
     }
+  }
+  wrong-revision {
+    # Flip one revision bit
+    # The net that bit 0's tie drives moves onto the spare tie of the other
+    # value beside it, so the register reads one bit off what its package gives.
+    set ties [lmap inst [$block getInsts] {
+      expr {[regexp {u_revision\.g_bit\\?\[0\\?\]\..*u_cell$} [$inst getName]] ? $inst : [continue]}
+    }]
+    if {[llength $ties] != 1} {
+      error "case: [llength $ties] revision ties of bit 0 in $::env(FLOW_INPUT)"
+    }
+    set tie [lindex $ties 0]
+    set high [expr {[[$tie getMaster] getType] eq "CORE_TIEHIGH"}]
+    set opposite [spare spare_rev0_[expr {$high ? "tielo" : "tiehi"}]]
+    $tie setDoNotTouch 0
+    set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    $net setDoNotTouch 0
+    $output disconnect
+    set pin [$opposite findITerm [expr {$high ? "L" : "H"}]]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $net
+    $tie setDoNotTouch 1
+    $opposite setDoNotTouch 1
+    $net setDoNotTouch 1
+    puts "case: $fault, [$net getName] moved from [$tie getName] to [$opposite getName]"
   }
   default {
     error "case: no fault named $fault"
