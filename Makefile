@@ -184,13 +184,15 @@ spare-picture: flow/common/spare_picture.py
 	$(PYTHON_EXE) flow/common/spare_picture.py $(realpath $(dir $(RELEASE_FINAL)))/$(notdir $(RELEASE_FINAL)).def $(SPARE_PICTURE) spare_ $(SPARE_PICTURE_LEFS)
 
 # Full sign-off of both levels from their sources
-# Builds the slice, its abstract and the top to GDS, then signs off each
-# level with its project checks and its shift case of power and IR drop
-# beside it. Each part prints one verdict line, kept in
-# build/signoff/summary.txt.
+# Builds the slice, its abstract and the top to GDS, applies release 1.2's
+# metal change to the top, then signs off each level with its project checks
+# and its shift case of power and IR drop beside it. Each part prints one
+# verdict line, kept in build/signoff/summary.txt. SIGNOFF_RELEASE=1.1 signs
+# off the base top in place of release 1.2.
+SIGNOFF_RELEASE ?= 1.2
 .PHONY: signoff
 signoff:
-	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) scripts/signoff_all.sh
 
 clean:
 	rm -rf $(BUILD)
@@ -199,3 +201,4 @@ FORCE:
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/release.mk
