@@ -179,6 +179,9 @@ SPARE_PICTURE ?= $(BUILD)/spares.png
 SPARE_PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                       $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                       $(FLOW_MACRO_LEFS)
+# A metal change marks the spares that it used
+SPARE_PICTURE_USED ?= $(wildcard $(BUILD)/reports/eco_spares.txt)
+export SPARE_PICTURE_USED SPARE_PICTURE_WINDOW
 .PHONY: spare-picture
 spare-picture: flow/common/spare_picture.py
 	$(PYTHON_EXE) flow/common/spare_picture.py $(realpath $(dir $(RELEASE_FINAL)))/$(notdir $(RELEASE_FINAL)).def $(SPARE_PICTURE) spare_ $(SPARE_PICTURE_LEFS)
