@@ -31,12 +31,10 @@ from = ["rst_n", "fab_rst_n"]
 to = ["u_core_reset_sync.meta", "u_core_reset_fab_sync.meta", "u_fab_reset_sync.meta", "u_fab_reset_core_sync.meta"]
 reason = "outside pins, each released through two-flop synchronizers in both clocks"
 
-# The fabric reset pin also holds the bus ready high
-[[crossing]]
-scheme = "other"
-from = ["fab_rst_n"]
-to = ["ahb_readyout"]
-reason = "the pin is the bus's HRESETn, released from a fab_clk edge, and reaches ahb_readyout through two gates only while the synchronized reset is asserted; the path is bounded in fab_clk within the AHB budgets, with hold"
+# The fabric reset pin's path to ahb_readyout ends at a port, where no
+# register captures it, so the crossing search finds no crossing on it and an
+# entry for it would match nothing. The constraints bound it on their own
+# (set_max_delay and set_min_delay in fab_clk, a multicycle in shift).
 
 # Metal-only change on release 1.1's base layers
 # The changed nets use M1 to M4 and the vias between them, so every layer
