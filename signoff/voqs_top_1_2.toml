@@ -36,6 +36,13 @@ reason = "outside pins, each released through two-flop synchronizers in both clo
 # entry for it would match nothing. The constraints bound it on their own
 # (set_max_delay and set_min_delay in fab_clk, a multicycle in shift).
 
+# In shift the tester drives fab_rst_n with the other inputs, after the last
+# group has sampled, which the pin's multicycle path to ahb_readyout counts on
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["shift"]
+input_ns = [3.9, 4.3]
+
 # Metal-only change on release 1.1's base layers
 # The changed nets use M1 to M4 and the vias between them, so every layer
 # above keeps its mask.
