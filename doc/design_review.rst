@@ -10,7 +10,7 @@ the same kind. Rows 1 to 12 come from the first review and rows 13 to 18
 from the second. Release 1.1's plan (spare cells, the REVISION register, the
 spine's column stages and pessimistic hand-off views) was read in the same
 way before its work began, and gave rows 19 to 22. Every finding was accepted, and the specification holds
-each fix.
+each fix. The plan of release 1.2 had its own review (section Release 1.2).
 
 Top bench runs are named ``voqs_top_tb +test=NAME`` and slice bench runs
 ``voqs_slice_tb +test=NAME``. Layout checks are make targets, and sign-off
@@ -275,3 +275,102 @@ items are named by their check.
      - The spare mix is named by the kit's own cells. A mux is made from an
        AO22 with a spare inverter on its select.
      - the spare-cell check on both levels
+
+Release 1.2
+===========
+
+The plan of release 1.2 (a metal-only change of the AHB reset behaviour)
+was read in the same way by one review, given the requirements, the plan
+and the released project, for faults of all three kinds. It gave rows 23
+to 27. Every finding was accepted, and the specification, section Release
+1.2, holds each fix. The review also noted that the plan kept the
+release's changed RTL and bench as whole files, where the requirements ask
+for patches that make applies to a copy, and the plan now uses patches. S
+is the synchronized fabric reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - The reset pins' ``set_max_delay 851 -from`` and their false hold path
+       apply to every path from the pins in every mode. The new path from
+       ``fab_rst_n`` to ``ahb_readyout`` would get 851 ps less the 1.0 ns
+       output delay, -149 ps before any gate, and no hold check. In shift
+       the tester's 4.3 ns input and 1.0 ns output delays leave -0.3 ns of
+       the 5.0 ns period.
+     - serious
+     - The reset pins' bound and false hold path go ``-to`` the
+       synchronizers' first stages. The pin's path to ``ahb_readyout`` has
+       its own bound (1,500 ps with the port's 1.0 ns output delay) and a
+       hold check, and in shift a multicycle of two shift cycles.
+     - ``signoff slack`` of the 1.2 top in every mode, with the path's
+       slack in the integration notes, section Port timing
+   * - 24
+     - The top's shared sign-off include sets ``design``, ``[files]``, the
+       modes' SDCs and the reset crossing, and included files cannot
+       override each other, so a 1.2 configuration that includes it and
+       names the ECO's DEF ends in SIGNOFF ERROR. The reset crossing lets
+       the raw reset reach only synchronizer chains, so the pin's path to
+       an output port fails ``crossings``.
+     - serious
+     - Those settings move into each configuration of the top, with 1.1's
+       sign-off unchanged. The 1.2 configurations limit the reset crossing
+       to the synchronizers. The crossing search finds no crossing on the
+       pin's path to ``ahb_readyout``, which ends at a port where no
+       register captures it, and fails an entry for it as matching nothing,
+       so the path is bounded by the constraints alone. In shift the pin's
+       input delay has a port entry of its own.
+     - the move of those settings, a whole sign-off of release 1.1's
+       configuration after it, ``signoff crossings`` of the 1.2 top with
+       the limited reset entry, and ``signoff sdc`` with the pin's shift
+       entry
+   * - 25
+     - An incremental route moves neighbouring wires and clock trunks
+       whatever their wire type, and pins without access points force
+       untouched nets to be rerouted. A moved trunk changes skew on a top
+       with +9.3 ps of hold at FF, which a metal-only change cannot repair
+       with buffers, and ``[frozen]`` ``clock_tree`` compares only cells,
+       places and sinks, so it would not see the move.
+     - serious
+     - Every net that the change does not name is held as special wiring
+       from the base's DEF, and the changed nets are routed alone and
+       spliced in. ``[frozen]`` ``layers`` keeps every layer that the
+       changed nets do not use, and the goals require no cell added,
+       removed, moved or resized and ``nets_rerouted`` equal to the changed
+       nets.
+     - ``signoff frozen`` with ``layers``, ``signoff goals`` with
+       ``nets_rerouted``, and ``make gds-compare LEVEL=voqs_top
+       RELEASE=1.2``
+   * - 26
+     - With ``ahb_readyout`` = register OR (pin low AND S asserted), an
+       illegal address phase sampled at the edge at which S is asserted sets
+       the registers to the first cycle of an ERROR one edge before they
+       are reset. The master then sees ``ahb_readyout`` high with
+       ``ahb_resp`` high, half of an ERROR. A core read waiting at that
+       edge ends OKAY with old read data.
+     - serious
+     - ``ahb_resp`` is gated by S as well. The invariant covers the data
+       phases that end while ``fab_rst_n`` is high, and the integration
+       notes require ``fab_rst_n`` to be the bus's HRESETn, so the masters
+       are in reset then.
+     - ``voqs_top_tb +test=fabric_reset``, which ``+test=resets`` also
+       runs, with an illegal access and a core access in the cycle in which
+       S is asserted, on the 1.2 RTL (``signoff bench``) and on the ECO's
+       netlist (``signoff gatesim``)
+   * - 27
+     - Sign-off's DRC draws about a fifth of the windows at each run, so the
+       few windows with changed shapes would likely not be drawn, and a
+       PASS would leave the only changed layers unchecked.
+     - serious
+     - The windows that hold changed shapes are listed from the GDS
+       comparison, and seeds that draw them run on the 1.2 GDS until each
+       has been drawn.
+     - ``make drc-changed LEVEL=voqs_top RELEASE=1.2``, which names the
+       seeds whose draws hold the changed windows, and ``signoff drc`` of
+       the 1.2 GDS with those seeds

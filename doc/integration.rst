@@ -20,6 +20,29 @@ abstract. Flat timing of both levels' netlists checks the same paths across
 the slice boundary, but it reads the top's input ports a few ps
 optimistic (section Known limits).
 
+Release 1.2
+===========
+
+Release 1.2 changes the top in its metal and via layers alone. Its base
+layers (every cell, its place and the fill) are those of release 1.1, and
+so are the outline, the pins, the scan chains and the clock tree. The slice
+is not changed, and its GDS and netlist are release 1.1's. Every place, pin
+and chain in these notes holds for both releases, and every figure is
+release 1.1's unless it is named as release 1.2's. The change is:
+
+* Three spare gates beside the AHB slave, a NOR2, an OR2 and an AND2, are
+  connected so that ``ahb_readyout`` is high and ``ahb_resp`` low while the
+  fabric reset is asserted (the interface specification, section Fabric
+  reset at the AHB port). The specification, section Release 1.2, names
+  the spares and their places.
+* REVISION bits 0 and 1 trade their tie cells, so REVISION reads
+  0x00000102.
+
+No cell is added, removed, moved or resized, and 11 nets are rerouted (the
+specification, section Sign-off of release 1.2). The layers whose shapes
+changed are M1, V1, M2, V2, M3, V3 and M4, and every other layer is the same as in
+release 1.1.
+
 Outline
 =======
 
@@ -286,8 +309,12 @@ above. Minimum delays are 0 in every row.
      - 340 ps
    * - ``rst_n``, ``fab_rst_n``
      - none
-     - at most 851 ps to the first synchronizer stage, hold not checked
+     - at most 851 ps to the first synchronizer stages, hold not checked
      -
+   * - ``fab_rst_n`` to ``ahb_readyout``, release 1.2
+     - ``fab_clk``
+     - 1.0 ns
+     - 1.0 ns
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
 with 4 fF. In sign-off e9aad92 (release 1.1) the worst setup path at SS is
@@ -300,6 +327,46 @@ these modes, and your side of them gets 40% of the period, the share of one
 side of a slice boundary. Their shift-mode
 times are in the scan and BIST description, section Shift.
 
+In release 1.2, ``fab_rst_n`` also reaches ``ahb_readyout`` through two
+gates. The reset pins' 851 ps bound and their unchecked hold then apply
+only to the paths into the synchronizers' first stages, and the pin's path
+to ``ahb_readyout`` has a bound of its own in the functional, capture and
+BIST modes. Because the bus releases HRESETn from a ``fab_clk`` edge, the
+pin is taken as an AHB input and the path gets ``set_max_delay 1500``, the
+2.5 ns period less the input's 1.0 ns. The port's 1.0 ns output delay
+counts against it, which leaves 0.5 ns inside the block, and hold is
+checked against the same edge. In shift the tester changes ``fab_rst_n``
+with the other inputs, after it has read the outputs, so the level that the
+pin gives ``ahb_readyout`` is first read one shift cycle later, and the path
+has a multicycle of two shift cycles. The top bench asserts that
+``fab_rst_n`` holds still through shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``fab_rst_n`` to ``ahb_readyout``, release 1.2
+     - mode
+     - corner
+     - slack
+   * - setup
+     - func
+     - SS
+     - +147.9 ps
+   * - hold
+     - func
+     - FF
+     - +170.5 ps
+   * - setup
+     - shift
+     - SS
+     - at least +3,418.7 ps
+
+These figures come from sign-off of release 1.2 (section Runs behind the
+figures). The functional, capture and BIST modes read alike. In shift the
+port's worst path starts at the fabric reset synchronizer's last stage, and
+the pin's own path, with its two shift cycles, has at least that slack.
+
 Resets
 ======
 
@@ -309,6 +376,14 @@ which synchronizes its assertion and its release. Both clocks must run
 while either reset is low. The minimum length of each pin, the cycles around
 each edge in which transfers are still taken, and the time until the ports
 are ready again are given in the interface specification, section Resets.
+
+``fab_rst_n`` must be the bus's HRESETn, the reset of the AHB masters that
+reach the block, so that the masters are in reset whenever the block's
+fabric side is. In release 1.2 the slave drives ``ahb_readyout`` high while
+its side is in reset, and a master that went on issuing transfers then
+would see them end with OKAY and no effect. The pin's release must arrive
+within the 1.0 ns of an AHB input after a ``fab_clk`` edge, as HRESETn is
+released synchronously to the bus clock (section Port timing).
 
 At power-up you hold both resets low for at least that length, with both
 clocks running, and then release them. The specification sets no order
@@ -350,8 +425,9 @@ estimates above.
 Hand-off views
 ==============
 
-``make handoff LEVEL=voqs_slice`` and ``make handoff LEVEL=voqs_top``
-write the views of each level into ``build/LEVEL/handoff/``, as
+For release 1.1, ``make handoff LEVEL=voqs_slice`` and ``make handoff
+LEVEL=voqs_top`` write the views of each level into
+``build/LEVEL/handoff/``, as
 ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL_SS.lib`` (and TT, FF), ``LEVEL.v``,
 ``LEVEL_logic.v``, ``LEVEL.spef``, ``LEVEL_MODE.sdc``,
 ``LEVEL_scan_chains.txt`` and ``manifest.txt``. ``make handoff-check
@@ -360,6 +436,14 @@ wrapper, and compares its port timing with the top's sign-off. You need the
 slice's netlist and SPEF as well as the top's, because the top's netlist
 and parasitics hold the slices as instances of ``voqs_slice``. The top's
 GDS already holds the slice's layout.
+
+For release 1.2 you use the top's views written from the ECO's database.
+``make handoff LEVEL=voqs_top RELEASE=1.2`` writes them into
+``build/voqs_top_1_2/handoff/``, under the same names, after the sign-off
+of release 1.2. The slice's views are those of release 1.1, because the
+slice is not changed. Views of the top written without ``RELEASE=1.2`` are
+release 1.1's, and they read REVISION as 0x00000101 and hold
+``ahb_readyout`` low in a fabric reset.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +665,11 @@ input hold slack is +7.6 ps at FF (``grant_data[9]``).
 
 These figures come from ``make handoff-check LEVEL=voqs_top`` on the
 ``make signoff`` build of e9aad92 (release 1.1), with the hand-off scripts
-of commit 16ac2f1.
+of commit 16ac2f1. ``make handoff-check LEVEL=voqs_top RELEASE=1.2`` holds
+the 1.2 views to the sign-off of release 1.2 in the same way. On the
+``make signoff`` build of bbc04f7 it passed in every mode and for the
+block's own view, and read every port path at most 0.2 ps above sign-off
+and up to 91.5 ps below, as in release 1.1.
 
 Results at hand-off
 ===================
@@ -621,6 +709,26 @@ layout. The release runs on the same build gave the same verdicts and
 figures, and the further DRC draws (seeds 1 to 10 at the slice, 1 to 8 at
 the top) ran on that build too.
 
+Release 1.2 changes only the top's metal, so the slice's figures above hold
+for it. The sign-off of the top in release 1.2 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - top, release 1.2
+   * - verdict, sign-off
+     - SIGNOFF PASS, 30 checks passed
+   * - setup slack, SS, every mode (estimate)
+     - +21.7 ps
+   * - hold slack, FF, every mode (estimate)
+     - +9.3 ps
+   * - router violations, DRC in the drawn windows
+     - 0 router violations, 0 DRC in the 359 windows of the default draw
+   * - DRC in the windows that hold changed shapes
+     - 0 in all 11, drawn by seed 1 (the default draw holds 10)
+
 Known limits
 ============
 
@@ -657,18 +765,22 @@ Known limits
 Runs behind the figures
 =======================
 
-==================  ========  ========================================================
-run                 commit    run record
-==================  ========  ========================================================
-sign-off 58e51ae    58e51ae   Closure with margin and the full sign-off. The make
-                              signoff run of both levels with their shift cases and
-                              the project's checks, and the final layout and netlists
-                              that it built and read.
-release 1.0         aa91303   Release 1.0. The release runs of both levels on the
-                              build of 58e51ae, the hand-off views and the
-                              integrator's check of the top's views.
-sign-off e9aad92    e9aad92   Release 1.1. The make signoff run of the release 1.1
-                              design, and the hand-off views and the integrator's
-                              check written on its build with the scripts of
-                              16ac2f1.
-==================  ========  ========================================================
+==================  ================  ========================================================
+run                 commit            run record
+==================  ================  ========================================================
+sign-off 58e51ae    58e51ae           Closure with margin and the full sign-off. The make
+                                      signoff run of both levels with their shift cases and
+                                      the project's checks, and the final layout and netlists
+                                      that it built and read.
+release 1.0         aa91303           Release 1.0. The release runs of both levels on the
+                                      build of 58e51ae, the hand-off views and the
+                                      integrator's check of the top's views.
+sign-off e9aad92    e9aad92           Release 1.1. The make signoff run of the release 1.1
+                                      design, and the hand-off views and the integrator's
+                                      check written on its build with the scripts of
+                                      16ac2f1.
+sign-off 1.2        bbc04f7           Release 1.2. The sign-off of the top's ECO database,
+                                      the DRC draws of the changed windows, and the
+                                      hand-off views written from that database.
+==================  ================  ========================================================
+

@@ -11,6 +11,11 @@ select the test modes. This document gives what you see at the ports of
 verify the block from. Queue numbers follow the specification, section The
 design: ``q[12:0] = {port[9:0], tc[2:0]}``.
 
+This specification describes release 1.2. Release 1.1 differs only in
+``ahb_readyout`` and ``ahb_resp`` around a fabric reset and in the value of
+REVISION, and where the two releases differ, both are given (sections
+Registers and Resets).
+
 Top-level ports
 ===============
 
@@ -168,7 +173,8 @@ Lane ``k`` (0 to 3) of a 32-bit bus is bits ``32k+31`` to ``32k``, and of the
      - scan chain outputs
 
 Every ready output and every output of the streaming ports is driven by a
-register.
+register. In release 1.2, ``ahb_readyout`` and ``ahb_resp`` are the AHB
+slave's registers gated by the fabric reset (section Resets).
 
 Item formats
 ============
@@ -321,7 +327,8 @@ Requests that meet
        the core reset comes ends with ERROR.
    * - a core register access during a fabric reset
      - The access is dropped. A write either takes effect whole or not at
-       all.
+       all. Section Fabric reset at the AHB port gives how its data phase
+       ends.
    * - BIST requested during traffic
      - See Memory BIST. Accepted items are processed and their commands
        delivered, and then every record, rate and wheel is cleared.
@@ -392,7 +399,7 @@ Map
    * - 0x0030
      - REVISION
      - RO
-     - 0x00000101
+     - 0x00000102 (release 1.2), 0x00000101 (release 1.1)
      - fabric side
    * - 0x1000 + 4p, p = 0 to 1023
      - RATE
@@ -447,11 +454,11 @@ Fields
    * - REVISION
      - [7:0]
      - minor
-     - metal revision of the layout, 1 in release 1.1
+     - metal revision of the layout, 2 in release 1.2 and 1 in release 1.1
    * - REVISION
      - [15:8]
      - major
-     - base-layer revision of the layout, 1 in release 1.1
+     - base-layer revision of the layout, 1 in releases 1.1 and 1.2
    * - RATE
      - [23:0]
      - R
@@ -468,7 +475,9 @@ final.
 
 Each REVISION bit is driven by a tie cell of its own, with a tie cell of the
 other value beside it, so a change in the metal layers alone can set a new
-value. Reset does not affect it, and a write is answered OKAY and ignored.
+value. In release 1.2 bits 0 and 1 trade their tie cells, which makes the
+minor revision 2. Reset does not affect REVISION, and a write is answered
+OKAY and ignored.
 
 The wheel covers 255 slots ahead, so its horizon is 255 x 2\ :sup:`G` cycles
 (4,080 at reset). A longer wait is still exact, because the full time
@@ -496,18 +505,15 @@ the crossing handshake. Longer is always allowed.
        ``grant_ready``, ``backlog_ready`` and ``deq_valid`` are low.
      - The AHB slave. ID, STATUS and REVISION answer, and core registers give ERROR.
    * - ``fab_rst_n`` alone
-     - The AHB slave and both sides of the crossing. ``ahb_readyout`` is
-       low.
+     - The AHB slave and both sides of the crossing. ``ahb_resp`` is low,
+       and ``ahb_readyout`` is high in release 1.2 and low in release 1.1
+       (section Fabric reset at the AHB port).
      - Scheduling and traffic, with the rates, GRANULARITY and BIST results
        unchanged.
    * - both
      - All of the above. After both are released the block is as after
        power-up.
      -
-
-``ahb_readyout`` is low during the fabric reset, unlike the usual AHB
-practice of a high HREADYOUT in reset, because no port of the block takes a
-transfer while the logic behind it is in reset.
 
 Entering reset
 --------------
@@ -535,7 +541,67 @@ write GRANULARITY and the rates before traffic can be served.
 
 After ``fab_rst_n`` rises, ``ahb_readyout`` goes high within three
 ``fab_clk`` cycles, and an address phase in the first cycle after that is
-served.
+served. Until then it is low in both releases.
+
+Fabric reset at the AHB port
+----------------------------
+
+In release 1.2 the slave drives ``ahb_readyout`` high while the fabric
+reset is asserted, as the AMBA 5 AHB Protocol Specification (chapter Clock
+and reset, section Reset) asks of every slave, so that a bus whose HREADY
+comes from this slave is not stalled by the block's reset. The slave still takes no
+address phase while its logic is in reset. Its registers are held in reset
+by the synchronized fabric reset, and ``fab_rst_n`` must be the bus's
+HRESETn, so the masters are in reset whenever the slave is.
+
+Let S be the fabric reset at the last stage of its synchronizer in
+``fab_clk``. S is asserted at the second ``fab_clk`` edge after the pin
+falls, or at the third when the first stage misses the fall, and released
+in the same way after the pin rises. Until S is asserted, the port behaves
+as outside reset (section Entering reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - interval, at the ports
+     - release 1.1
+     - release 1.2
+   * - from the edge at which S is asserted (at most three ``fab_clk``
+       edges after the fall of ``fab_rst_n``) until ``fab_rst_n`` rises
+     - ``ahb_readyout`` 0, ``ahb_resp`` 0
+     - ``ahb_readyout`` 1, ``ahb_resp`` 0
+   * - from the rise of ``fab_rst_n`` until the slave can take an address
+       phase
+     - ``ahb_readyout`` 0, ``ahb_resp`` 0
+     - ``ahb_readyout`` 0, ``ahb_resp`` 0, so no address phase is sampled
+       and dropped. ``ahb_readyout`` goes high within three ``fab_clk``
+       cycles of the rise.
+   * - a transfer whose data phase has not ended when S is asserted
+     - dropped
+     - dropped. ``ahb_resp`` is 0 from the edge at which S is asserted, so
+       the data phase may end with ``ahb_readyout`` 1 and ``ahb_resp`` 0,
+       also after the first cycle of an ERROR. It never ends as half of an
+       ERROR, the second cycle (``ahb_readyout`` 1, ``ahb_resp`` 1) without
+       the first.
+
+The gating is ``ahb_readyout`` = the slave's ready register OR (``fab_rst_n``
+low AND S asserted), and ``ahb_resp`` = the slave's response register AND S
+released. The fall of ``ahb_readyout`` at the rise of ``fab_rst_n`` comes from
+the pin through two gates, without a clock edge. When the pin rises at most
+1.0 ns after a ``fab_clk`` edge, the budget of an AHB input, ``ahb_readyout``
+is low 1.0 ns before the next edge, the budget of an AHB output (section
+Port timing).
+
+Every address phase that the slave samples (a ``fab_clk`` edge with
+``ahb_sel``, NONSEQ or SEQ, and ``ahb_ready`` high) and whose data phase ends
+while ``fab_rst_n`` is high gets the response that the access rules give
+it, and none ends OKAY without its effect. A data phase that ends while
+``fab_rst_n`` is low is outside this rule, because the bus is then in
+reset. In release 1.2, an illegal access sampled at the edge at which S is
+asserted ends with ``ahb_readyout`` 1 and ``ahb_resp`` 0 and has no effect,
+and a core read still waiting at that edge can end in the same way with old
+data on ``ahb_rdata``.
 
 Memory BIST
 ===========

@@ -32,6 +32,44 @@ views or on the slice's abstract. Every timing figure from the sign-off of
 the top is such an estimate, because that sign-off times the slices by their
 abstract.
 
+Release 1.2
+===========
+
+Release 1.2 changes the top in metal alone and leaves the chains as they
+are. It adds, removes and moves no cell and restitches nothing, so every
+chain, its length, pins and inversion, and the chain file hold for both
+releases, and the spare flops stay off the chains.
+
+The three spare gates that release 1.2 connects, a NOR2, an OR2 and an
+AND2 (the specification, section Release 1.2, names them), lie on
+functional paths into ``ahb_readyout`` and ``ahb_resp``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - gate
+     - inputs
+     - drives
+   * - NOR2
+     - the ``fab_rst_n`` pin and the last stage of the fabric reset
+       synchronizer
+     - the OR2
+   * - OR2
+     - the NOR2 and the AHB slave's ready register
+     - ``ahb_readyout``
+   * - AND2
+     - the AHB slave's response register and the last stage of the fabric
+       reset synchronizer
+     - ``ahb_resp``
+
+Their faults are observed at ``ahb_readyout`` and ``ahb_resp`` in capture
+mode, with the three registers loaded by shift and ``fab_rst_n`` held at the
+value that the pattern gives it, like the faults of any gate between a
+register and an output. No capture pattern was generated for either
+release (section Not covered), so no fault coverage of these gates is
+known.
+
 Modes and pin settings
 ======================
 
@@ -96,7 +134,7 @@ step  action
 3     With ``scan_clk``, ``clk`` and ``fab_clk`` low for at least 10 ns, set
       ``scan_en`` to 1, and keep all three low for 10 ns more.
 4     Run ``scan_clk`` for as many cycles as the longest chain you load
-      (4,581 cycles for a full load in release 1.1).
+      (4,581 cycles for a full load in releases 1.1 and 1.2).
 5     Stop ``scan_clk`` low. After 10 ns set ``scan_en`` to 0, and wait 10 ns
       more.
 6     Pulse ``clk`` (and ``fab_clk`` where the pattern needs it) for the
@@ -221,6 +259,12 @@ three figures are estimates.
 
 The other inputs are not captured in shift, and you may hold them static
 instead of changing them. The resets are among them.
+
+In release 1.2, ``fab_rst_n`` reaches ``ahb_readyout`` through two gates.
+The tester changes it with the other inputs, after it has read the outputs
+of the cycle, so the level that the pin gives ``ahb_readyout`` is first read
+one shift cycle later, and the shift constraints give the path two shift
+cycles. Hold ``fab_rst_n`` still through shift, as the top bench asserts.
 
 Shift hold
 ----------
@@ -615,11 +659,21 @@ hold are shown by timing, not by simulation. At the top, sign-off's
 gate-level runs simulate the slices as RTL, and ``make netlist-bist`` and
 ``make scan-shift`` take the slices' final netlists.
 
+The results in the table are release 1.1's. For release 1.2, ``make
+scan-shift``, ``make reset-outputs``, ``make netlist-bist``, ``make
+scan-enable`` and ``make groups`` run with ``LEVEL=voqs_top RELEASE=1.2`` on
+the ECO's database and netlist, with the slices' final netlists of release
+1.1. All passed in the ``make signoff`` run of bbc04f7. Every one of the 16
+chains shifted intact, the reset outputs showed no unknown control output
+in 300 idle cycles, and BIST was done after 1,479 cycles with the ports
+ready. The 11,364 scan-enable pins are driven from ``scan_en`` through
+buffers alone, and the shift groups met every limit at SS and FF.
+
 Not covered
 -----------
 
 * No capture pattern was generated or simulated, and no fault coverage is
-  known.
+  known. The same holds for the gates of release 1.2.
 * No simulation runs BIST on a faulty register file, so the failure report
   has only been seen with every bit 0.
 * The BIST writes with the whole mask open and solid words only, so it
@@ -640,3 +694,4 @@ sign-off e9aad92    e9aad92   Release 1.1. The make signoff run of the release 1
                               project's checks, and the final layout and netlists
                               that it built and read.
 ==================  ========  ========================================================
+
