@@ -47,4 +47,12 @@ release_1_1            slice   e9aad92   release    0 (+31 ps)  0      +11.7 ps 
 release_1_1            top     e9aad92   release    0 (+22 ps)  0      +9.3 ps      0         0           PASS, run at f61e2b7
 release_1_1            slice   e9aad92   drc        n/a         n/a    n/a          n/a       n/a         0 DRC, seeds 1 to 10
 release_1_1            top     e9aad92   drc        n/a         n/a    n/a          n/a       n/a         0 DRC, seeds 1 to 8
+release_1_2            top     <4b3a9e7  eco        0 (+18 ps)  0      +9.5 ps      n/a       0           V4 to M6 changed
+release_1_2            top     <4b3a9e7  eco        0 (+18 ps)  0      +9.5 ps      n/a       0           2 cells added, 2 removed
+release_1_2            top     4b3a9e7   eco        0 (+18 ps)  0      +9.5 ps      n/a       0           frozen 19 of 19
+release_1_2            top     ed19d0b   sign-off   0 (+22 ps)  0      +9.3 ps      0         0           1.1 split, 28 passed
+release_1_2            slice   ed19d0b   sign-off   0 (+31 ps)  0      +11.7 ps     0         0           SIGNOFF PASS
+release_1_2            top     bbc04f7   drc        n/a         n/a    n/a          n/a       n/a         0 DRC, seed 1
+release_1_2            slice   bbc04f7   sign-off   0 (+31 ps)  0      +11.7 ps     0         0           SIGNOFF PASS
+release_1_2            top     bbc04f7   sign-off   0 (+22 ps)  0      +9.3 ps      0         0           SIGNOFF PASS, ECO
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
