@@ -281,7 +281,7 @@ Release 1.2
 
 The plan of release 1.2 (a metal-only change of the AHB reset behaviour)
 was read in the same way by one review, given the requirements, the plan
-and the released project, for faults of all three kinds. It gave rows 23
+and the released project. It gave rows 23
 to 27. Every finding was accepted, and the specification, section Release
 1.2, holds each fix. The review also noted that the plan kept the
 release's changed RTL and bench as whole files, where the requirements ask

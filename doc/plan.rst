@@ -1173,8 +1173,9 @@ The ECO stage reads the top's ``12_finish.odb`` and, by script:
 
 #. connects the three spares of the table above and trades the ties of
    REVISION bits 0 and 1,
-#. in a scratch session, reads the base's DEF and makes every net that the
-   change does not name a special net, with its shapes as special wiring,
+#. in a scratch session, reads the patched DEF, which still holds the
+   base's wiring, and makes every net that the change does not name a
+   special net, with its shapes as special wiring,
 #. routes the changed nets alone on M2 to M4, with their pins on M1 and the
    vias V1 to V3,
 #. splices their wiring into the patched DEF,

@@ -693,5 +693,8 @@ sign-off e9aad92    e9aad92   Release 1.1. The make signoff run of the release 1
                               design with its shift cases, benches and the
                               project's checks, and the final layout and netlists
                               that it built and read.
+sign-off bbc04f7    bbc04f7   Release 1.2. The make signoff run of the release 1.2
+                              top on release 1.1's base, with the project's checks
+                              on the ECO's database and netlist.
 ==================  ========  ========================================================
 

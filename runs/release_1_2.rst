@@ -86,9 +86,12 @@ The final session of the stage, on the whole layout:
    metal-route: 62938 nets held as special wiring, 1402380 shapes, 11 nets to route
    metal-route: 0 markers left after the mending pass
    def-splice: PASS 11 nets spliced into build/voqs_top_1_2/13_3_splice.def
-   [INFO DRT-9905] check_wiring: 0 faults.
    worst slack max 17.90
    worst slack min 9.45
+
+The router's check of the whole layout left no DRC marker
+(``reports/13_eco_drc.rpt`` is empty), and its wiring check found no open
+or overlap, which the stage requires before it writes its views.
 
 Frozen check and goals
 ----------------------
@@ -314,7 +317,7 @@ mutants caught, all and control     28 and 19             28 and 20
 
 The slice's figures are release 1.1's (setup +31.1 ps, hold +11.7 ps, 49.9
 mW, 0.196%). The fresh synthesis of the 1.2 RTL and constraints has 1,001
-cells fewer than 1.1's; the cause was not examined. It serves only as the
+cells fewer than 1.1's, for a cause that was not examined. It serves only as the
 netlist that the equivalence and RTL checks compare the layout's netlist
 with, and the layout keeps 1.1's cells. The count of timing exceptions rose
 from 15 to 19 with the pin's own bound and its shift multicycle.
@@ -380,6 +383,29 @@ hold, FF   path (scan input of the second flop from the first's QN)
 +12.3 ps   ``g_column[3].u_backlog_stage.g_lane[2].item[29]`` to ``u_control_stage.out_bist_start``
 =========  ============================================================================
 
+Hand-off views
+--------------
+
+``make handoff LEVEL=voqs_slice`` and ``make handoff LEVEL=voqs_top
+RELEASE=1.2`` on the ``make signoff`` build wrote the views, the top's from
+the ECO's database and sign-off's extraction (``build/voqs_top_1_2/handoff/``,
+13 files: GDS, LEF, Liberty at SS, TT and FF, each corner in a session of its
+own, netlists, SPEF, the four modes' constraints and the scan chains). ``make
+handoff-check LEVEL=voqs_top RELEASE=1.2`` loaded them as an integrator does
+and passed in every mode and for the block's own view, with every port path
+at most 0.2 ps above sign-off and up to 91.5 ps below, as in release 1.1:
+
+.. code-block:: text
+
+   handoff-check: macro read voqs_top.lef and voqs_top_SS.lib, voqs_top_TT.lib, voqs_top_FF.lib; wrapper voqs_top_wrapper.v links u_block to them; 601 pins agree in the netlist, LEF and Liberty
+   handoff-check: func SS setup inputs: worst 2.6 ps, grant_data[123] to u_grant_ingress.g_lane[3].port_item[27]$_DFFE_PP_/D; sign-off 21.7 ps (...), -19.1 ps
+   handoff-check: func PASS
+   handoff-check: shift PASS
+   handoff-check: capture PASS
+   handoff-check: bist PASS
+   handoff-check: macro PASS
+   handoff-check: voqs_top PASS
+
 Layout and used spares
 ----------------------
 
@@ -422,10 +448,11 @@ dequeue ports ready a quarter of the time, which reaches that case in all
 16 pipelines, and the draw then caught 28 of 30 and 20 of 20 in control.
 The two survivors are release 1.1's 5 (an arbiter compare, proved equal)
 and 28 (a delay chain tap, caught by the bound shift clock check). A second
-draw (``--seed 2``) caught 27 of 30 and 15 of 20, and its eight survivors
-lie in slice logic that release 1.2 does not change (the arbiter's busy
-compares 5, 90, 92 and 101, the class mask 93, the pipeline's scrub 103,
-BIST's ``write_phase`` 2 and a delay chain mux 29). None has an answer yet.
+draw (``--seed 2``) caught 27 of 30 and 15 of 20, and none of its eight
+survivors lies in what release 1.2 changes (the arbiter's busy
+compares 5, 90, 92 and 101, the class mask 93, the pipeline's scrub 103
+and BIST's ``write_phase`` 2 in the slice, and a delay chain mux 29 in the
+top's test controller). None has an answer yet.
 
 
 Still open
