@@ -3,8 +3,8 @@ Scan and BIST description
 ==========================
 
 Every register of the scheduler is a scan flop, the kit's ``SDFH``, which
-passes its bit on through its inverted output ``QN``. The 71,914 scan flops
-(7,772 in each of the eight slices and 9,738 at the top) form 16 chains.
+passes its bit on through its inverted output ``QN``. The 73,294 scan flops
+(7,772 in each of the eight slices and 11,118 at the top) form 16 chains.
 Chain ``k`` runs from ``scan_in[k]`` through one of the two chains of slice
 ``k / 2`` (rounded down) and then through a segment of the top's registers
 to ``scan_out[k]``. In shift, ``scan_clk`` reaches the registers in four
