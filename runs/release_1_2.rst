@@ -383,6 +383,37 @@ hold, FF   path (scan input of the second flop from the first's QN)
 +12.3 ps   ``g_column[3].u_backlog_stage.g_lane[2].item[29]`` to ``u_control_stage.out_bist_start``
 =========  ============================================================================
 
+Release runs
+------------
+
+The release runs were made on the ``make signoff`` build from the clone
+brought to ``0f382c4``, which holds the renewed ``runs/signoff.csv`` (only
+records since ``bbc04f7``), one level at a time with its own output folder:
+
+.. code-block:: sh
+
+   signoff run signoff/voqs_top_1_2.toml --release -j 12 --out build/release/voqs_top_1_2
+   signoff run signoff/voqs_slice.toml --release -j 14 --out build/release/voqs_slice
+
+The top's run gave SIGNOFF PASS in 56 minutes, with the record check
+passing against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 331 s
+   PASS  drc          3 of 3 items passed, 3337 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS voqs_top_1_2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice's run then gave SIGNOFF PASS in 14 minutes, with its figures as
+recorded:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS voqs_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Hand-off views
 --------------
 
@@ -458,8 +489,6 @@ top's test controller). None has an answer yet.
 Still open
 ----------
 
-- The release runs and the hand-off check are recorded in the sections
-  above as far as they ran; see the README's release table.
 - The eight survivors of the second mutant draw have no answer.
 - A STATUS read in the first access after a fabric reset returns
   0x00000000, not ``core_ready``, in both releases (8 of 8 such reads in the
@@ -476,3 +505,10 @@ Still open
   report lists each endpoint's worst path), only the bound above.
 - Sign-off's crossing check has no entry for the pin's path to the port,
   since it finds no crossing there.
+- The gate-level runs of the bench on the ECO's netlist in the simulator of
+  tools/ have no make target. Sign-off's gatesim covers the same runs in
+  Verilator.
+- The new CI steps were not run as one CI pass before this record. Each
+  target that they call passed in the ``make signoff`` run or on its own
+  (the bench, mutants and frozen runs of sign-off, ``make
+  gds-compare-fault``, ``make spares-eco-fault``).

@@ -55,4 +55,6 @@ release_1_2            slice   ed19d0b   sign-off   0 (+31 ps)  0      +11.7 ps 
 release_1_2            top     bbc04f7   drc        n/a         n/a    n/a          n/a       n/a         0 DRC, seed 1
 release_1_2            slice   bbc04f7   sign-off   0 (+31 ps)  0      +11.7 ps     0         0           SIGNOFF PASS
 release_1_2            top     bbc04f7   sign-off   0 (+22 ps)  0      +9.3 ps      0         0           SIGNOFF PASS, ECO
+release_1_2            slice   bbc04f7   release    0 (+31 ps)  0      +11.7 ps     0         0           PASS, run at 0f382c4
+release_1_2            top     bbc04f7   release    0 (+22 ps)  0      +9.3 ps      0         0           PASS, run at 0f382c4
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
