@@ -56,8 +56,8 @@ package voqs_pkg;
   localparam logic [31:0] ID_VALUE         = 32'h564F5153;
   localparam logic [3:0]  GRANULARITY_RESET = 4'd4;
 
-  // Revision of the metal layers, read from tie cells
-  localparam logic [7:0]  REVISION_MAJOR   = 8'd1;
-  localparam logic [7:0]  REVISION_MINOR   = 8'd1;
+  // Revision of the layout, read from tie cells: base layers, then metal layers
+  localparam logic [7:0]  REVISION_MAJOR   = 8'd2;
+  localparam logic [7:0]  REVISION_MINOR   = 8'd0;
 
 endpackage

@@ -5,6 +5,7 @@ module voqs_register_block
 (
   // Fabric clock and resets
   input  logic                          fab_clk,
+  input  logic                          fab_rst_pin_n,
   input  logic                          fab_rst_n,
   input  logic                          core_rst_n_fab,
 
@@ -48,6 +49,8 @@ module voqs_register_block
 
   logic [3:0]  status_fab;
   logic [15:0] revision;
+  logic        slave_readyout;
+  logic        slave_resp;
 
   logic        fab_request;
   logic        fab_write;
@@ -68,9 +71,13 @@ module voqs_register_block
 
   // Bring the status into the fabric clock
   // The bits are levels that change rarely, so each is synchronized alone.
+  // The synchronizer has no reset: it only samples the core, which a fabric
+  // reset leaves as it was, so it holds the core's status in the first
+  // cycle that the slave serves after a fabric reset. The core reset clears
+  // the bits at their source.
   voqs_sync #(
     .WIDTH (4),
-    .RESET (1'b1)
+    .RESET (1'b0)
   ) u_status_sync (
     .clk   (fab_clk),
     .rst_n (fab_rst_n),
@@ -94,8 +101,8 @@ module voqs_register_block
     .ahb_size        (ahb_size),
     .ahb_wdata       (ahb_wdata),
     .ahb_ready       (ahb_ready),
-    .ahb_readyout    (ahb_readyout),
-    .ahb_resp        (ahb_resp),
+    .ahb_readyout    (slave_readyout),
+    .ahb_resp        (slave_resp),
     .ahb_rdata       (ahb_rdata),
     .status          ({status_fab[3:1], status_fab[0] && core_rst_n_fab}),
     .revision        (revision),
@@ -107,6 +114,15 @@ module voqs_register_block
     .response_error  (fab_error),
     .response_rdata  (fab_rdata)
   );
+
+  // Hold the bus ready while the fabric reset is asserted
+  // The slave's registers are reset only from the synchronized reset, so the
+  // pin itself ends the high level at its release, before the slave can take
+  // an address phase. The response is cut while the synchronized reset is
+  // asserted, because an ERROR started at its first edge would otherwise end
+  // as half of the two-cycle response.
+  assign ahb_readyout = slave_readyout || (!fab_rst_pin_n && !fab_rst_n);
+  assign ahb_resp     = slave_resp && fab_rst_n;
 
   voqs_register_crossing u_crossing (
     .fab_clk       (fab_clk),

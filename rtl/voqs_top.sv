@@ -216,6 +216,7 @@ module voqs_top
 
   voqs_register_block u_register_block (
     .fab_clk        (fab_group_clk),
+    .fab_rst_pin_n  (fab_rst_n),
     .fab_rst_n      (fab_side_rst_n),
     .core_rst_n_fab (core_rst_n_fab),
     .ahb_sel        (ahb_sel),
