@@ -22,7 +22,9 @@ switch $voqs_mode {
     set_case_analysis 1 [get_ports scan_en]
   }
   layout {
-    # Placement and repair leave both pins free, so scan paths get hold repair
+    # Placement and repair leave both pins free of case analysis, so that
+    # the functional and scan paths are repaired together. Each pin gets a
+    # delay with the core clock below.
   }
 }
 
@@ -167,6 +169,23 @@ if {$voqs_mode eq "shift"} {
   set_output_delay {*}$fabric -max 1000 $ahb_out
   set_output_delay {*}$fabric -min 0 $ahb_out
 
+  # Test pins in the flow
+  # scan_en and test_mode change only while every clock is stopped low, and
+  # the sign-off modes hold them by case analysis. Here they arrive with the
+  # core clock's edge at its mean arrival and take no share of the period.
+  # The fabric clock's registers get a whole fabric period from them, in
+  # place of the crossing limit below, which the mean arrival would use up.
+  # The group muxes' select (test_mode and scan_en) gets no clock gating
+  # check, because it changes only while the clocks are stopped, as the top
+  # bench asserts.
+  if {$voqs_mode eq "layout"} {
+    set test_pins [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -max 0 $test_pins
+    set_input_delay {*}$outside -min 0 $test_pins
+    set_max_delay 2500 -ignore_clock_latency -from $test_pins -to [get_clocks fab_clk]
+    set_disable_inferred_clock_gating [get_cells {u_test_controller.g_group*.u_mux.u_mux u_test_controller.u_fab_mux.u_mux}]
+  }
+
   # Bound the crossings between the core and fabric clocks
   # The request and acknowledge toggles pass two-flop synchronizers and the
   # address, data and response are held until the toggle is seen, so one core
@@ -177,8 +196,28 @@ if {$voqs_mode eq "shift"} {
   set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
 }
 
-# Bound the reset pins
+# Bound the reset pins to their synchronizers
 # Both are asserted asynchronously and enter two-flop synchronizers in both
 # clocks, so only the first stage's setup is bounded and hold is not checked.
-set_max_delay 851 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
-set_false_path -hold -from [get_ports {rst_n fab_rst_n}]
+set reset_syncs [get_cells {u_core_reset_sync.meta* u_core_reset_fab_sync.meta* u_fab_reset_sync.meta* u_fab_reset_core_sync.meta*}]
+set reset_first_stages [get_pins -of_objects $reset_syncs -filter "name == D"]
+set_max_delay 851 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}] -to $reset_first_stages
+set_false_path -hold -from [get_ports {rst_n fab_rst_n}] -to $reset_first_stages
+
+# Bound the fabric reset pin's path to ahb_readyout
+# The pin also holds ahb_readyout high, through two gates, while the
+# synchronized fabric reset is asserted. The bus releases HRESETn from a
+# fab_clk edge, so the pin gets the 1.0 ns of an AHB input, the port keeps its
+# 1.0 ns output delay, and 0.5 ns of the period is left inside. Hold is
+# checked against the same edge.
+if {$voqs_mode ne "shift"} {
+  set_max_delay 1500 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_ports ahb_readyout]
+  set_min_delay 0 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_ports ahb_readyout]
+} else {
+  # In shift the tester changes fab_rst_n with the other inputs, after it has
+  # read the outputs in the last fifth of the cycle, so the level that the
+  # pin gives ahb_readyout is first read one shift cycle later. The top bench
+  # asserts that fab_rst_n holds still through shift.
+  set_multicycle_path 2 -setup -from [get_ports fab_rst_n] -to [get_ports ahb_readyout]
+  set_multicycle_path 1 -hold -from [get_ports fab_rst_n] -to [get_ports ahb_readyout]
+}

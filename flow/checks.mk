@@ -2,7 +2,7 @@
 
 # Every check runs on four threads at most, whatever the level's layout uses
 CHECK_THREADS ?= 4
-CHECK_TARGETS := gate scan-shift reset-outputs netlist-bist slvt-share flat scan-enable bench-rules spares \
+CHECK_TARGETS := gate gate-fault scan-shift reset-outputs netlist-bist slvt-share flat scan-enable bench-rules spares \
                  spares-fault spares-eco-fault groups
 $(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
 
@@ -18,6 +18,23 @@ gate:
 	@mkdir -p $(BUILD)/logs
 	FLOW_STAGE=$(GATE_STAGE) FLOW_SDC=$(LAYOUT_SDC) \
 	$(PNR_RUN) scripts/flow_gate.tcl 2>&1 | tee $(BUILD)/logs/gate.log
+
+# The gate on the layout constraints with one endpoint left without a delay
+# Its constrained item must fail on that endpoint alone.
+GATE_FAULT_SDC_voqs_top := tests/cases/voqs_top_layout_undelayed.sdc
+GATE_FAULT_SDC          ?= $(GATE_FAULT_SDC_$(LEVEL))
+GATE_FAULT_PORT         ?= ahb_rdata[0]
+gate-fault:
+	@mkdir -p $(BUILD)/faults
+	@test -n "$(GATE_FAULT_SDC)" || { echo "gate-fault: FAIL no fault case for $(LEVEL)"; exit 1; }
+	log=$(BUILD)/faults/gate_undelayed.log; \
+	FLOW_STAGE=$(GATE_STAGE) FLOW_SDC=$(GATE_FAULT_SDC) $(PNR_RUN) scripts/flow_gate.tcl > $$log 2>&1; \
+	grep '^gate:' $$log; \
+	if grep -E '^gate: FAIL +constrained ' $$log | grep -qF '1 unconstrained endpoints ($(GATE_FAULT_PORT)'; then \
+	  echo "gate-fault: PASS, the constrained item fails on $(GATE_FAULT_PORT) alone"; \
+	else \
+	  echo "gate-fault: FAIL, the constrained item did not fail on $(GATE_FAULT_PORT) alone, see $$log"; exit 1; \
+	fi
 
 # Scan shift through every chain of the final netlist
 scan-shift:

@@ -88,7 +88,23 @@ if {$routed} {
 
 # Check that every endpoint is constrained
 # The timer may print its own warnings first, so the count line is sought
-# and the pins listed after it.
+# and the pins listed after it. The timer also lists an endpoint that only
+# an unclocked input reaches, such as a reset synchronizer's first stage,
+# even where a max delay bounds it. Such an endpoint counts as constrained
+# when its worst path ends on that max delay.
+proc max_delay_bound {name} {
+  if {[string first / $name] >= 0} {
+    set object [get_pins $name]
+  } else {
+    set object [get_ports $name]
+  }
+  if {[llength $object] != 1} {
+    error "endpoint $name not found"
+  }
+  set text [captured {report_checks -to $object -path_delay max -digits 2}]
+  return [regexp -line {^\s*-?[\d.]+\s+-?[\d.]+\s+max_delay\s*$} $text]
+}
+
 run_item constrained {
   set lines [split [string trim [captured {check_setup -unconstrained_endpoints -verbose}]] \n]
   set index [lsearch -regexp $lines {\d+ unconstrained endpoints?}]
@@ -96,8 +112,30 @@ run_item constrained {
     verdict constrained 1 "no unconstrained endpoint (check_setup, $sdc)"
   } elseif {$index >= 0} {
     regexp {(\d+) unconstrained endpoints?} [lindex $lines $index] -> count
-    set pins [lmap line [lrange $lines [expr {$index + 1}] [expr {$index + 3}]] {string trim $line}]
-    verdict constrained 0 "$count unconstrained endpoints ([join $pins {, }] ...)"
+    set listed [lmap line [lrange $lines [expr {$index + 1}] end] {string trim $line}]
+    if {[llength $listed] != $count} {
+      verdict constrained 0 "check_setup counted $count unconstrained endpoints and listed [llength $listed]"
+    } else {
+      set bounded {}
+      set free {}
+      foreach name $listed {
+        if {[max_delay_bound $name]} {
+          lappend bounded $name
+        } else {
+          lappend free $name
+        }
+      }
+      set note ""
+      if {[llength $bounded]} {
+        set note "; [llength $bounded] bounded by a max delay alone ([join $bounded {, }])"
+      }
+      if {[llength $free] == 0} {
+        verdict constrained 1 "no unconstrained endpoint (check_setup, $sdc)$note"
+      } else {
+        set shown [join [lrange $free 0 2] {, }]
+        verdict constrained 0 "[llength $free] unconstrained endpoints ($shown[expr {[llength $free] > 3 ? " ..." : ""}])$note"
+      }
+    }
   } elseif {[lsearch -regexp -not $lines {^\[WARNING STA-}] < 0} {
     verdict constrained 1 "no unconstrained endpoint (check_setup, $sdc)"
   } else {
