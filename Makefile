@@ -2,26 +2,13 @@
 
 LEVEL   ?= voqs_slice
 THREADS ?= 4
-RELEASE ?= 1.1
 
-# Release 1.2 changes the top in metal alone, from sources patched in its
-# build folder (flow/eco.mk). The slice and the top's base layers are 1.1's.
-ifeq ($(LEVEL)-$(RELEASE),voqs_top-1.2)
-SIGNOFF_NAME  ?= voqs_top_1_2
-DESIGN        ?= designs/voqs_top_1_2.json
-BUILD         ?= build/voqs_top_1_2
-SOURCE        ?= $(BUILD)/src
-RELEASE_FINAL ?= $(BUILD)/13_eco
-SOURCE_READY  := $(SOURCE)/patched
-else
 SIGNOFF_NAME  ?= $(LEVEL)
 DESIGN        ?= designs/$(LEVEL).json
 BUILD         ?= build/$(LEVEL)
 SOURCE        ?= .
 CONSTRAINTS   ?= constraints
 RELEASE_FINAL ?= $(BUILD)/12_finish
-endif
-CONSTRAINTS   ?= $(SOURCE)/constraints
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -64,7 +51,7 @@ export CHECK_FINAL      := $(RELEASE_FINAL)
 all: place
 
 # Synthesis
-$(BUILD)/stamps/synth.stamp: $(SOURCE_READY) FORCE
+$(BUILD)/stamps/synth.stamp: FORCE
 	@$(STAMP) $@ $(DESIGN) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(FLOW_MACRO_LIBS_SS) -- $(BLACKBOXES)
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.stamp
@@ -99,8 +86,6 @@ GDS_ALLOW_EMPTY ?= fakeregfile_.*
 GDS_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_MACRO_LEFS)
 
-# Release 1.2 takes the layout stages' results from release 1.1's build
-ifneq ($(LEVEL)-$(RELEASE),voqs_top-1.2)
 $(eval $(call stage,2,floorplan,$(BUILD)/1_synth.v))
 $(eval $(call stage,3,pdn,$(BUILD)/2_floorplan.odb))
 $(eval $(call stage,4,scan,$(BUILD)/3_pdn.odb))
@@ -123,7 +108,6 @@ gds: $(BUILD)/12_finish.gds
 # Hardened blocks' layouts, which a level's config.mk names in GDS_BLOCKS
 $(BUILD)/12_finish.gds: GDS_CELLS += $(GDS_BLOCKS)
 $(BUILD)/12_finish.gds: $(GDS_BLOCKS)
-endif
 
 # Shift clock group arrivals of a level, one corner a session
 # The database is named by its real path, so that make takes it as it stands
@@ -179,23 +163,20 @@ SPARE_PICTURE ?= $(BUILD)/spares.png
 SPARE_PICTURE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                       $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                       $(FLOW_MACRO_LEFS)
-# A metal change marks the spares that it used
-SPARE_PICTURE_USED ?= $(wildcard $(BUILD)/reports/eco_spares.txt)
+# A metal change marks the spares that it used (SPARE_PICTURE_USED)
 export SPARE_PICTURE_USED SPARE_PICTURE_WINDOW
 .PHONY: spare-picture
 spare-picture: flow/common/spare_picture.py
 	$(PYTHON_EXE) flow/common/spare_picture.py $(realpath $(dir $(RELEASE_FINAL)))/$(notdir $(RELEASE_FINAL)).def $(SPARE_PICTURE) spare_ $(SPARE_PICTURE_LEFS)
 
 # Full sign-off of both levels from their sources
-# Builds the slice, its abstract and the top to GDS, applies release 1.2's
-# metal change to the top, then signs off each level with its project checks
-# and its shift case of power and IR drop beside it. Each part prints one
-# verdict line, kept in build/signoff/summary.txt. SIGNOFF_RELEASE=1.1 signs
-# off the base top in place of release 1.2.
-SIGNOFF_RELEASE ?= 1.2
+# Builds the slice, its abstract and the top to GDS, then signs off each
+# level with its project checks and its shift case of power and IR drop
+# beside it. Each part prints one verdict line, kept in
+# build/signoff/summary.txt.
 .PHONY: signoff
 signoff:
-	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) scripts/signoff_all.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh
 
 clean:
 	rm -rf $(BUILD)
@@ -203,5 +184,3 @@ clean:
 FORCE:
 include flow/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
-include flow/release.mk

@@ -12,16 +12,7 @@ unset FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_MAC
 unset FLOW_LEVEL FLOW_TOP FLOW_BUILD FLOW_THREADS FLOW_PLATFORM FLOW_SDC
 unset FLOW_MACRO_LEFS FLOW_MACRO_LIBS_SS FLOW_MACRO_LIBS_FF FLOW_MACRO_LIBS_TT
 unset SIM_CHECK_RUN SIM_NETLIST_FLAGS
-unset RELEASE CHECK_NAME CHECK_SOURCE CHECK_DESIGN CHECK_FINAL FLOW_CONSTRAINTS
-
-# Release of the top to sign off
-# 1.2 is the metal-only change on release 1.1's base; 1.1 is the base itself.
-release=${SIGNOFF_RELEASE:-1.2}
-case $release in
-  1.1) top_name=voqs_top ;;
-  1.2) top_name=voqs_top_1_2 ;;
-  *) echo "signoff-all: FAIL no release $release (1.1 or 1.2)"; exit 1 ;;
-esac
+unset CHECK_NAME CHECK_SOURCE CHECK_DESIGN CHECK_FINAL FLOW_CONSTRAINTS
 
 jobs=${SIGNOFF_JOBS:-10}
 flags=${SIGNOFF_FLAGS:-}
@@ -78,29 +69,19 @@ signoff_part() {
 }
 
 # Run a level's project checks one after another
-# The top's floorplan targets are judged on the base's placement, which a
-# metal-only change keeps; every other check reads the release's layout.
 project_checks() {
   local level=$1
   local short=${level#voqs_}
-  local release_flag=""
   local status=0
-  if [ $level = voqs_top ] && [ $release = 1.2 ]; then
-    release_flag=RELEASE=1.2
-    short=top-1.2
-  fi
   part $short-targets make check LEVEL=$level || status=1
-  part $short-gate make gate LEVEL=$level $release_flag || status=1
+  part $short-gate make gate LEVEL=$level || status=1
   if [ $level = voqs_top ]; then
-    part $short-groups make groups LEVEL=$level $release_flag || status=1
+    part $short-gate-fault make gate-fault LEVEL=$level || status=1
+    part $short-groups make groups LEVEL=$level || status=1
   fi
   part $short-checks make scan-shift reset-outputs netlist-bist slvt-share scan-enable flat bench-rules spares \
-    LEVEL=$level $release_flag || status=1
-  part $short-equiv make equiv LEVEL=$level $release_flag || status=1
-  if [ -n "$release_flag" ]; then
-    part $short-spares-fault make spares-eco-fault LEVEL=$level $release_flag || status=1
-    part $short-masks make gds-compare LEVEL=$level $release_flag || status=1
-  fi
+    LEVEL=$level || status=1
+  part $short-equiv make equiv LEVEL=$level || status=1
   return $status
 }
 
@@ -122,9 +103,6 @@ collect() {
 # Build every level to GDS, the slice's abstract before the top
 part slice-build make gds abstract LEVEL=voqs_slice || failed=1
 part top-build make gds LEVEL=voqs_top || failed=1
-if [ $release = 1.2 ] && [ $failed -eq 0 ]; then
-  part top-1.2-build make synth metal-eco gds LEVEL=voqs_top RELEASE=1.2 || failed=1
-fi
 if [ $failed -ne 0 ]; then
   verdict "FAIL the build did not finish, nothing is signed off"
   exit 1
@@ -136,7 +114,7 @@ fi
 slice_shift() {
   signoff_part slice-shift signoff/voqs_slice_shift.toml --only power,ir -j $shift_jobs || return 1
   part slice-shift-power python3 scripts/shift_power.py $out/voqs_slice_shift/report.json \
-    signoff/${top_name}_shift.toml
+    signoff/voqs_top_shift.toml
 }
 
 # Sign off the slice, with its project checks and its shift case beside it
@@ -147,13 +125,13 @@ background slice_shift
 collect
 
 # Sign off the top, with its project checks and its shift case beside it
-background signoff_part top-signoff signoff/$top_name.toml -j $jobs $flags
+background signoff_part top-signoff signoff/voqs_top.toml -j $jobs $flags
 background project_checks voqs_top
-background signoff_part top-shift signoff/${top_name}_shift.toml --only power,ir -j $shift_jobs
+background signoff_part top-shift signoff/voqs_top_shift.toml --only power,ir -j $shift_jobs
 collect
 
 if [ $failed -ne 0 ] || grep -q '^signoff-all: FAIL' $summary; then
   verdict "FAIL one or more parts failed"
   exit 1
 fi
-verdict "PASS both levels signed off, the top as release $release, and every project check passed"
+verdict "PASS both levels signed off, and every project check passed"

@@ -28,7 +28,20 @@ sdc = ["constraints/voqs_top_bist.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "fab_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_fab_sync.meta", "u_fab_reset_sync.meta", "u_fab_reset_core_sync.meta"]
 reason = "outside pins, each released through two-flop synchronizers in both clocks"
+
+# The fabric reset pin's path to ahb_readyout ends at a port, where no
+# register captures it, so the crossing search finds no crossing on it and an
+# entry for it would match nothing. The constraints bound it on their own
+# (set_max_delay and set_min_delay in fab_clk, a multicycle in shift).
+
+# In shift the tester drives fab_rst_n with the other inputs, after the last
+# group has sampled, which the pin's multicycle path to ahb_readyout counts on
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["shift"]
+input_ns = [3.9, 4.3]
 
 [vars]
 slice_views = "build/voqs_slice/abstract"
@@ -40,6 +53,8 @@ lef = "$slice_views/voqs_slice.lef"
 gds = "build/voqs_slice/12_finish.gds"
 lib = { slow = "$slice_views/voqs_slice_SS.lib", typical = "$slice_views/voqs_slice_TT.lib", fast = "$slice_views/voqs_slice_FF.lib" }
 
-# Functional case, on the full-rate workload
+# Functional case, over the workload's full-rate window
 [power]
 mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
