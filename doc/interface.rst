@@ -5,16 +5,14 @@ Interface specification
 The scheduler takes credit grants and backlog updates and gives dequeue
 commands, four lanes of each, on the core clock ``clk`` (1.175 GHz). Its
 registers are reached over AHB-Lite on the fabric clock ``fab_clk``
-(400 MHz), which is asynchronous to ``clk``. The test pins carry scan and
-select the test modes. This document gives what you see at the ports of
-``voqs_top`` and of ``voqs_slice``, and it is meant to be complete enough to
-verify the block from. Queue numbers follow the specification, section The
-design: ``q[12:0] = {port[9:0], tc[2:0]}``.
+(400 MHz), which is asynchronous to ``clk``. Either clock may run slower
+than rated, at any phase, as long as ``clk`` is no slower than ``fab_clk``.
+The test pins carry scan and select the test modes. This document gives what
+you see at the ports of ``voqs_top`` and of ``voqs_slice``, and it is meant
+to be complete enough to verify the block from. Queue numbers follow the
+specification, section The design: ``q[12:0] = {port[9:0], tc[2:0]}``.
 
-This specification describes release 1.2. Release 1.1 differs only in
-``ahb_readyout`` and ``ahb_resp`` around a fabric reset and in the value of
-REVISION, and where the two releases differ, both are given (sections
-Registers and Resets).
+This specification describes release 2.0, whose REVISION reads 0x00000200.
 
 Top-level ports
 ===============
@@ -173,8 +171,8 @@ Lane ``k`` (0 to 3) of a 32-bit bus is bits ``32k+31`` to ``32k``, and of the
      - scan chain outputs
 
 Every ready output and every output of the streaming ports is driven by a
-register. In release 1.2, ``ahb_readyout`` and ``ahb_resp`` are the AHB
-slave's registers gated by the fabric reset (section Resets).
+register. ``ahb_readyout`` and ``ahb_resp`` are the AHB slave's registers
+gated by the fabric reset (section Resets).
 
 Item formats
 ============
@@ -205,8 +203,8 @@ independent and have no order among themselves.
 On the grant and backlog buses you may raise, hold or drop ``valid`` as you
 like. ``grant_ready[k]`` is low only while lane ``k``'s buffer is full, which
 happens when the pipeline that its oldest item goes to has no room. A blocked
-lane holds back only itself. Under random traffic the block takes close to
-four grants and four backlog updates a cycle.
+lane holds back only itself. Under uniformly random traffic the block takes
+at least 3.8 grants and 3.8 backlog updates a cycle.
 
 On the dequeue bus, once ``deq_valid[k]`` is high it stays high, with
 ``deq_data`` unchanged, until the command is taken, except when a core reset
@@ -249,10 +247,10 @@ commands of one port, the second's timestamp is at least the first's plus the
 first's cost (modulo 2\ :sup:`16`, for costs below 2\ :sup:`15`). A port whose rate is not valid
 gets no command. ``R`` = 0 with a valid rate leaves a port unshaped.
 
-The time base counts ``clk`` cycles. It starts from 0 after a core reset, runs
-on through a BIST, and wraps at 2\ :sup:`32`. The sweep writes the time base
-into every port's ``NE``, so after a sweep every port with a valid rate is
-eligible at once.
+The time base counts ``clk`` cycles, runs on through a BIST, and wraps at
+2\ :sup:`32`. Its value at a given edge is not specified, only differences
+of timestamps are. The sweep writes the time base into every port's ``NE``,
+so after a sweep every port with a valid rate is eligible at once.
 
 Classes and service
 -------------------
@@ -262,11 +260,14 @@ the port's next command goes to the first waiting class after ``c``,
 wrapping. A ready class of a port with a valid rate is therefore served before
 any other class of that port is served twice. Ready queues of a port without
 a valid rate wait, and are served once a RATE write makes the rate valid.
+Apart from the idle grant below, how soon a ready queue is served after its
+port's ``NE`` is not specified.
 
 A grant that makes an idle queue ready, on a port that has no other ready
-class and is eligible, gives its command at the dequeue pins at most 18
-cycles after the grant's transfer edge, with no other traffic and
-``deq_ready`` high. The design takes 15 cycles.
+class and is eligible, gives its command at the dequeue pins within 18
+cycles, counted from the grant's transfer edge to the first ``clk`` edge at
+which the command can be taken, with no other traffic and ``deq_ready``
+high. The design takes 15 cycles.
 
 Commands leave on the four dequeue lanes in no fixed order. Two commands for
 one queue can be in the block together only when a backlog update for it
@@ -324,7 +325,8 @@ Requests that meet
    * - an AHB access during a core reset or sweep
      - ID, STATUS and REVISION answer normally. Every other register gives
        ERROR and has no effect. An access already waiting on the core when
-       the core reset comes ends with ERROR.
+       ``rst_n`` falls can end with OKAY or ERROR, and the reset clears its
+       effect in either case.
    * - a core register access during a fabric reset
      - The access is dropped. A write either takes effect whole or not at
        all. Section Fabric reset at the AHB port gives how its data phase
@@ -349,8 +351,11 @@ then both high, and the access has no effect. These accesses get ERROR:
 
 * a size other than a word, or an unaligned address,
 * an address that no register uses (0x0034 to 0x0FFF and 0x2000 to 0xFFFF),
-* any access to a core register while the core is not ready (STATUS bit 0
-  reads 0), including one that was waiting when that happened.
+* any access to a core register while the core is not ready.
+
+The core is not ready from a core reset or a BIST request until one ``clk``
+cycle before ``grant_ready`` and ``backlog_ready`` rise. A fabric reset
+alone leaves the core ready.
 
 ID, STATUS and REVISION are answered on the fabric side with no wait state. A core
 register access holds ``ahb_readyout`` low while it crosses to the core and
@@ -379,7 +384,7 @@ Map
    * - 0x0004
      - STATUS
      - RO
-     - 0x00000000
+     - 0x00000000 after power-up
      - fabric side
    * - 0x0008
      - GRANULARITY
@@ -399,7 +404,7 @@ Map
    * - 0x0030
      - REVISION
      - RO
-     - 0x00000102 (release 1.2), 0x00000101 (release 1.1)
+     - 0x00000200
      - fabric side
    * - 0x1000 + 4p, p = 0 to 1023
      - RATE
@@ -454,11 +459,11 @@ Fields
    * - REVISION
      - [7:0]
      - minor
-     - metal revision of the layout, 2 in release 1.2 and 1 in release 1.1
+     - metal revision of the layout, 0 in release 2.0
    * - REVISION
      - [15:8]
      - major
-     - base-layer revision of the layout, 1 in releases 1.1 and 1.2
+     - base-layer revision of the layout, 2 in release 2.0
    * - RATE
      - [23:0]
      - R
@@ -469,14 +474,14 @@ Fields
      - the port may be served
 
 STATUS follows the core through a synchronizer, so it shows a change in the
-core up to three ``fab_clk`` cycles late. The core sets bist_pass and the
+core up to three ``fab_clk`` cycles late. A fabric reset does not affect it,
+and the first access after a fabric reset reads the core's status. The core sets bist_pass and the
 BIST_FAIL words before bist_done, so once you read bist_done as 1 they are
 final.
 
 Each REVISION bit is driven by a tie cell of its own, with a tie cell of the
 other value beside it, so a change in the metal layers alone can set a new
-value. In release 1.2 bits 0 and 1 trade their tie cells, which makes the
-minor revision 2. Reset does not affect REVISION, and a write is answered
+value. Reset does not affect REVISION, and a write is answered
 OKAY and ignored.
 
 The wheel covers 255 slots ahead, so its horizon is 255 x 2\ :sup:`G` cycles
@@ -487,9 +492,9 @@ Resets
 ======
 
 Each reset is asserted by its pin going low, and both clocks must run while
-either reset is low. The specification's minimum length is 10 ns for each
-pin (four ``fab_clk`` cycles), which covers the two-flop synchronizers and
-the crossing handshake. Longer is always allowed.
+either reset is low. The specification's minimum length for each pin is four
+``fab_clk`` cycles (10 ns at the rated period), which covers the two-flop
+synchronizers and the crossing handshake. Longer is always allowed.
 
 .. list-table::
    :header-rows: 1
@@ -505,9 +510,8 @@ the crossing handshake. Longer is always allowed.
        ``grant_ready``, ``backlog_ready`` and ``deq_valid`` are low.
      - The AHB slave. ID, STATUS and REVISION answer, and core registers give ERROR.
    * - ``fab_rst_n`` alone
-     - The AHB slave and both sides of the crossing. ``ahb_resp`` is low,
-       and ``ahb_readyout`` is high in release 1.2 and low in release 1.1
-       (section Fabric reset at the AHB port).
+     - The AHB slave and both sides of the crossing. ``ahb_resp`` is low
+       and ``ahb_readyout`` is high (section Fabric reset at the AHB port).
      - Scheduling and traffic, with the rates, GRANULARITY and BIST results
        unchanged.
    * - both
@@ -533,20 +537,21 @@ Leaving reset
 
 After ``rst_n`` rises, the core sweeps its memories for 128 cycles.
 ``grant_ready`` and ``backlog_ready`` stay low until the sweep ends, and
-they rise no later than 160 ``clk`` cycles after ``rst_n`` rises. A transfer
-in the first cycle in which they are high is taken and processed. STATUS bit
-0 (core_ready) reads 1 up to three ``fab_clk`` cycles later, and core
-registers can then be accessed. Every port then has no valid rate, so you
-write GRANULARITY and the rates before traffic can be served.
+all eight lanes rise at one ``clk`` edge, no later than 160 ``clk`` cycles
+after ``rst_n`` rises. A transfer in the first cycle in which they are high
+is taken and processed. STATUS bit 0 (core_ready) reads 1 up to three
+``fab_clk`` cycles later, and core registers can then be accessed. Every
+port then has no valid rate, so you write GRANULARITY and the rates before
+traffic can be served.
 
 After ``fab_rst_n`` rises, ``ahb_readyout`` goes high within three
 ``fab_clk`` cycles, and an address phase in the first cycle after that is
-served. Until then it is low in both releases.
+served. Until then it is low.
 
 Fabric reset at the AHB port
 ----------------------------
 
-In release 1.2 the slave drives ``ahb_readyout`` high while the fabric
+The slave drives ``ahb_readyout`` high while the fabric
 reset is asserted, as the AMBA 5 AHB Protocol Specification (chapter Clock
 and reset, section Reset) asks of every slave, so that a bus whose HREADY
 comes from this slave is not stalled by the block's reset. The slave still takes no
@@ -562,23 +567,19 @@ as outside reset (section Entering reset).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 45 55
 
    * - interval, at the ports
-     - release 1.1
-     - release 1.2
+     - ``ahb_readyout`` and ``ahb_resp``
    * - from the edge at which S is asserted (at most three ``fab_clk``
        edges after the fall of ``fab_rst_n``) until ``fab_rst_n`` rises
-     - ``ahb_readyout`` 0, ``ahb_resp`` 0
      - ``ahb_readyout`` 1, ``ahb_resp`` 0
    * - from the rise of ``fab_rst_n`` until the slave can take an address
        phase
-     - ``ahb_readyout`` 0, ``ahb_resp`` 0
      - ``ahb_readyout`` 0, ``ahb_resp`` 0, so no address phase is sampled
        and dropped. ``ahb_readyout`` goes high within three ``fab_clk``
        cycles of the rise.
    * - a transfer whose data phase has not ended when S is asserted
-     - dropped
      - dropped. ``ahb_resp`` is 0 from the edge at which S is asserted, so
        the data phase may end with ``ahb_readyout`` 1 and ``ahb_resp`` 0,
        also after the first cycle of an ERROR. It never ends as half of an
@@ -598,7 +599,7 @@ Every address phase that the slave samples (a ``fab_clk`` edge with
 while ``fab_rst_n`` is high gets the response that the access rules give
 it, and none ends OKAY without its effect. A data phase that ends while
 ``fab_rst_n`` is low is outside this rule, because the bus is then in
-reset. In release 1.2, an illegal access sampled at the edge at which S is
+reset. An illegal access sampled at the edge at which S is
 asserted ends with ``ahb_readyout`` 1 and ``ahb_resp`` 0 and has no effect,
 and a core read still waiting at that edge can end in the same way with old
 data on ``ahb_rdata``.
@@ -616,8 +617,9 @@ BIST tests all 80 macros and leaves the scheduler empty. To run it:
    and delivers the commands already decided. The wheel pops nothing more.
    BIST waits for the dequeue pins to take those commands.
 #. Every slice then runs March C- on its ten macros at once, and sweeps them.
-#. STATUS reads bist_busy 0, bist_done 1 and core_ready 1, with bist_pass and
-   BIST_FAIL giving the result.
+#. All eight ready lanes rise at one ``clk`` edge. STATUS reads bist_busy 0,
+   bist_done 1 and core_ready 1, with bist_pass and BIST_FAIL giving the
+   result.
 #. Write the rates again. Every balance, data flag and rate is 0, and every
    ``NE`` holds the time base at the sweep.
    GRANULARITY keeps its value.
@@ -639,11 +641,13 @@ M5       either      r0
 
 On an idle block, with no accepted item still in process and no command
 waiting for the dequeue pins, ``grant_ready`` and ``backlog_ready`` are low
-for exactly 1,428 ``clk`` cycles, counted from the first rising edge of
-``clk`` at which they are low to the first at which they are high again.
-Items still in the block add the time that they take to drain. From the start
-of the March test to the end of the sweep takes at most 2,000 ``clk`` cycles.
-A core reset during BIST ends it and clears its results.
+for 1,428 to 1,441 ``clk`` cycles, counted from the first rising edge of
+``clk`` at which they are low to the first at which they are high again. A
+scrub of ``NE``, which each pipeline runs every 256 cycles, adds up to 13
+cycles when it is in flight as the drain ends. Items still in the block add
+the time that they take to drain. From the start of the March test to the
+end of the sweep takes at most 2,000 ``clk`` cycles. A core reset during
+BIST ends it and clears its results.
 
 Test
 ====

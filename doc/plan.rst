@@ -431,11 +431,12 @@ Latency
 =======
 
 The specification's limit for a grant to an idle, backlogged queue on an
-eligible port is 18 cycles from its acceptance at the ``grant_*`` pins to
-``deq_valid``, without contention. The grant takes the direct path. Each
-segment below ends in one register stage. The lanes reach each column's
-stage in one cycle and the slices in the next, so the figure is the same for
-every slice.
+eligible port is 18 cycles without contention, counted from its acceptance
+at the ``grant_*`` pins to the first ``clk`` edge at which the packet buffer
+can take the command. The grant takes the direct path. Each segment below
+ends in one register stage, and the table counts to the edge that raises
+``deq_valid``, one cycle earlier. The lanes reach each column's stage in one
+cycle and the slices in the next, so the figure is the same for every slice.
 
 .. list-table::
    :header-rows: 1
