@@ -24,34 +24,19 @@ voqs_top,bench_dequeues_per_kcycle,3980
 voqs_top,bench_grant_latency_cycles,15
 voqs_top,bench_shift_end_ns,28165
 voqs_top,bench_shift_fill_ns,23163
-voqs_top,cell_area_um2,8955.66
+voqs_top,bench_workload_end_ns,34100.9
+voqs_top,bench_workload_start_ns,31544.9
+voqs_top,cell_area_um2,9093.17
 voqs_top,core_area_um2,26015.9
 voqs_top,die_area_um2,172044
-voqs_top,excepted_endpoints,14422
-voqs_top,exceptions,15
-voqs_top,hold_slack_ns,0.009324
-voqs_top,max_delays_ns,0.851
+voqs_top,excepted_endpoints,14346
+voqs_top,exceptions,19
+voqs_top,hold_slack_ns,0.007985
+voqs_top,max_delays_ns,2.351
+voqs_top,multicycles,3
 voqs_top,period_ns,0.851
-voqs_top,power_mw,406.026
-voqs_top,setup_slack_ns,0.021686
-voqs_top,synth_cells,43372
+voqs_top,power_mw,421.22
+voqs_top,setup_slack_ns,0.024739
+voqs_top,synth_cells,43478
 voqs_top,timed_endpoints,85932
-voqs_top,wire_length_um,741511
-voqs_top_1_2,bench_dequeues_per_kcycle,3980
-voqs_top_1_2,bench_grant_latency_cycles,15
-voqs_top_1_2,bench_shift_end_ns,28165
-voqs_top_1_2,bench_shift_fill_ns,23163
-voqs_top_1_2,cell_area_um2,8955.66
-voqs_top_1_2,core_area_um2,26015.9
-voqs_top_1_2,die_area_um2,172044
-voqs_top_1_2,excepted_endpoints,14430
-voqs_top_1_2,exceptions,19
-voqs_top_1_2,hold_slack_ns,0.009324
-voqs_top_1_2,max_delays_ns,2.351
-voqs_top_1_2,multicycles,3
-voqs_top_1_2,period_ns,0.851
-voqs_top_1_2,power_mw,406.027
-voqs_top_1_2,setup_slack_ns,0.021696
-voqs_top_1_2,synth_cells,42371
-voqs_top_1_2,timed_endpoints,85932
-voqs_top_1_2,wire_length_um,741699
+voqs_top,wire_length_um,747689
