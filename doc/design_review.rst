@@ -7,10 +7,16 @@ had only the requirements and the plan. They worked concrete cases through
 it, in ordinary operation, at limits and mode changes, and against the
 budgets. The settled pipeline, wheel and reset design had a second review of
 the same kind. Rows 1 to 12 come from the first review and rows 13 to 18
-from the second. Release 1.1's plan (spare cells, the REVISION register, the
-spine's column stages and pessimistic hand-off views) was read in the same
-way before its work began, and gave rows 19 to 22. Every finding was accepted, and the specification holds
-each fix. The plan of release 1.2 had its own review (section Release 1.2).
+from the second. The plan of the spare cells, the REVISION register, the
+spine's column stages and the pessimistic hand-off views was read in the
+same way before that work began, and gave rows 19 to 22. The plan of the
+AHB port's behaviour in a fabric reset was read by one review, given the
+requirements, the plan and the released project, and gave rows 23 to 27.
+That behaviour was first planned as a change in metal alone. Release 2.0
+builds it into the RTL and lays the top out anew, so rows 25 and 27, which
+concern the change in metal alone, no longer apply. Every finding was
+accepted, and the specification holds each fix that applies to release 2.0.
+S is the synchronized fabric reset.
 
 Top bench runs are named ``voqs_top_tb +test=NAME`` and slice bench runs
 ``voqs_slice_tb +test=NAME``. Layout checks are make targets, and sign-off
@@ -91,10 +97,9 @@ items are named by their check.
        cycle (about 370 um, timed). The latency is the same for every column,
        budgeted at 13 cycles.
      - ``voqs_top_tb +test=latency`` (``grant_latency_cycles`` over all
-       slices), ``signoff slack`` on the lane paths, and ``make flat``, whose
-       split at the slice pins finds the lanes to the far columns 16.8 ps
-       past the slice's 60% at SS, with 25.6 ps of flat setup left
-       (``runs/closure.rst``, listed in ``signoff/pending``)
+       slices), ``signoff slack`` on the lane paths, and ``make flat``,
+       whose split at the slice pins holds the latest slice input to the
+       slice's 60%
    * - 7
      - A next-eligible time beyond the 256-slot horizon was inserted modulo
        256, popped early and put back into the slot being popped, so eight
@@ -122,7 +127,7 @@ items are named by their check.
      - ``voqs_top_tb +test=shift``, ``make groups`` at SS and FF, ``make
        check`` for the chains, ``make scan-shift`` on the final netlists,
        ``make flat`` and ``signoff slack`` for shift hold at both corners,
-       all run on the final top of sign-off 58e51ae (``runs/closure.rst``)
+       all on the final top
    * - 9
      - Resets did not stop the ports, and the crossing could not be reset.
        A core reset alone with an AHB write pending held ``ahb_readyout`` low
@@ -157,11 +162,10 @@ items are named by their check.
      - A wide M8 and M9 mesh with a source point over each bump pad, and the
        split 2.0% top and 0.4% slice. The bumps stay on the 50 um pitch that
        the requirements give.
-     - ``signoff ir`` at both levels, in the functional and the shift case
-       (``runs/top_signoff.rst``, ``runs/clock_gating.rst``). The top missed
-       its share in the functional case until the register files' clocks
-       were gated. Both levels now meet their shares in both cases, in the
-       ``make signoff`` run of ``runs/closure.rst`` too.
+     - ``signoff ir`` at both levels, in the functional and the shift case.
+       The top missed its share in the functional case until the register
+       files' clocks were gated (record Clock gating, the slice's grid vias
+       and the second whole sign-off).
    * - 12
      - The macros' 50 ps hold (55 ps derated, plus 8 ps of uncertainty) would
        take about five buffers on each of 1,436 macro inputs a slice, 4,000
@@ -172,8 +176,8 @@ items are named by their check.
        410 x 350 um). As built they are 101.52 x 152.28 um and 452.08 x
        380.56 um.
      - ``signoff slack`` for hold at SS and FF, ``make check`` for placed
-       utilization and ``signoff placement`` for the final one
-       (``runs/slice_outline.rst``)
+       utilization and ``signoff placement`` for the final one (record
+       Slice outline at 63% routed)
    * - 13
      - A port that had been idle kept its old next-eligible time and added
        each cost to it, so it sent back-to-back commands above its rate until
@@ -244,7 +248,7 @@ items are named by their check.
        clock tree stages, both target checks, the scan-enable proof, scan
        shift and flat timing skip it.
      - ``make check``, ``make scan-shift``, ``make scan-enable`` and
-       ``make groups`` on the release 1.1 layout
+       ``make groups`` on the final layouts
    * - 20
      - A DRC run with another seed, left to its default folder, empties
        ``build/signoff/LEVEL``, so the hand-off check and the top's
@@ -253,9 +257,11 @@ items are named by their check.
      - Each seed run has its own ``--out`` folder (``make drc-seeds`` writes
        ``build/drc_seed/LEVEL_SEED``) and runs after the release runs and
        the hand-off check.
-     - the DRC seed runs of release 1.1, seeds 1 to 8 at the top and 1 to
-       10 at the slice, made after the release runs and ``make
-       handoff-check`` on the same build
+     - ``make drc-seeds`` after the release runs and ``make handoff-check``
+       on the same build: seeds 1 to 10 at the slice on the build of
+       e9aad92. No seed has been run at the release 2.0 top, whose DRC
+       rests on the default draw of the ``make signoff`` run of a4e977d
+       (record Release 2.0), with no violation in 359 of 1,794 windows.
    * - 21
      - The timer keeps one reference pin for each port and clock edge, and
        a second ``-reference_pin`` with ``-add_delay`` replaces the first. A
@@ -275,28 +281,6 @@ items are named by their check.
      - The spare mix is named by the kit's own cells. A mux is made from an
        AO22 with a spare inverter on its select.
      - the spare-cell check on both levels
-
-Release 1.2
-===========
-
-The plan of release 1.2 (a metal-only change of the AHB reset behaviour)
-was read in the same way by one review, given the requirements, the plan
-and the released project. It gave rows 23
-to 27. Every finding was accepted, and the specification, section Release
-1.2, holds each fix. The review also noted that the plan kept the
-release's changed RTL and bench as whole files, where the requirements ask
-for patches that make applies to a copy, and the plan now uses patches. S
-is the synchronized fabric reset.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 30 9 32 25
-
-   * - #
-     - failing case
-     - severity
-     - fix
-     - covered by
    * - 23
      - The reset pins' ``set_max_delay 851 -from`` and their false hold path
        apply to every path from the pins in every mode. The new path from
@@ -309,33 +293,31 @@ is the synchronized fabric reset.
        synchronizers' first stages. The pin's path to ``ahb_readyout`` has
        its own bound (1,500 ps with the port's 1.0 ns output delay) and a
        hold check, and in shift a multicycle of two shift cycles.
-     - ``signoff slack`` of the 1.2 top in every mode, with the path's
-       slack in the integration notes, section Port timing
+     - ``signoff slack`` of the top in every mode, with the path's slack in
+       the integration notes, section Port timing
    * - 24
      - The top's shared sign-off include sets ``design``, ``[files]``, the
        modes' SDCs and the reset crossing, and included files cannot
-       override each other, so a 1.2 configuration that includes it and
-       names the ECO's DEF ends in SIGNOFF ERROR. The reset crossing lets
-       the raw reset reach only synchronizer chains, so the pin's path to
-       an output port fails ``crossings``.
+       override each other, so a configuration of the metal change that
+       includes it and names the change's DEF ends in SIGNOFF ERROR. The
+       reset crossing lets the raw reset reach only synchronizer chains, so
+       the pin's path to an output port fails ``crossings``.
      - serious
-     - Those settings move into each configuration of the top, with 1.1's
-       sign-off unchanged. The 1.2 configurations limit the reset crossing
-       to the synchronizers. The crossing search finds no crossing on the
-       pin's path to ``ahb_readyout``, which ends at a port where no
-       register captures it, and fails an entry for it as matching nothing,
-       so the path is bounded by the constraints alone. In shift the pin's
-       input delay has a port entry of its own.
-     - the move of those settings, a whole sign-off of release 1.1's
-       configuration after it, ``signoff crossings`` of the 1.2 top with
-       the limited reset entry, and ``signoff sdc`` with the pin's shift
-       entry
+     - Those settings move into each configuration of the top, and the
+       top's configurations limit the reset crossing to the synchronizers.
+       The crossing search finds no crossing on the pin's path to
+       ``ahb_readyout``, which ends at a port where no register captures
+       it, and fails an entry for it as matching nothing, so the path is
+       bounded by the constraints alone. In shift the pin's input delay has
+       a port entry of its own.
+     - ``signoff crossings`` of the top with the limited reset entry, and
+       ``signoff sdc`` with the pin's shift entry
    * - 25
      - An incremental route moves neighbouring wires and clock trunks
        whatever their wire type, and pins without access points force
-       untouched nets to be rerouted. A moved trunk changes skew on a top
-       with +9.3 ps of hold at FF, which a metal-only change cannot repair
-       with buffers, and ``[frozen]`` ``clock_tree`` compares only cells,
+       untouched nets to be rerouted. A moved trunk changes skew on release
+       1.1's top, with +9.3 ps of hold at FF, which a metal-only change
+       cannot repair with buffers, and ``[frozen]`` ``clock_tree`` compares only cells,
        places and sinks, so it would not see the move.
      - serious
      - Every net that the change does not name is held as special wiring
@@ -344,9 +326,9 @@ is the synchronized fabric reset.
        changed nets do not use, and the goals require no cell added,
        removed, moved or resized and ``nets_rerouted`` equal to the changed
        nets.
-     - ``signoff frozen`` with ``layers``, ``signoff goals`` with
-       ``nets_rerouted``, and ``make gds-compare LEVEL=voqs_top
-       RELEASE=1.2``
+     - no longer applies, because release 2.0 lays the top out anew. The
+       metal change's checks ran at bbc04f7 (record Release 1.2: the AHB
+       ready in the fabric reset, in metal alone).
    * - 26
      - With ``ahb_readyout`` = register OR (pin low AND S asserted), an
        illegal address phase sampled at the edge at which S is asserted sets
@@ -361,7 +343,7 @@ is the synchronized fabric reset.
        are in reset then.
      - ``voqs_top_tb +test=fabric_reset``, which ``+test=resets`` also
        runs, with an illegal access and a core access in the cycle in which
-       S is asserted, on the 1.2 RTL (``signoff bench``) and on the ECO's
+       S is asserted, on the RTL (``signoff bench``) and on the final
        netlist (``signoff gatesim``)
    * - 27
      - Sign-off's DRC draws about a fifth of the windows at each run, so the
@@ -369,8 +351,8 @@ is the synchronized fabric reset.
        PASS would leave the only changed layers unchecked.
      - serious
      - The windows that hold changed shapes are listed from the GDS
-       comparison, and seeds that draw them run on the 1.2 GDS until each
+       comparison, and seeds that draw them run on the changed GDS until each
        has been drawn.
-     - ``make drc-changed LEVEL=voqs_top RELEASE=1.2``, which names the
-       seeds whose draws hold the changed windows, and ``signoff drc`` of
-       the 1.2 GDS with those seeds
+     - no longer applies, because release 2.0 lays the top out anew. The
+       changed windows' draws ran at bbc04f7 (record Release 1.2: the AHB
+       ready in the fabric reset, in metal alone).

@@ -10,7 +10,15 @@ base, register block and test controller) stands in the spine. You place
 the block, connect its signal pins on the west, east and north edges,
 land the bump array on its M9 supply straps, and leave the process
 monitor's keep-out in the spine free of your own cells and wiring on M1 to
-M7. The streaming and AHB ports are registered next to their pins.
+M7. The streaming and AHB ports are registered next to their pins, and
+``ahb_readyout`` and ``ahb_resp`` pass a gate of the fabric reset after
+their registers (the interface specification, section Fabric reset at the
+AHB port).
+
+These notes describe release 2.0, whose REVISION reads 0x00000200. The
+top is laid out anew from the release's sources, and the slice is release
+1.1's, unchanged, so its layout, netlist and views are those of release
+1.1.
 
 Figures come from the runs named in section Runs behind the figures. A
 figure marked as an estimate rests on the register files' typical-only
@@ -20,35 +28,13 @@ abstract. Flat timing of both levels' netlists checks the same paths across
 the slice boundary, but it reads the top's input ports a few ps
 optimistic (section Known limits).
 
-Release 1.2
-===========
-
-Release 1.2 changes the top in its metal and via layers alone. Its base
-layers (every cell, its place and the fill) are those of release 1.1, and
-so are the outline, the pins, the scan chains and the clock tree. The slice
-is not changed, and its GDS and netlist are release 1.1's. Every place, pin
-and chain in these notes holds for both releases, and every figure is
-release 1.1's unless it is named as release 1.2's. The change is:
-
-* Three spare gates beside the AHB slave, a NOR2, an OR2 and an AND2, are
-  connected so that ``ahb_readyout`` is high and ``ahb_resp`` low while the
-  fabric reset is asserted (the interface specification, section Fabric
-  reset at the AHB port). The specification, section Release 1.2, names
-  the spares and their places.
-* REVISION bits 0 and 1 trade their tie cells, so REVISION reads
-  0x00000102.
-
-No cell is added, removed, moved or resized, and 11 nets are rerouted (the
-specification, section Sign-off of release 1.2). The layers whose shapes
-changed are M1, V1, M2, V2, M3, V3 and M4, and every other layer is the same as in
-release 1.1.
-
 Outline
 =======
 
 The origin is the lower-left corner of the die, and the block is drawn in
-R0. Every coordinate below is in um from that origin, as the final layout
-of sign-off e9aad92 (release 1.1) has it.
+R0. Every coordinate below is in um from that origin. The floorplan
+derives them from the slice's size, the margins, the channels and the
+spine.
 
 ==========================  ======================================================
 item                        place
@@ -85,31 +71,34 @@ GDS.
    * - west (x 0)
      - ``grant_valid[3:0]``, ``grant_data[127:0]``, ``grant_ready[3:0]``
      - M4, M6
-     - y 172.62 to 202.33, within the spine
+     - y 170.70 to 201.95, within the spine
    * - east (x 452.08)
      - ``backlog_valid[3:0]``, ``backlog_data[127:0]``,
        ``backlog_ready[3:0]``, ``deq_valid[3:0]``, ``deq_data[191:0]``,
        ``deq_ready[3:0]``
      - M4, M6
-     - y 174.93 to 207.95, within the spine
+     - y 166.67 to 205.65, within the spine
    * - north (y 380.56)
-     - ``clk`` (M7, x 226.58), ``rst_n`` (M5, x 222.11)
+     - ``clk`` (M5, x 226.33), ``rst_n`` (M5, x 222.11)
      - M5, M7
-     - x 222.11 to 226.58
+     - x 222.11 to 226.33, within x 222.04 to 230.04
    * - north
-     - ``fab_clk`` (M7, x 221.01), ``fab_rst_n`` (M5, x 189.28), ``ahb_*``
+     - ``fab_clk`` (M7, x 221.01), ``fab_rst_n`` (M7, x 175.70),
+       ``ahb_*``
      - M5, M7
-     - x 168.78 to 221.01, and the unused ``ahb_trans[0]`` at x 156.06
+     - x 161.87 to 221.01, and the unused ``ahb_trans[0]`` at x 156.06,
+       within x 156.04 to 221.04
    * - north
      - ``scan_clk`` (M5, x 231.13), ``test_mode`` (M7, x 232.72),
        ``scan_en`` (M5, x 244.96)
      - M5, M7
-     - x 231.13 to 244.96
+     - x 231.13 to 244.96, within x 231.04 to 296.04
    * - north
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - M5, M7
-     - above the column of each chain's slice (x 31.84 to 366.54), listed
-       per chain in the scan and BIST description, section Chains
+     - above the column of each chain's slice, 10 um in from its sides
+       (x 31.84 to 366.54), listed per chain in the scan and BIST
+       description, section Chains
    * - top of the block
      - ``VDD`` (72 straps), ``VSS`` (73 straps)
      - M9
@@ -184,10 +173,10 @@ are estimates.
      - top (share 2.0%)
      - slice (share 0.4%)
    * - functional, ``VDD``
-     - 1.557% (10.9 mV)
+     - 1.567% (11.0 mV)
      - 0.196% (1.37 mV)
    * - functional, ``VSS``
-     - 1.405% (9.83 mV)
+     - 1.409% (9.86 mV)
      - 0.185% (1.29 mV)
    * - shift, ``VDD``
      - 0.694% (4.86 mV)
@@ -196,11 +185,13 @@ are estimates.
      - 0.623% (4.36 mV)
      - 0.051% (0.36 mV)
 
-The functional figures come from sign-off e9aad92 (release 1.1) on the
-full-rate workload, where the top draws 406.0 mW and each slice 49.9 mW of
-it. The shift figures come from the shift cases of the same run on
-random-fill shift at 200 MHz, where the top draws 188.4 mW and counts
-each slice at 22.0 mW, against the 22.2 mW of the slice's own shift case. Power is taken at TT. The drop of the block is
+The top's figures come from sign-off a4e977d and the slice's from sign-off
+e9aad92. Each level's functional case averages power over its bench's
+full-rate workload window (3,000 cycles at the top, 4,000 in the slice).
+There the top draws 421.2 mW with the slices, and the slice's own case
+gives 49.9 mW. The shift cases run random-fill shift at 200 MHz, where the
+top draws 188.4 mW and counts each slice at 22.0 mW, against the 22.2 mW of
+the slice's own shift case. Power is taken at TT. The drop of the block is
 the sum of a row, which must stay below 2.4%. Each level's figure is its
 worst point, and the two lie in different places, so the sum is an upper
 bound.
@@ -226,29 +217,26 @@ Clocks
    * - ``clk``
      - the chip's core clock
      - 0.851 ns
-     - 0.5895 / 0.4181 /
-       0.3203
+     - 0.5886 / 0.4224 / 0.3271
    * - ``fab_clk``
      - the chip's fabric clock, the clock of the AHB master, asynchronous
        to ``clk``
      - 2.5 ns
-     - 0.5885 / 0.3976 /
-       0.2911
+     - 0.5576 / 0.3765 / 0.2761
    * - ``scan_clk``
      - a test pin, driven by the tester in shift only
      - 5.0 ns
-     - 0.6158 /
-       0.4356 /
-       0.3327 for group 0, and groups
+     - 0.6584 / 0.4703 / 0.3619
+       for group 0, and groups
        1 to 3 a quarter period apart (the scan and BIST description, section
        Shift)
 
-The arrivals are the means over the port registers in sign-off e9aad92
-(release 1.1), and count from the pin. You balance the chip's clock tree
-against them, because the port budgets below count from them. At SS the
-port registers of ``clk`` lie within +24.3 ps
-(u_grant_ingress.g_lane[1].port_item[30]/CLK) of that mean, and those of
-``fab_clk`` within +2.6 ps (u_register_block.u_ahb_slave.ahb_resp/CLK).
+The arrivals are the means over the port registers in sign-off a4e977d,
+and count from the pin. You balance the chip's clock tree against them,
+because the port budgets below count from them. At SS the port registers of
+``clk`` lie within +15.3 ps (u_grant_ingress.g_lane[1].port_item[28]/CLK)
+of that mean, and those of ``fab_clk`` within +6.8 ps
+(u_register_block.u_crossing.request_toggle/CLK).
 
 ``clk`` reaches the top's registers and all eight slices through four group
 muxes in the test controller, which pass ``clk`` in every mode but shift.
@@ -311,33 +299,35 @@ above. Minimum delays are 0 in every row.
      - none
      - at most 851 ps to the first synchronizer stages, hold not checked
      -
-   * - ``fab_rst_n`` to ``ahb_readyout``, release 1.2
+   * - ``fab_rst_n`` to ``ahb_readyout``
      - ``fab_clk``
      - 1.0 ns
      - 1.0 ns
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded
-with 4 fF. In sign-off e9aad92 (release 1.1) the worst setup path at SS is
-+21.7 ps (grant_data[123] to u_grant_ingress.g_lane[3].port_item[27]/D),
-and the worst output setup path is +111.3 ps
-(u_grant_ingress.in_ready[1]/QN to grant_ready[1]). The worst output hold
-path is +73.3 ps (u_dequeue_merge.deq_valid[2]/QN to deq_valid[2]) at FF.
-All three are estimates. The scan ports carry no function in
+with 4 fF. In sign-off a4e977d the worst setup path at SS is +24.7 ps
+(deq_ready[1] to u_dequeue_merge.g_output[1].second_command[33]/D), and the
+worst output setup path is +154.2 ps (u_grant_ingress.in_ready[1]/QN to
+grant_ready[1]). The worst output hold path is +64.3 ps
+(u_dequeue_merge.deq_valid[3]/QN to deq_valid[3]) at FF. All three are
+estimates. The scan ports carry no function in
 these modes, and your side of them gets 40% of the period, the share of one
-side of a slice boundary. Their shift-mode
-times are in the scan and BIST description, section Shift.
+side of a slice boundary. Their shift-mode times are in the scan and BIST
+description, section Shift. ``test_mode`` and ``scan_en`` have no delay in
+any mode, because each mode holds them by case analysis and they change
+only while every clock is stopped low.
 
-In release 1.2, ``fab_rst_n`` also reaches ``ahb_readyout`` through two
-gates. The reset pins' 851 ps bound and their unchecked hold then apply
-only to the paths into the synchronizers' first stages, and the pin's path
-to ``ahb_readyout`` has a bound of its own in the functional, capture and
-BIST modes. Because the bus releases HRESETn from a ``fab_clk`` edge, the
-pin is taken as an AHB input and the path gets ``set_max_delay 1500``, the
-2.5 ns period less the input's 1.0 ns. The port's 1.0 ns output delay
-counts against it, which leaves 0.5 ns inside the block, and hold is
-checked against the same edge. In shift the tester changes ``fab_rst_n``
-with the other inputs, after it has read the outputs, so the level that the
-pin gives ``ahb_readyout`` is first read one shift cycle later, and the path
+``fab_rst_n`` also reaches ``ahb_readyout`` through two gates, which hold
+the output high while the fabric reset is asserted. The reset pins' 851 ps
+bound and their unchecked hold apply only to the paths into the
+synchronizers' first stages, and the pin's path to ``ahb_readyout`` has a
+bound of its own in the functional, capture and BIST modes. Because the bus releases HRESETn from a ``fab_clk`` edge, the pin is
+taken as an AHB input and the path gets ``set_max_delay 1500``, the 2.5 ns
+period less the input's 1.0 ns. The port's 1.0 ns output delay counts
+against it, which leaves 0.5 ns inside the block, and hold is checked
+against the same edge. In shift the tester changes ``fab_rst_n`` with the
+other inputs, after it has read the outputs, so the level that the pin
+gives ``ahb_readyout`` is first read one shift cycle later, and the path
 has a multicycle of two shift cycles. The top bench asserts that
 ``fab_rst_n`` holds still through shift.
 
@@ -345,27 +335,26 @@ has a multicycle of two shift cycles. The top bench asserts that
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``fab_rst_n`` to ``ahb_readyout``, release 1.2
+   * - ``fab_rst_n`` to ``ahb_readyout``
      - mode
      - corner
      - slack
    * - setup
      - func
      - SS
-     - +147.9 ps
+     - +275.8 ps
    * - hold
      - func
      - FF
-     - +170.5 ps
+     - +119.1 ps
    * - setup
      - shift
      - SS
-     - at least +3,418.7 ps
+     - at least +3,575.9 ps
 
-These figures come from sign-off of release 1.2 (section Runs behind the
-figures). The functional, capture and BIST modes read alike. In shift the
-port's worst path starts at the fabric reset synchronizer's last stage, and
-the pin's own path, with its two shift cycles, has at least that slack.
+These figures come from sign-off a4e977d, where the capture and BIST modes
+read exactly as func. In shift the table gives the worst path into the port,
+and the pin's own path, with its two shift cycles, has at least that slack.
 
 Resets
 ======
@@ -379,9 +368,9 @@ are ready again are given in the interface specification, section Resets.
 
 ``fab_rst_n`` must be the bus's HRESETn, the reset of the AHB masters that
 reach the block, so that the masters are in reset whenever the block's
-fabric side is. In release 1.2 the slave drives ``ahb_readyout`` high while
-its side is in reset, and a master that went on issuing transfers then
-would see them end with OKAY and no effect. The pin's release must arrive
+fabric side is. The slave drives ``ahb_readyout`` high while its side is
+in reset, and a master that went on issuing transfers then would see them
+end with OKAY and no effect. The pin's release must arrive
 within the 1.0 ns of an AHB input after a ``fab_clk`` edge, as HRESETn is
 released synchronously to the bus clock (section Port timing).
 
@@ -394,7 +383,8 @@ rates, because a core reset leaves every port without a valid rate
 (the interface specification, section Leaving reset).
 
 A fabric reset alone resets the AHB slave and the crossing and leaves
-scheduling running. A core reset alone clears all scheduling state and the
+scheduling running. It does not affect STATUS, so the first access after
+it reads the core's status. A core reset alone clears all scheduling state and the
 configuration that the core holds.
 
 Register files
@@ -425,25 +415,18 @@ estimates above.
 Hand-off views
 ==============
 
-For release 1.1, ``make handoff LEVEL=voqs_slice`` and ``make handoff
-LEVEL=voqs_top`` write the views of each level into
-``build/LEVEL/handoff/``, as
+``make handoff LEVEL=voqs_slice`` and ``make handoff LEVEL=voqs_top``
+write the views of each level into ``build/LEVEL/handoff/``, as
 ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL_SS.lib`` (and TT, FF), ``LEVEL.v``,
 ``LEVEL_logic.v``, ``LEVEL.spef``, ``LEVEL_MODE.sdc``,
-``LEVEL_scan_chains.txt`` and ``manifest.txt``. ``make handoff-check
-LEVEL=voqs_top`` then loads the top's views as you would, in a small
-wrapper, and compares its port timing with the top's sign-off. You need the
-slice's netlist and SPEF as well as the top's, because the top's netlist
-and parasitics hold the slices as instances of ``voqs_slice``. The top's
-GDS already holds the slice's layout.
-
-For release 1.2 you use the top's views written from the ECO's database.
-``make handoff LEVEL=voqs_top RELEASE=1.2`` writes them into
-``build/voqs_top_1_2/handoff/``, under the same names, after the sign-off
-of release 1.2. The slice's views are those of release 1.1, because the
-slice is not changed. Views of the top written without ``RELEASE=1.2`` are
-release 1.1's, and they read REVISION as 0x00000101 and hold
-``ahb_readyout`` low in a fabric reset.
+``LEVEL_scan_chains.txt`` and ``manifest.txt``. The top's views need the
+top's sign-off run first, because they take its extraction (section
+Hand-off timing against sign-off). ``make handoff-check LEVEL=voqs_top``
+then loads the top's views as you would, in a small wrapper, and compares
+its port timing with the top's sign-off. You need the slice's netlist and
+SPEF as well as the top's, because the top's netlist and parasitics hold
+the slices as instances of ``voqs_slice``. The top's GDS already holds the
+slice's layout. The slice's views hold release 1.1's unchanged slice.
 
 .. list-table::
    :header-rows: 1
@@ -577,13 +560,13 @@ the figures. The slice's files keep the delays that its constraints set.
      - lead
      - lag
    * - ``clk``, and ``scan_clk_group0`` in shift
-     - ``u_dequeue_merge.g_lane[14].g_entry[2].entry[28]$_DFFE_PP_/CLK``
-     - 22.2 ps
-     - 12.4 ps
+     - ``u_grant_ingress.g_lane[0].first_item[0]$_DFFE_PP_/CLK``
+     - 16.2 ps
+     - 12.5 ps
    * - ``fab_clk``
-     - ``u_register_block.u_ahb_slave.ahb_rdata[2]$_DFFE_PP_/CLK``
-     - 1.7 ps
-     - 1.7 ps
+     - ``u_core_reset_fab_sync.meta$_DFF_P_/CLK``
+     - 8.8 ps
+     - 5.6 ps
 
 **Scan chain file.** It lists every scan cell of every chain in shift order
 with its chain's ``scan_in`` and ``scan_out`` pins and its shift group. The
@@ -595,10 +578,10 @@ Hand-off timing against sign-off
 ``make handoff-check LEVEL=voqs_top`` times every port path that sign-off
 lists as an endpoint's worst path again on the netlist, the SPEF and the SDC
 of each mode, at SS and FF. A path fails when it reads more than 1 ps more
-slack than in sign-off. The table gives the difference, here minus sign-off,
-of the path closest to sign-off and of the most pessimistic one. Outputs
-and inputs are taken together. The capture and BIST modes read exactly as
-the functional mode.
+slack than in sign-off, or any negative slack. The table gives the
+difference, here minus sign-off, of the path closest to sign-off and of the
+most pessimistic one. Outputs and inputs are taken together. The capture
+and BIST modes read exactly as the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -613,63 +596,63 @@ the functional mode.
      - SS
      - setup
      - 0.0 ps
-     - -68.2 ps
+     - -70.2 ps
    * - func, capture, BIST
      - SS
      - hold
-     - +0.2 ps
-     - -77.8 ps
+     - -4.4 ps
+     - -74.5 ps
    * - func, capture, BIST
      - FF
      - setup
      - 0.0 ps
-     - -41.0 ps
+     - -43.2 ps
    * - func, capture, BIST
      - FF
      - hold
-     - -1.1 ps
-     - -50.7 ps
+     - -5.3 ps
+     - -46.3 ps
    * - shift
      - SS
      - setup
-     - -34.9 ps
-     - -81.9 ps
+     - -28.6 ps
+     - -82.5 ps
    * - shift
      - SS
      - hold
-     - -25.6 ps
-     - -91.4 ps
+     - -32.6 ps
+     - -86.4 ps
    * - shift
      - FF
      - setup
-     - -26.1 ps
-     - -48.5 ps
+     - -20.6 ps
+     - -50.0 ps
    * - shift
      - FF
      - hold
-     - -20.4 ps
-     - -58.4 ps
+     - -23.5 ps
+     - -53.2 ps
 
 The views are timed on sign-off's own extraction of the final layout
 (``build/signoff/voqs_top/parasitics/SS.spef``, which ``make handoff``
-copies as the hand-off SPEF). On the router's extraction, two reset paths
-and one clock gate's hold read up to 16.7 ps above sign-off on the release
-1.0 build, so ``make handoff`` now needs the top's sign-off run first.
+copies as the hand-off SPEF), so that they are held to the extraction
+that sign-off judged.
 
 The widened budgets cost margin on the paths that they reach. The worst
-functional input setup slack in the views is +2.6 ps at SS
-(``grant_data[123]``), where sign-off's worst is +21.7 ps, and the worst
-input hold slack is +7.9 ps at SS (``backlog_data[94]``), where sign-off
-has +17.5 ps. Through the Liberty view with the same budgets, the worst
-input hold slack is +7.6 ps at FF (``grant_data[9]``).
+functional input setup slack in the views is +8.2 ps at SS
+(``deq_ready[0]``), where sign-off's worst is +24.7 ps, and the worst input
+hold slack is +10.1 ps at SS (``backlog_data[87]``), where sign-off has
++24.0 ps. Through the Liberty view with the same budgets, the worst input
+hold slack is +11.2 ps at FF (``backlog_data[66]``).
 
 These figures come from ``make handoff-check LEVEL=voqs_top`` on the
-``make signoff`` build of e9aad92 (release 1.1), with the hand-off scripts
-of commit 16ac2f1. ``make handoff-check LEVEL=voqs_top RELEASE=1.2`` holds
-the 1.2 views to the sign-off of release 1.2 in the same way. On the
-``make signoff`` build of bbc04f7 it passed in every mode and for the
-block's own view, and read every port path at most 0.2 ps above sign-off
-and up to 91.5 ps below, as in release 1.1.
+``make signoff`` build of release 2.0 (sign-off a4e977d). The check passed
+in the func, capture and BIST modes and for the block's own view, and it
+failed in shift. There the hold of ``ahb_rdata[31]`` at FF reads -2.2 ps in
+the views, against +50.9 ps for the same path in sign-off. So ``make
+handoff-check`` does not pass on release 2.0, and the top's shift views
+show a hold violation at that output which sign-off does not. The views are
+delivered as built, and the miss stands in ``signoff/pending``.
 
 Results at hand-off
 ===================
@@ -683,51 +666,32 @@ Results at hand-off
      - top
    * - verdict, sign-off and release run
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed. No release run is recorded.
    * - setup slack, SS, func (estimate)
      - +31.1 ps
-     - +21.7 ps, and +22.9 ps flat
+     - +24.7 ps, and +22.9 ps flat
    * - hold slack, FF, every mode (estimate)
      - +11.7 ps
-     - +9.3 ps, and +9.5 ps flat
+     - +8.0 ps, and +8.3 ps flat
    * - router violations, DRC in drawn windows
      - 0, 0 in 36 of 176 windows (0 in 139 over 11 draws)
-     - 0, 0 in 359 of 1,794 windows (0 in at least 1,056 over 9 draws)
+     - 0, 0 in 359 of 1,794 windows (no further draw)
    * - utilization, final
      - 64.8%
      -
    * - power on the workload at TT (estimate)
      - 49.9 mW
-     - 406.0 mW with the slices
+     - 421.2 mW with the slices
    * - cells after synthesis
      - 41,763
-     - 43,372
+     - 43,478
 
-These figures come from the ``make signoff`` run of e9aad92 (release 1.1),
-the flat ones from its project checks on the same final netlists and
-layout. The release runs on the same build gave the same verdicts and
-figures, and the further DRC draws (seeds 1 to 10 at the slice, 1 to 8 at
-the top) ran on that build too.
-
-Release 1.2 changes only the top's metal, so the slice's figures above hold
-for it. The sign-off of the top in release 1.2 gives:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - figure
-     - top, release 1.2
-   * - verdict, sign-off
-     - SIGNOFF PASS, 30 checks passed
-   * - setup slack, SS, every mode (estimate)
-     - +21.7 ps
-   * - hold slack, FF, every mode (estimate)
-     - +9.3 ps
-   * - router violations, DRC in the drawn windows
-     - 0 router violations, 0 DRC in the 359 windows of the default draw
-   * - DRC in the windows that hold changed shapes
-     - 0 in all 11, drawn by seed 1 (the default draw holds 10)
+The slice's figures come from the ``make signoff`` run of e9aad92, the
+further DRC draws of the slice (seeds 1 to 10) ran on that build, and the
+``make signoff`` runs of bbc04f7 and a4e977d rebuilt the same slice and
+signed it off again with the same figures. The top's figures come from
+sign-off a4e977d, the flat ones from its project checks on the same final
+netlists and layout.
 
 Known limits
 ============
@@ -740,22 +704,27 @@ Known limits
 * Sign-off of the top times the slices by their Liberty abstract. Flat
   timing of both levels' netlists and SPEF times the whole paths, but it
   takes the mean clock arrival over every register of the hierarchy, so it
-  reads the top's input ports optimistic: on the worst input path of the
-  make signoff run of e9aad92 its input delay counts from 629.0 ps at SS,
-  where sign-off counts from 634.0 ps (17 ps apart in release 1.0).
-* The top's setup margin in sign-off is +21.7 ps (release 1.1), on the
-  path from ``grant_data[123]`` to its port register, so an input that
-  arrives later than the specification allows can fail timing.
+  reads the top's input ports optimistic. On the worst input setup path at
+  FF in sign-off a4e977d (``grant_data[94]``) its input delay counts from
+  337.6 ps, where sign-off counts from 350.1 ps. The flat report at SS
+  holds no setup path from an input port, so the two were not compared
+  at SS.
+* The top's worst input setup slack in sign-off is +24.7 ps, on the path
+  from ``deq_ready[1]`` to its port register, so an input that arrives
+  later than the specification allows can fail timing.
 * The top's hand-off SDC widens each port delay by the spread of the
-  register clock arrivals, so its port paths read equal to sign-off (at
-  most 0.2 ps above) or more pessimistic, by up to 91.4 ps (section
-  Hand-off timing against sign-off).
-* DRC ran on draws of windows. In release 1.1, eleven draws covered 139
-  of the slice's 176 windows and nine draws 1,056 to 1,105 of the top's 1,794,
-  each draw with no violation. Markers of rules that stock blocks of the
-  kit break too are not judged. The default draw of release 1.1 held
-  20,679 such markers in 11 rules at the slice and 803,787 in 15 rules at
-  the top.
+  register clock arrivals, so no port path reads more slack than in
+  sign-off, and the views are more pessimistic by up to 86.4 ps (section
+  Hand-off timing against sign-off). In shift at FF this leaves the hold of
+  ``ahb_rdata[31]`` at -2.2 ps in the views, and ``make handoff-check``
+  fails on it.
+* DRC ran on draws of windows. Eleven draws covered 139 of the slice's 176
+  windows (sign-off e9aad92 and its further draws). At the top only the
+  default draw of sign-off a4e977d ran, on 359 of the 1,794 windows, and
+  no further draw was made. No draw found a violation. Markers of
+  rules that stock blocks of the kit break too are not judged. The slice's
+  default draw held 20,679 such markers in 11 rules, and the top's 806,603
+  in 15 rules.
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal
   and vias to the cells' pins and extracted no devices, and at the top it
   traced the slices to their pins only.
@@ -765,22 +734,23 @@ Known limits
 Runs behind the figures
 =======================
 
-==================  ================  ========================================================
-run                 commit            run record
-==================  ================  ========================================================
-sign-off 58e51ae    58e51ae           Closure with margin and the full sign-off. The make
-                                      signoff run of both levels with their shift cases and
-                                      the project's checks, and the final layout and netlists
-                                      that it built and read.
-release 1.0         aa91303           Release 1.0. The release runs of both levels on the
-                                      build of 58e51ae, the hand-off views and the
-                                      integrator's check of the top's views.
-sign-off e9aad92    e9aad92           Release 1.1. The make signoff run of the release 1.1
-                                      design, and the hand-off views and the integrator's
-                                      check written on its build with the scripts of
-                                      16ac2f1.
-sign-off 1.2        bbc04f7           Release 1.2. The sign-off of the top's ECO database,
-                                      the DRC draws of the changed windows, and the
-                                      hand-off views written from that database.
-==================  ================  ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
 
+   * - run
+     - commit
+     - run record
+   * - sign-off e9aad92
+     - ``e9aad92``
+     - Release 1.1. The make signoff run of the release 1.1 design, whose
+       slice release 2.0 keeps, and the slice's further DRC draws.
+   * - sign-off bbc04f7
+     - ``bbc04f7``
+     - Release 1.2. The make signoff run that rebuilt the same slice and
+       signed it off again.
+   * - sign-off a4e977d
+     - ``a4e977d``
+     - Release 2.0. The make signoff run of the release 2.0 top with its
+       shift case and the project's checks, and the hand-off views and the
+       integrator's check written on its build.

@@ -27,15 +27,14 @@ class          ``q[2:0]``     traffic class, eight a port
 local queue    ``q[8:0]``     queue within the pipeline, 512 a pipeline
 =============  =============  ==================================================
 
-The block is built at full size from its first synthesis: eight slices of two
-pipelines, 80 SRAM macros and about 320,000 cells. The sizing parameter
+The block is built at full size from its first synthesis: eight slices of
+two pipelines, 80 SRAM macros and about 320,000 cells. The sizing parameter
 ``PIPELINES`` (pipelines a slice) is 2, and the RTL stops at elaboration for
-any other value. Synthesized at commit ``e9aad92`` (release 1.1), the
-block has 376,899 cells, eight slices of 41,763 and a top of 43,372, which
-is 18% over the estimate; one pipeline a slice would halve the slices, so ``PIPELINES``
-stays at 2 (section Budgets). What the block shows at its ports and registers is given in
-the interface specification. Release 1.2 changes the top in metal alone
-(section Release 1.2).
+any other value. Synthesized (sign-off a4e977d), the block has 377,582
+cells, eight slices of 41,763 and a top of 43,478, which is 19% over the estimate of 318,000 cells
+(section Budgets). One pipeline a slice would halve the slices, so
+``PIPELINES`` stays at 2. What the block shows at its ports and registers
+is given in the interface specification, which describes release 2.0.
 
 Levels and units
 ================
@@ -119,9 +118,9 @@ SRAMs, clock gates, synchronizers, reset synchronizers, clock muxes and delay
 chains sit behind wrappers (``voqs_sram_128x64``, ``voqs_sram_64x64``,
 ``voqs_clock_gate``, ``voqs_sync``, ``voqs_reset_sync``, ``voqs_clock_mux``,
 ``voqs_delay_chain``). The SRAM wrappers also hold the BIST input muxes.
-Every port of both levels is registered next to its pin. In release 1.2,
-``ahb_readyout`` and ``ahb_resp`` pass one gate after their registers
-(section Release 1.2).
+Every port of both levels is registered next to its pin, and
+``ahb_readyout`` and ``ahb_resp`` also pass a gate of the fabric reset after
+their registers (section Resets).
 
 Scheduling
 ==========
@@ -477,14 +476,15 @@ cycle and the slices in the next, so the figure is the same for every slice.
    * - total, against 18
      - 14
 
-The top bench measures 15 cycles on every slice, one more than the table,
-as it measured 14 before the column stage was added in release 1.1. Without it, the lanes from the spine registers to
-the far column used more than the share of the cycle outside a slice (the
-latest slice input arrived 527.4 ps after the slice's clock at SS, against
-510.6 ps). The stage delays the core reset, the time base and the BIST
-controls at the slices by one cycle as well, so the slices see the time base
-start from 0 as they leave reset, and BIST keeps the ports low one cycle
-longer than before.
+The top bench measures 15 cycles on every slice, counted to the edge at
+which the packet buffer can take the command. The column stage is needed
+because without it the lanes from the spine registers to the far column used
+more than the share of the cycle outside a slice (in the layout of sign-off
+58e51ae the latest slice input arrived 527.4 ps after the slice's clock at
+SS, against 510.6 ps). The stage delays the core reset, the time base and
+the BIST controls at the slices by one cycle as well, so the slices see the
+time base start from 0 as they leave reset, and BIST holds the ports low one
+cycle longer.
 
 Clocks, resets and modes
 ========================
@@ -538,6 +538,45 @@ time base into each port's ``NE`` (with ``R`` = 0), and clears the port flops, t
 flops and the wheel bitmap, with ``P = C``. The ready outputs stay low in
 reset and through the sweep. The rates must then be written again.
 
+The AHB slave's ready output is the exception, and it is high while the
+fabric reset is asserted. The AMBA 5 AHB Protocol Specification (chapter
+Clock and reset, section Reset) requires every slave to drive HREADYOUT
+high during reset, and a bus whose HREADY comes from this slave would
+otherwise stall until the block left reset.
+With S the fabric reset at the last stage of its synchronizer in
+``fab_clk``::
+
+    ahb_readyout = slave's ready register OR (fab_rst_n pin low AND S asserted)
+    ahb_resp     = slave's response register AND S released
+
+The slave's registers are reset from S alone, so they hold ``ahb_readyout``
+low from the first edge after S is asserted until after S is released. The
+pin's own term ends the high level at the pin's rise, while S still holds
+the registers in reset, so the output falls with the rise, the register
+takes over once the slave is out of reset, and no address phase is sampled
+and then dropped. The response is gated by S because an illegal access
+sampled at the edge at which S is asserted sets the registers to the first
+cycle of an ERROR one edge before they are reset. With ``ahb_readyout``
+forced high, the master would see the second cycle of an ERROR alone. In
+the RTL, ``voqs_register_block`` takes the raw pin as ``fab_rst_pin_n``
+beside the synchronized ``fab_rst_n``. The interface specification,
+section Fabric reset at the AHB port, gives the behaviour edge by edge, and
+the integration notes require ``fab_rst_n`` to be the bus's HRESETn, so
+that the masters are in reset whenever the block's fabric side is.
+
+The constraints bound the reset pins only into the synchronizers' first
+stages. The pin's path to ``ahb_readyout`` has a bound of its own in
+``fab_clk``, inside the AHB budgets and with hold, and two shift cycles in
+shift. The integration notes, section Port timing, derive them.
+
+STATUS reaches the fabric side through a synchronizer that has no reset.
+It samples only core levels, which the core reset clears at their source,
+so a fabric reset leaves STATUS as it was, and the first access after a
+fabric reset reads the core's status. The crossing's acknowledge
+synchronizer is the only other fabric-side register that follows the core.
+The fabric reset clears it together with the core side's toggle, so both
+restart at 0.
+
 Memory BIST is started over AHB. The ports are held not ready, the pipelines
 and the merge drain, and then every slice runs March C- on its ten macros,
 ending with the sweep. The time base runs on through the BIST. The sweep
@@ -567,13 +606,11 @@ um\ :sup:`2`) for the rest.
 ``U`` is 0.63. That gives 11,570 um\ :sup:`2`, a core of 87 x 133 um and an
 outline of 91 x 137 um (1:1.51).
 
-The built slice has 41,763 synthesized cells (sign-off 58e51ae and
-sign-off e9aad92 alike, with its clock gates), and its clock tree and hold
-buffers come after the placement that the formula sizes. Its outline is
-therefore 101.52 x 152.28 um, which puts the core at 62.4% when placed and
-64.3% in the final layout of sign-off 58e51ae. With the spare cells of
-release 1.1 (section Spare cells) the same outline is at 62.7% placed and
-64.8% final (sign-off e9aad92).
+The built slice has 41,763 synthesized cells (sign-off e9aad92, with its
+clock gates), and its clock tree and hold buffers come after the placement
+that the formula sizes. Its outline is therefore 101.52 x 152.28 um, which
+puts the core at 62.7% when placed and 64.8% in the final layout, spare
+cells included (section Spare cells).
 
 Each pipeline has two macro columns with its logic between them. The outer
 column, against the slice's side edge, holds the two record banks and the
@@ -754,9 +791,10 @@ In shift, ``scan_clk`` reaches the four groups through delay chains of 0,
 1.25, 2.5 and 3.75 ns, set at SS. A chain step is 19, 19 and 18 HB4xp67
 cells. With the late derate a cell takes about 88 ps at SS in RVT and 65 ps
 in LVT, so the clock tree stage sets each cell's flavour to bring every step
-to 1.25 ns. At FF a step is about 0.52 to 0.55 of that, and the project's
-script reports it beside the SS figure. The specification's limits are a step of 1.25 ns within 15% at SS and
-at most 120 ps of skew inside a group.
+to 1.25 ns. At FF a cell takes about half its SS delay, so a step is about
+half as long, and the project's script reports it beside the SS figure.
+The specification's limits are a step of 1.25 ns within 15% at SS and at
+most 120 ps of skew inside a group.
 
 Scan chains cross only from a later group into an earlier one. A crossing from
 group ``g`` to group 0 has ``g`` steps of hold margin, at least 1.25 ns at SS
@@ -805,10 +843,12 @@ power, which charges each macro about 6.3 mW of clock power at 1.175 GHz
 when its clocks run free. With every macro clock gated by its port's enable
 (section Clock gating), the measured slice draws 49.9 mW on the workload: 17.8
 mW of the register files' Liberty power, 16.8 mW of the specification's macro
-figures and 15.3 mW in the cells. The top draws 406.0 mW with the
-eight slices at that figure. These figures come from sign-off e9aad92
-(release 1.1; 48.8 mW and 396.3 mW in sign-off 58e51ae), and are
-estimates, since the register files' views are typical only.
+figures and 15.3 mW in the cells (sign-off e9aad92). The top draws
+421.2 mW with the eight slices (sign-off a4e977d). Each level's functional
+case averages over its bench's full-rate workload window, which the bench
+marks with the figures ``workload_start_ns`` and ``workload_end_ns``
+(3,000 cycles at the top, 4,000 in the slice). These figures are estimates,
+since the register files' views are typical only.
 
 Test
 ====
@@ -832,7 +872,7 @@ specification, section Memory BIST.
 Spare cells
 ===========
 
-Both levels carry clusters of spare cells, so that release 1.1 can be
+Both levels carry clusters of spare cells, so that the design can be
 changed in metal alone. Every cluster holds the same mix of RVT cells, the
 flavour of most of the design's cells:
 
@@ -895,14 +935,15 @@ column pitch                       24.8 um                  21.6 um west, 23.8 u
 row pitch                          25.0 um                  29.8 um
 farthest place from a centre       24.9 um                  26.8 um
 guaranteed distance to each kind   30 um                    30 um
-farthest cell, measured            26.1 um                  27.6 um
+farthest cell, measured            26.1 um                  27.5 um
 spares and their tie cells         504 and 48               714 and 68, and 16 beside
                                                             the revision ties
-share of the other standard cells  1.17% of 47,234          1.30% of 61,248
+share of the other standard cells  1.17% of 47,234          1.27% of 63,028
 =================================  =======================  ==========================
 
-The measured figures come from ``make spares`` in the ``make signoff`` run
-of e9aad92. The slice keeps its outline. The spares add 0.43 points of utilization
+The measured figures of the slice come from ``make spares`` in the ``make
+signoff`` run of e9aad92, and the top's from the same check in the ``make
+signoff`` run of release 2.0. The slice keeps its outline. The spares add 0.43 points of utilization
 where they are placed (62.25% to 62.68%). The target check reads 62.7% on
 the stitched placement and 64.8% on the final layout, against 62.4% and
 64.2% without spares, so the slice stays near the specification's 63%.
@@ -914,9 +955,10 @@ The spare step finds those tie cells by name and kind, sets them and their
 nets dont_touch, so that no repair removes, merges or copies them, and
 places beside each a spare tie of the other value (``spare_revN_tielo`` or
 ``spare_revN_tiehi``). A metal change can then flip a bit by moving its
-load onto that spare, or, as release 1.2 does, swap the ties of two bits of
-opposite value (section Release 1.2). Each revision tie must have its
-opposite within 5 um.
+load onto that spare, or swap the ties of two bits of opposite value. Each
+revision tie must have its opposite within 5 um. REVISION reads 0x00000200,
+base-layer revision 2 and metal revision 0 (the interface specification,
+section Registers).
 
 ``make spares`` lists every spare by cluster and kind from the final
 database and fails on a missing kind, an input that no tie cell drives, a
@@ -927,20 +969,30 @@ fails when a revision tie has no opposite within its 5 um.
 Budgets
 =======
 
-===========  ===================  ===========  ==================================================
-level        cells (estimate)     synthesized  of which (estimate)
-===========  ===================  ===========  ==================================================
-slice        36,000               41,763       two pipelines of about 13,000, 6,000 shared, about
-                                               4,000 of hold and timing repair
-top          30,000               43,372       ingress 4,000, spine 5,000, merge 10,000, register
-                                               block and time base 6,000, test and reset 2,000,
-                                               tree and repair 3,000, and the column stages
-                                               (about 1,400 flops and gates, release 1.1)
-===========  ===================  ===========  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 18 56
 
-The synthesized counts are from the ``make signoff`` run of e9aad92 and are read by the
-whole sign-off of each level (``runs/signoff.csv``); tree and repair cells
-come after synthesis and are not in them.
+   * - level
+     - cells (estimate)
+     - synthesized
+     - of which (estimate)
+   * - slice
+     - 36,000
+     - 41,763
+     - two pipelines of about 13,000, 6,000 shared, about 4,000 of hold and
+       timing repair
+   * - top
+     - 30,000
+     - 43,478
+     - ingress 4,000, spine 5,000, merge 10,000, register block and time
+       base 6,000, test and reset 2,000, tree and repair 3,000, and the
+       column stages (about 1,400 flops and gates)
+
+The synthesized counts are read by the whole sign-off of each level, the
+slice's in the ``make signoff`` run of e9aad92 and the top's in that of
+release 2.0. Tree and repair cells come after synthesis and are not in
+them.
 
 Slice ports are registered on both sides, so each side of a slice boundary
 gets 40% of the period (340 ps) and the wire between them 20%. The slice is
@@ -949,9 +1001,17 @@ from its mean register clock arrival, in every mode (3.0 ns of the 5 ns
 shift period). The top's flat timing reports the split at the slice pins:
 the latest arrival at a slice input must lie within the 511 ps that the
 slice assumes, and the latest arrival at a slice output within the slice's
-340 ps. The test pins ``scan_en`` and ``test_mode`` change only while both
-clocks are stopped, so the layout constraints give them no share of the
-period. The pop loop has 851 - 240 (derated read) - 55 (setup) -
+340 ps. The test pins ``scan_en`` and ``test_mode`` change only while every
+clock is stopped low, and the sign-off modes hold them by case analysis.
+The layout constraints give them an input delay at the core clock's mean
+arrival and no share of the period, so that synthesis and repair time the
+scan paths. Their paths into ``fab_clk`` registers get a whole fabric
+period instead of the crossing bound of one core period, which the mean
+arrival would use up, and the group clock muxes, whose select is
+``test_mode`` AND ``scan_en``, get no inferred clock gating check, because
+the select changes only while the clocks are stopped. The top bench
+asserts that neither pin changes while a clock is high or has had an edge
+in the last 10 ns. The pop loop has 851 - 240 (derated read) - 55 (setup) -
 25 (uncertainty) = 531 ps for the tail compare, the address mux and the wire.
 SLVT cells are at most 25% of every level.
 
@@ -972,325 +1032,22 @@ figure                          limit     measured by
                                           a cycle
 ==============================  ========  ========================================================
 
+``make signoff`` builds both levels from the sources, slice first, and
+signs off each with its shift case of power and IR drop and the project's
+checks. The top's configuration limits the reset crossing to the four
+synchronizers' first stages, and its shift mode gives ``fab_rst_n`` the
+tester's input time, which the pin's multicycle path to ``ahb_readyout``
+rests on. That path has no crossing entry, because it ends at a port where
+no register captures it, and the constraints bound it (section Resets).
+
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``93b974d``: every file under ``rtl/`` and the
-file lists of the design descriptions under ``designs/`` stand as they are
-there. At that
+The RTL was frozen at commit ``93b974d``, with every file under ``rtl/``
+and the file lists of the design descriptions under ``designs/``. At that
 commit both levels were built from synthesis to GDS and passed a whole
-sign-off in every mode (``runs/clock_gating.rst``). A later change to the RTL
-needs a reason from a report, a review or a failing test, and its commit
-message names that reason. Changes to the testbench, the constraints and the
+sign-off in every mode (record Clock gating, the slice's grid vias and the
+second whole sign-off). A later change to the RTL needs a reason from a
+report, a review or a failing test, and its commit message names that
+reason. Changes to the testbench, the constraints and the
 layout flow are not held by the freeze.
-
-Release 1.2
-===========
-
-Release 1.2 changes the top in its metal and via layers alone. Release
-1.1's base layers (every cell, its place and the fill) are kept, and the
-change uses spare gates and the REVISION tie cells that release 1.1 put in
-for it. The slice is not changed, and its GDS and netlist are release
-1.1's.
-
-The change
-----------
-
-In release 1.1 the AHB slave holds ``ahb_readyout`` low while ``fab_rst_n``
-is low. The AMBA 5 AHB Protocol Specification (chapter Clock and reset,
-section Reset) requires every slave to drive HREADYOUT high during reset,
-and a bus whose HREADY comes from this slave would stall until the block
-left reset. In release 1.2:
-
-* From the last stage of the fabric reset synchronizer on (at most three
-  ``fab_clk`` edges after the fall of ``fab_rst_n``) until the pin rises,
-  ``ahb_readyout`` is high and ``ahb_resp`` low.
-* From the pin's rise until the slave can take an address phase,
-  ``ahb_readyout`` is low, and it goes high within three ``fab_clk`` cycles
-  of the rise, as in release 1.1.
-* A transfer whose data phase has not ended when the synchronized reset
-  takes hold is dropped. It may end with ``ahb_readyout`` high and
-  ``ahb_resp`` low, never as half of an ERROR.
-* REVISION reads 0x00000102 (major 1, minor 2).
-
-Nothing else changes. The interface specification, section Fabric reset at
-the AHB port, gives the behaviour edge by edge with the invariant that it
-keeps, and the integration notes require ``fab_rst_n`` to be the bus's
-HRESETn, so that the masters are in reset whenever the block's fabric side
-is.
-
-Gates
------
-
-With S the synchronized fabric reset (active low, from the synchronizer's
-last stage) and the slave's registers as in release 1.1::
-
-    ahb_readyout = readyout register OR (fab_rst_n low AND S asserted)
-    ahb_resp     = resp register AND S released
-
-The slave's registers are reset from S alone, so they hold ``ahb_readyout``
-low from the first edge after S is asserted until after S is released. The
-pin's own term ends the high level at the pin's rise, while S still holds
-the registers in reset, so the output falls with the rise, the register
-takes over once the slave is out of reset, and no address phase is sampled
-and then dropped. The response is gated by S because an illegal access
-sampled at the edge at which S is asserted sets the registers to the first
-cycle of an ERROR one edge before they are reset. With ``ahb_readyout``
-forced high, the master would see ``ahb_resp`` high with it, the second half
-of an ERROR alone.
-
-In the RTL, ``voqs_register_block`` takes the raw pin as ``fab_rst_pin_n``
-beside the synchronized ``fab_rst_n`` and drives
-``ahb_readyout = slave_readyout || (!fab_rst_pin_n && !fab_rst_n)`` and
-``ahb_resp = slave_resp && fab_rst_n``. ``REVISION_MINOR`` is 2.
-
-In the layout the three gates are spares of clusters 23 and 24, near the
-slave's registers. The NOR2 feeds the OR2's B input, and the port buffers of
-``ahb_readyout`` (``rebuffer9194``) and ``ahb_resp`` (``rebuffer9195``) take
-the outputs of the OR2 and the AND2 in place of the registers:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 22 18 30 22
-
-   * - gate
-     - spare
-     - centre (um)
-     - inputs
-     - output
-   * - NOR2
-     - ``spare_c23_nor2_0``
-     - 193.97, 205.88
-     - ``fab_rst_n`` after its input buffer (A), S (B)
-     - the OR2
-   * - OR2
-     - ``spare_c23_or2_0``
-     - 195.43, 204.53
-     - readyout register (A), the NOR2 (B)
-     - ``rebuffer9194``
-   * - AND2
-     - ``spare_c24_and2_0``
-     - 219.19, 204.79
-     - resp register (A), S (B)
-     - ``rebuffer9195``
-
-The ECO stage (section Flow) picks each spare by its distance to the pins
-that it joins plus the spans of those nets. For the AND2 it first took
-``spare_c23_and2_0`` at (195.48, 204.79), but the router could not reach
-that cell's pins between the held wires and left one violation. The stage then passed over it and
-took the next AND2. It makes at most four such tries.
-
-REVISION bits 0 and 1 trade their tie cells. Bit 0, a 1 in release 1.1, is
-driven by the TIELO of bit 1
-(``u_register_block.u_revision.g_bit[1].u_tie.g_low.u_cell``), and bit 1
-by the TIEHI of bit 0, so the minor revision reads 2. The spare ties beside
-them are not used. A spare tie has no connection in the base, so connecting
-it counts in sign-off's frozen comparison as a cell added, and the tie that
-it replaces, left open, as a cell removed. A first version of the stage that
-used the spare ties gave ``cells_added`` 2 and ``cells_removed`` 2. Trading
-the ties keeps every cell connected, and ``spare_revN_tielo`` and
-``spare_revN_tiehi`` stay free for a later change.
-
-The change names 11 nets, which the stage lists in
-``build/voqs_top_1_2/reports/eco_nets.txt``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - net
-     - in release 1.2
-   * - ``net7658``
-     - ``fab_rst_n`` after its input buffer, which now also drives the NOR2
-   * - ``_015403_``
-     - S, which now also drives the NOR2 and the AND2
-   * - ``eco_fab_reset_ready``
-     - new, from the NOR2 to the OR2
-   * - ``net8792``
-     - readyout register to the OR2, in place of the port buffer
-   * - ``eco_ahb_readyout``
-     - OR2 to ``rebuffer9194``
-   * - ``net8793``
-     - resp register to the AND2, in place of the port buffer
-   * - ``eco_ahb_resp``
-     - AND2 to ``rebuffer9195``
-   * - ``_015409_``
-     - REVISION bit 0, from the TIELO of bit 1
-   * - ``_015440_``
-     - REVISION bit 1, from the TIEHI of bit 0
-   * - ``spare_c23_low_gate``
-     - tie net of cluster 23, which loses the inputs of the NOR2 and the OR2
-   * - ``spare_c24_low_gate``
-     - tie net of cluster 24, which loses the inputs of the AND2
-
-Sources
--------
-
-The frozen design's RTL, constraints and scripts stay as they are, so that
-make rebuilds release 1.1's database from the same checkout. Every RTL,
-constraint and bench change of release 1.2 is a patch in ``eco/1_2/`` (git
-diff format, applied with ``-p1``), and ``make eco-source LEVEL=voqs_top
-RELEASE=1.2`` applies the patches to copies of ``rtl/``, ``tb/``, ``tests/``
-and ``constraints/`` in ``build/voqs_top_1_2/src/``. The design description
-``designs/voqs_top_1_2.json`` names those copies. ``RELEASE=1.2`` with
-``LEVEL=voqs_top`` selects the release's build folder
-``build/voqs_top_1_2``, its design description and sources, and the ECO's
-final layout as the one that the project's checks read.
-
-The constraints of release 1.2 bound the reset pins only into the
-synchronizers' first stages, and give the pin's path to ``ahb_readyout`` a
-bound of its own in ``fab_clk``, inside the AHB budgets and with hold, and
-two shift cycles in shift. The integration notes, section Port timing,
-derive them.
-
-Flow
-----
-
-You build release 1.2 with ``make metal-eco gds LEVEL=voqs_top
-RELEASE=1.2``, after ``make gds LEVEL=voqs_top`` has built the base. The base
-flow runs unchanged to ``12_finish.odb``. Rebuilt on this machine, with
-each level's pinned thread count, the final database, DEF and netlist of
-both levels equal byte for byte those of a separate build of ``e9aad92``
-(release 1.1). The GDS files differ only in the stream's date fields.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - file, SHA-256 (first 12 digits)
-     - top
-     - slice
-   * - ``12_finish.odb``
-     - ``aeb4480adf68``
-     - ``b1dd165289af``
-   * - ``12_finish.def``
-     - ``d83ac2ade44b``
-     - ``6bf4a52f85fe``
-   * - ``12_finish.v``
-     - ``6d961bf1335b``
-     - ``df7c4ae89b18``
-
-The ECO stage reads the top's ``12_finish.odb`` and, by script:
-
-#. connects the three spares of the table above and trades the ties of
-   REVISION bits 0 and 1,
-#. in a scratch session, reads the patched DEF, which still holds the
-   base's wiring, and makes every net that the change does not name a
-   special net, with its shapes as special wiring,
-#. routes the changed nets alone on M2 to M4, with their pins on M1 and the
-   vias V1 to V3,
-#. splices their wiring into the patched DEF,
-#. checks the whole layout and writes the final database, DEF, netlist and
-   SPEF as ``build/voqs_top_1_2/13_eco``, and streams the GDS from that DEF
-   with its signal vias.
-
-No cell is added, removed, moved or resized. The held nets keep every
-neighbouring wire and clock trunk where it was, because an incremental
-route moves them whatever their wire type, and a moved trunk could need
-hold buffers that a change in metal cannot add (release 1.1 has +9.3 ps
-of hold at FF). ``net7658`` and ``_015403_`` only gain pins, so they keep
-their old wiring (``net7658`` uses M5 and M6 in the base) and get a branch
-from the new pins to their nearest old pin. No layer above M4 changes, and
-the layers whose shapes changed are M1, V1, M2, V2, M3, V3 and M4. The stage takes
-about 3 to 5 minutes and gives:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - check of the whole layout after the stage
-     - result
-   * - router DRC
-     - 0 violations
-   * - wiring faults
-     - 0
-   * - worst setup slack, router's extraction, layout constraints
-     - +17.9 ps
-   * - worst hold slack, router's extraction, layout constraints
-     - +9.45 ps
-
-Sign-off of release 1.2
------------------------
-
-Release 1.2 is signed off as ``voqs_top_1_2``, in
-``signoff/voqs_top_1_2.toml`` and its shift case
-``signoff/voqs_top_1_2_shift.toml``, with the same locked limits. Each sets
-its own design and files: the ECO's DEF and GDS, a fresh synthesis of the
-1.2 RTL as ``files.synth`` (so that ``equiv`` and ``rtl`` compare the
-changed netlist with the 1.2 RTL), the 1.2 SDCs, the reset crossing limited
-to the synchronizers, and a shift-mode port entry for ``fab_rst_n``, whose
-input delay the path's multicycle rests on. The pin's path to
-``ahb_readyout`` has no crossing entry, because it ends at a port where no
-register captures it, and the constraints bound it. ``make synth LEVEL=voqs_top RELEASE=1.2`` writes that
-synthesis. ``make signoff`` builds the slice, the top's base and the metal
-change, and signs off the slice and the release 1.2 top.
-``SIGNOFF_RELEASE=1.1`` signs off the base top instead.
-
-A ``[frozen]`` table compares the final layout with the base's final DEF,
-``build/voqs_top/12_finish.def``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - ``[frozen]``
-     - what stays as in release 1.1
-   * - ``keep``: ``base_layers``
-     - the same cells in the same places, fill too
-   * - ``keep``: ``placement``
-     - no cell of the start moved or removed
-   * - ``keep``: ``clock_tree``
-     - the tree's cells, their places and its sinks
-   * - ``keep``: ``ports``, ``pins``, ``pin_order``
-     - the ports, their pin shapes, and their edge and order
-   * - ``keep``: ``outline``
-     - die and core
-   * - ``layers``
-     - wires, vias and fill on V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9
-       and Pad, the layers that the changed nets do not use
-
-Its goals are ``cells_added``, ``cells_removed``, ``cells_moved`` and
-``cells_resized`` all 0, and ``nets_rerouted`` 11, the nets that the change
-names. Sign-off's ``frozen`` check, run alone on the stage's output,
-passed 19 of 19 items (the seven kept items and the twelve layers) and
-gave these figures:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - figure
-     - goal
-     - measured
-   * - ``cells_added``
-     - 0
-     - 0
-   * - ``cells_removed``
-     - 0
-     - 0
-   * - ``cells_moved``
-     - 0
-     - 0
-   * - ``cells_resized``
-     - 0
-     - 0
-   * - ``nets_rerouted``
-     - 11
-     - 11
-
-The spare-cell check reads the ECO's list of used spares, counts them as
-used and reports the reach that the rest still give, and its revision rule
-follows each bit's new driver. Scan shift, reset outputs, netlist BIST, the
-scan-enable proof, flat timing, shift groups and equivalence run on the
-ECO's database. The top bench's fabric reset runs check the new behaviour at
-every cycle offset around both edges of ``fab_rst_n``, with an illegal
-access and a core access in the cycle in which S is asserted, and read
-REVISION as 0x00000102, on the 1.2 RTL and in gate simulation on the ECO's
-netlist. The record of the release lists the metal and via layers whose
-shapes changed, from a layer-by-layer comparison of the GDS with release
-1.1's, and the nets that changed each, since each changed layer is a mask.
-Sign-off's DRC draws a sample of windows, so the windows that hold changed
-shapes are listed from that comparison, and seeds that draw them are run
-on the 1.2 GDS until each has been drawn. The hand-off views are written
-from the ECO's database, and the hand-off check holds them to sign-off.
-

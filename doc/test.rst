@@ -8,10 +8,10 @@ passes its bit on through its inverted output ``QN``. The 73,294 scan flops
 Chain ``k`` runs from ``scan_in[k]`` through one of the two chains of slice
 ``k / 2`` (rounded down) and then through a segment of the top's registers
 to ``scan_out[k]``. In shift, ``scan_clk`` reaches the registers in four
-groups, each a quarter of the shift period after the one before, so that
-not all registers switch at once. Group ``g`` is the column of slices ``g``
-and ``g+4``, and the top's registers join group 0. Every clock gate opens
-when ``scan_en`` is high, so shift sees a free-running clock everywhere.
+groups, each a quarter of the shift period after the one before, so that not
+all registers switch at once. Group ``g`` is the column of slices ``g`` and
+``g+4``, and the top's registers join group 0. Every clock gate opens when
+``scan_en`` is high, so shift sees a free-running clock everywhere.
 
 The 80 register files are not on the chains. Each slice has a March C-
 engine for its ten register files, which you start and read over AHB.
@@ -26,49 +26,12 @@ connect its clock to the tree beside it and its scan enable to the
 flops, all in metal. The chain file and the chain's length then change with
 it, and ``make scan-shift`` must pass again.
 
-Figures come from the runs named in section Runs behind the figures. A
-figure marked as an estimate rests on the register files' typical-only
-views or on the slice's abstract. Every timing figure from the sign-off of
-the top is such an estimate, because that sign-off times the slices by their
-abstract.
-
-Release 1.2
-===========
-
-Release 1.2 changes the top in metal alone and leaves the chains as they
-are. It adds, removes and moves no cell and restitches nothing, so every
-chain, its length, pins and inversion, and the chain file hold for both
-releases, and the spare flops stay off the chains.
-
-The three spare gates that release 1.2 connects, a NOR2, an OR2 and an
-AND2 (the specification, section Release 1.2, names them), lie on
-functional paths into ``ahb_readyout`` and ``ahb_resp``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 56 30
-
-   * - gate
-     - inputs
-     - drives
-   * - NOR2
-     - the ``fab_rst_n`` pin and the last stage of the fabric reset
-       synchronizer
-     - the OR2
-   * - OR2
-     - the NOR2 and the AHB slave's ready register
-     - ``ahb_readyout``
-   * - AND2
-     - the AHB slave's response register and the last stage of the fabric
-       reset synchronizer
-     - ``ahb_resp``
-
-Their faults are observed at ``ahb_readyout`` and ``ahb_resp`` in capture
-mode, with the three registers loaded by shift and ``fab_rst_n`` held at the
-value that the pattern gives it, like the faults of any gate between a
-register and an output. No capture pattern was generated for either
-release (section Not covered), so no fault coverage of these gates is
-known.
+Figures come from the runs named in section Runs behind the figures. The
+slice is release 1.1's, unchanged, and the top is laid out anew for release
+2.0. A figure marked as an estimate rests on the register files'
+typical-only views or on the slice's abstract. Every timing figure from the
+sign-off of the top is such an estimate, because that sign-off times the
+slices by their abstract.
 
 Modes and pin settings
 ======================
@@ -134,7 +97,7 @@ step  action
 3     With ``scan_clk``, ``clk`` and ``fab_clk`` low for at least 10 ns, set
       ``scan_en`` to 1, and keep all three low for 10 ns more.
 4     Run ``scan_clk`` for as many cycles as the longest chain you load
-      (4,581 cycles for a full load in releases 1.1 and 1.2).
+      (4,581 cycles for a full load).
 5     Stop ``scan_clk`` low. After 10 ns set ``scan_en`` to 0, and wait 10 ns
       more.
 6     Pulse ``clk`` (and ``fab_clk`` where the pattern needs it) for the
@@ -145,9 +108,10 @@ step  action
       ``test_mode`` to 0, and assert both resets with both clocks running.
 ====  ====================================================================
 
-The 10 ns gaps are the interface specification's (section Test). A delayed
-group clock falls up to about 4.4 ns after ``scan_clk`` at SS, and a mux
-that switched earlier would cut its last pulse short.
+The 10 ns gaps are the interface specification's (section Test). Group 3's
+clock falls up to 4.3 ns after group 0's at SS (3.75 ns with the 15%
+tolerance), and group 0's own arrival comes on top of that, so a mux that
+switched earlier would cut its last pulse short.
 
 You reset both domains before functional use, because the chains leave
 arbitrary data in every register and the register files keep whatever
@@ -184,33 +148,32 @@ the specification asks only that the FF steps be reported.
      -
    * - 1
      - slices 1 and 5
-     - 1,249.2 ps
-     - 1,249.2 ps
-     - 656.4 ps
-     - 656.4 ps
+     - 1,255.1 ps
+     - 1,255.1 ps
+     - 654.2 ps
+     - 654.2 ps
    * - 2
      - slices 2 and 6
-     - 2,517.9 ps
-     - 1,268.7 ps
-     - 1,343.5 ps
-     - 687.1 ps
+     - 2,509.0 ps
+     - 1,253.9 ps
+     - 1,335.8 ps
+     - 681.6 ps
    * - 3
      - slices 3 and 7
-     - 3,778.7 ps
-     - 1,260.8 ps
-     - 2,040.6 ps
-     - 697.1 ps
+     - 3,753.1 ps
+     - 1,244.1 ps
+     - 2,011.1 ps
+     - 675.3 ps
 
-These figures are estimates (sign-off e9aad92, release 1.1), because each
-slice's arrival includes the latency of the slice's abstract. The
-specification's limits are a step of 1.25 ns within 15% at SS (1,062 to
-1,438 ps) and at most 120 ps of skew within a group. Group 0 has 59.4 ps of
-skew at SS and 33.5 ps at FF, and groups 1 to 3 have at most 6.5 ps at SS
-and 3.0 ps at FF. The steps and skews come from ``make groups`` in the
-``make signoff`` run of e9aad92. The FF steps are 0.53 to 0.56 of the SS
-target. Group 0's registers at the top's ports are clocked on average
-615.8 ps after the ``scan_clk`` pin at SS, 435.6 ps at TT and 332.7 ps at
-FF (sign-off e9aad92, its clock check).
+These figures are estimates (sign-off a4e977d), because each slice's arrival
+includes the latency of the slice's abstract. The specification's limits are
+a step of 1.25 ns within 15% at SS (1,062 to 1,438 ps) and at most 120 ps of
+skew within a group. Group 0 has 57.7 ps of skew at SS and 45.1 ps at FF,
+and groups 1 to 3 have at most 7.9 ps at SS and 5.1 ps at FF. The steps and
+skews come from ``make groups`` in the ``make signoff`` run of release 2.0.
+The FF steps are 0.52 to 0.55 of the SS target. Group 0's registers at the
+top's ports are clocked on average 658.4 ps after the ``scan_clk`` pin at
+SS, 470.3 ps at TT and 361.9 ps at FF (sign-off a4e977d, its clock check).
 
 Shift cycle timing
 ------------------
@@ -249,22 +212,23 @@ after a rising edge of ``scan_clk``, lies in the ``scan_out`` window at both
 corners. ``scan_out`` is launched by a top
 register in group 0, so it changes shortly after group 0's edge.
 
-Sign-off e9aad92 (release 1.1) timed shift at SS, TT and FF with these
-times. The worst setup path of shift at FF is +258.9 ps (scan_in[7] to
+Sign-off a4e977d timed shift at SS, TT and FF with these times. The worst
+setup path of shift at FF is +192.7 ps (scan_in[7] to
 g_slice[3].u_slice/scan_in[1]), which bounds the margin of a late
-``scan_in`` drive at FF. The worst output hold path in shift is +129.4 ps
-(u_dequeue_merge.deq_valid[2]/QN to deq_valid[2]) at SS and +67.5 ps
-(u_register_block.u_ahb_slave.ahb_rdata[6]/QN to ahb_rdata[6]) at FF. All
+``scan_in`` drive at FF. The worst output hold path in shift is +108.1 ps
+(u_dequeue_merge.deq_valid[3]/QN to deq_valid[3]) at SS and +50.9 ps
+(u_register_block.u_ahb_slave.ahb_rdata[31]/QN to ahb_rdata[31]) at FF. All
 three figures are estimates.
 
 The other inputs are not captured in shift, and you may hold them static
 instead of changing them. The resets are among them.
 
-In release 1.2, ``fab_rst_n`` reaches ``ahb_readyout`` through two gates.
-The tester changes it with the other inputs, after it has read the outputs
-of the cycle, so the level that the pin gives ``ahb_readyout`` is first read
-one shift cycle later, and the shift constraints give the path two shift
-cycles. Hold ``fab_rst_n`` still through shift, as the top bench asserts.
+``fab_rst_n`` reaches ``ahb_readyout`` through two gates, which hold the
+output high while the fabric reset is asserted. The tester changes it with
+the other inputs, after it has read the outputs of the cycle, so the level
+that the pin gives ``ahb_readyout`` is first read one shift cycle later, and
+the shift constraints give the path two shift cycles. Hold ``fab_rst_n``
+still through shift, as the top bench asserts.
 
 Shift hold
 ----------
@@ -273,10 +237,9 @@ A chain changes group only where its slice part meets the top's segment in
 group 0, so a chain of groups 1 to 3 crosses from a later group into an
 earlier one with whole steps of hold margin, and no chain needs a lockup
 latch. The specification derives these margins in section Shift clock
-groups. The worst hold slack of shift at the top is
-+25.3 ps at SS and +9.3 ps at
-FF, and flat timing of both levels' netlists gives +24.3 ps at SS and
-+9.5 ps at FF (sign-off e9aad92). All four are estimates.
+groups. The worst hold slack of shift at the top is +21.5 ps at SS and
++8.0 ps at FF, and flat timing of both levels' netlists gives +21.5 ps at SS
+and +8.3 ps at FF (sign-off a4e977d). All four are estimates.
 
 Chains
 ======
@@ -284,10 +247,8 @@ Chains
 Each slice chain holds 3,886 scan flops, and each top segment 694 or 695.
 The lengths below are those of the hand-off chain file, and they equal the
 stitch stage's chain reports and the lengths that ``make scan-shift``
-checked on the final netlists of the ``make signoff`` run of e9aad92
-(release 1.1).
-The pins stand on the north edge, at the x given in um from the origin of
-the block.
+checked on the final netlists of sign-off a4e977d. The pins stand on the
+north edge, at the x given in um from the origin of the block.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +264,7 @@ the block.
      - ``scan_out``
    * - 0
      - M7, x 32.08
-     - M7, x 91.79
+     - M7, x 92.18
      - 0
      - 0
      - 694
@@ -311,7 +272,7 @@ the block.
      - as driven
    * - 1
      - M7, x 31.89
-     - M5, x 92.32
+     - M7, x 92.94
      - 0
      - 0
      - 695
@@ -319,7 +280,7 @@ the block.
      - inverted
    * - 2
      - M7, x 143.63
-     - M5, x 163.16
+     - M7, x 159.76
      - 1
      - 1
      - 695
@@ -327,7 +288,7 @@ the block.
      - inverted
    * - 3
      - M7, x 143.44
-     - M7, x 163.98
+     - M7, x 160.14
      - 1
      - 1
      - 695
@@ -335,7 +296,7 @@ the block.
      - inverted
    * - 4
      - M5, x 254.94
-     - M5, x 241.31
+     - M7, x 241.36
      - 2
      - 2
      - 694
@@ -359,7 +320,7 @@ the block.
      - inverted
    * - 7
      - M7, x 366.35
-     - M5, x 354.20
+     - M7, x 354.06
      - 3
      - 3
      - 695
@@ -367,7 +328,7 @@ the block.
      - inverted
    * - 8
      - M5, x 32.03
-     - M5, x 93.08
+     - M7, x 93.52
      - 4
      - 0
      - 695
@@ -375,7 +336,7 @@ the block.
      - inverted
    * - 9
      - M5, x 31.84
-     - M5, x 93.66
+     - M5, x 94.24
      - 4
      - 0
      - 695
@@ -383,7 +344,7 @@ the block.
      - inverted
    * - 10
      - M5, x 143.58
-     - M7, x 161.68
+     - M5, x 158.94
      - 5
      - 1
      - 695
@@ -391,7 +352,7 @@ the block.
      - inverted
    * - 11
      - M5, x 143.39
-     - M5, x 162.40
+     - M7, x 159.18
      - 5
      - 1
      - 695
@@ -479,16 +440,20 @@ so a launch and a capture pulse of ``clk`` may be one period apart.
      - top
    * - setup slack, SS (estimate)
      - +31.1 ps
-     - +21.7 ps
+     - +24.7 ps
    * - hold slack, FF (estimate)
      - +11.7 ps
-     - +9.3 ps
+     - +8.0 ps
 
-These figures come from sign-off e9aad92 (release 1.1). Paths between ``clk`` and ``fab_clk``
-are bounded only by one ``clk`` period, as in function, and their hold is
-not checked. The register files are not scanned, so their outputs in
-capture depend on what they held before. The repository holds no capture
-patterns and no fault coverage figure.
+The slice's figures come from sign-off e9aad92 and the top's from sign-off
+a4e977d. Paths between ``clk`` and ``fab_clk`` are bounded only by one
+``clk`` period, as in function, and their hold is not checked. The register
+files are not scanned, so their outputs in capture depend on what they held
+before. ``ahb_readyout`` and ``ahb_resp`` pass a gate of the fabric reset
+after their registers, so faults of those gates are observed at the two
+outputs in capture, with ``fab_rst_n`` held at the value that the pattern
+gives it. The repository holds no capture patterns and no fault coverage
+figure.
 
 Memory BIST
 ===========
@@ -537,10 +502,10 @@ ends it and clears its results.
 
 The interface specification, section Memory BIST, bounds the time from the
 start of the March test to the end of the sweep by 2,000 ``clk`` cycles. The
-drain before it depends on ``deq_ready``. In the final netlists' BIST runs
-of the ``make signoff`` run of e9aad92 (release 1.1), a slice took 1,286
-cycles from its start pulse to its ``bist_done``, and the top took 1,488
-cycles from the BIST_CONTROL write in mid-traffic to ready ports.
+drain before it depends on ``deq_ready``. In the final netlist's BIST run of
+the slice (sign-off e9aad92), a slice took 1,286 cycles from its start pulse
+to its ``bist_done``. In the top's (sign-off a4e977d), the top took
+1,479 cycles from the BIST_CONTROL write in mid-traffic to ready ports.
 
 Failure report
 --------------
@@ -589,8 +554,8 @@ engine keeps no failing address, data bit or element.
 
 The first bit of each row is pipeline 0 and the second pipeline 1. The
 last two columns give each macro's lower-left corner and orientation in the
-final slice layout (sign-off e9aad92, the same as in 58e51ae), in um within
-the slice drawn in R0.
+final slice layout (sign-off e9aad92), in um within the slice drawn in
+R0.
 The top places slices 4 to 7 mirrored (MX).
 
 Simulations and checks
@@ -609,49 +574,51 @@ Simulations and checks
        long as the longest chain, through every chain at once, and checks
        every bit at ``scan_out`` against the lengths and inversion of the
        stitch reports
-     - passes, 16 chains at the top and 2 in the slice
-     - sign-off e9aad92
+     - slice: passes, 2 chains. Top: passes, 16 chains
+     - sign-off e9aad92, sign-off a4e977d
    * - shift in the benches
      - ``+test=shift`` of each bench holds the resets, stops the clocks,
        shifts random ``scan_in`` for 5,600 cycles at the top (4,600 in the
        slice), and then checks the return to function
-     - passes on RTL, and on the synthesized and final netlists from four
-       start states
-     - sign-off e9aad92
+     - slice and top: pass on RTL, and on the synthesized and final
+       netlists from four start states
+     - sign-off e9aad92, sign-off a4e977d
    * - shift power and IR drop
      - the top bench's shift run, from 23,163 to 28,165 ns, once every
        chain is full
-     - 188.4 mW and 0.694% at the top,
-       22.2 mW and 0.051% (VSS) in a slice, estimates
-     - sign-off e9aad92
+     - 188.4 mW and 0.694% (VDD) at the top, 22.2 mW and 0.051% (VSS) in a
+       slice, estimates
+     - sign-off a4e977d, sign-off e9aad92
    * - scan enable
      - ``make scan-enable`` proves that every scan enable and every clock
        gate's test enable is driven from ``scan_en`` through buffers or
        inverter pairs
      - 11,364 pins at the top, 238 of them clock gates, and 8,020 pins in
-       the slice, 248 of them clock gates; the spare flops (68 and 48) are
-       outside the count
-     - sign-off e9aad92
+       the slice, 248 of them clock gates. The spare flops (68 and 48) are
+       outside the count.
+     - sign-off a4e977d, sign-off e9aad92
    * - shift groups
      - ``make groups`` at SS and FF on the final top
-     - passes (section Shift clock groups)
-     - sign-off e9aad92
+     - passes at SS and FF (section Shift clock groups)
+     - sign-off a4e977d
    * - shift and capture timing
      - sign-off's shift and capture modes at SS, TT and FF, and ``make
        flat`` on both levels' netlists
-     - passes (sections Shift and Capture at speed)
-     - sign-off e9aad92
+     - slice: passes. Top: passes in sign-off and in ``make flat``
+       (sections Shift and Capture at speed)
+     - sign-off e9aad92, sign-off a4e977d
    * - BIST on the final netlists
      - ``make netlist-bist`` runs the bench's ``+test=bist`` on the final
        netlist of each level, the top with the slices' final netlists in
-     - passes
-     - sign-off e9aad92
+     - slice: passes. Top: passes, BIST done after 1,479 cycles with the
+       ports ready
+     - sign-off e9aad92, sign-off a4e977d
    * - BIST in the benches
      - ``+test=bist`` of each bench requests BIST in mid-traffic, and then
        runs traffic before and after the rates are written again
-     - passes on RTL, and on the synthesized and final netlists from four
-       start states
-     - sign-off e9aad92
+     - slice and top: pass on RTL, and on the synthesized and final
+       netlists from four start states
+     - sign-off e9aad92, sign-off a4e977d
 
 The netlist simulations run without cell delays, so they show the chains'
 order, length and inversion and the BIST function. The shift stagger and
@@ -659,21 +626,11 @@ hold are shown by timing, not by simulation. At the top, sign-off's
 gate-level runs simulate the slices as RTL, and ``make netlist-bist`` and
 ``make scan-shift`` take the slices' final netlists.
 
-The results in the table are release 1.1's. For release 1.2, ``make
-scan-shift``, ``make reset-outputs``, ``make netlist-bist``, ``make
-scan-enable`` and ``make groups`` run with ``LEVEL=voqs_top RELEASE=1.2`` on
-the ECO's database and netlist, with the slices' final netlists of release
-1.1. All passed in the ``make signoff`` run of bbc04f7. Every one of the 16
-chains shifted intact, the reset outputs showed no unknown control output
-in 300 idle cycles, and BIST was done after 1,479 cycles with the ports
-ready. The 11,364 scan-enable pins are driven from ``scan_en`` through
-buffers alone, and the shift groups met every limit at SS and FF.
-
 Not covered
 -----------
 
 * No capture pattern was generated or simulated, and no fault coverage is
-  known. The same holds for the gates of release 1.2.
+  known.
 * No simulation runs BIST on a faulty register file, so the failure report
   has only been seen with every bit 0.
 * The BIST writes with the whole mask open and solid words only, so it
@@ -682,19 +639,21 @@ Not covered
 Runs behind the figures
 =======================
 
-==================  ========  ========================================================
-run                 commit    run record
-==================  ========  ========================================================
-sign-off 58e51ae    58e51ae   Closure with margin and the full sign-off. The make
-                              signoff run of both levels with their shift cases,
-                              benches and the project's checks, and the final layout
-                              and netlists that it built and read.
-sign-off e9aad92    e9aad92   Release 1.1. The make signoff run of the release 1.1
-                              design with its shift cases, benches and the
-                              project's checks, and the final layout and netlists
-                              that it built and read.
-sign-off bbc04f7    bbc04f7   Release 1.2. The make signoff run of the release 1.2
-                              top on release 1.1's base, with the project's checks
-                              on the ECO's database and netlist.
-==================  ========  ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
 
+   * - run
+     - commit
+     - run record
+   * - sign-off e9aad92
+     - ``e9aad92``
+     - Release 1.1. The make signoff run of the release 1.1 design, whose
+       slice release 2.0 keeps, with its shift cases, benches and the
+       project's checks, and the final layout and netlists that it built and
+       read.
+   * - sign-off a4e977d
+     - ``a4e977d``
+     - Release 2.0. The make signoff run of the release 2.0 top with its
+       shift case, benches and the project's checks, and the final layout
+       and netlists that it built and read.
