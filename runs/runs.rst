@@ -57,4 +57,9 @@ release_1_2            slice   bbc04f7   sign-off   0 (+31 ps)  0      +11.7 ps 
 release_1_2            top     bbc04f7   sign-off   0 (+22 ps)  0      +9.3 ps      0         0           SIGNOFF PASS, ECO
 release_1_2            slice   bbc04f7   release    0 (+31 ps)  0      +11.7 ps     0         0           PASS, run at 0f382c4
 release_1_2            top     bbc04f7   release    0 (+22 ps)  0      +9.3 ps      0         0           PASS, run at 0f382c4
+release_2_0            top     <c1d7d67  groute     -147 ps     n/a    -17.0 ps     n/a       n/a         test-pin gating checks
+release_2_0            top     c1d7d67   groute     -48 ps      -2 ns  +3.0 ps      1 edge    n/a         deq_ready[3] path
+release_2_0            top     c1d7d67   finish     0 (+26 ps)  0      +8.2 ps      0         0           gate 7 pass
+release_2_0            slice   a4e977d   sign-off   0 (+31 ps)  0      +11.7 ps     0         0           SIGNOFF PASS
+release_2_0            top     a4e977d   sign-off   0 (+25 ps)  0      +8.0 ps      0         0           SIGNOFF PASS, 421 mW
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
