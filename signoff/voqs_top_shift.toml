@@ -36,10 +36,11 @@ reason = "outside pins, each released through two-flop synchronizers in both clo
 # entry for it would match nothing. The constraints bound it on their own
 # (set_max_delay and set_min_delay in fab_clk, a multicycle in shift).
 
-# In shift the tester drives fab_rst_n with the other inputs, after the last
-# group has sampled, which the pin's multicycle path to ahb_readyout counts on
+# In shift the tester drives both reset pins with the other inputs, after
+# the last group has sampled, which fab_rst_n's multicycle path to
+# ahb_readyout counts on
 [[timing.port]]
-name = "fab_rst_n"
+name = ["rst_n", "fab_rst_n"]
 modes = ["shift"]
 input_ns = [3.9, 4.3]
 
