@@ -178,6 +178,20 @@ The two mutant survivors are the mutations that ``make mutant-proof`` and
 the bound rules answer (top 4 and 25 in the record Mutant survivors and
 their answers); ``make bench-rules`` passed in the same run.
 
+The early sign-off of the top's placement, which CI runs, was not part of
+that run. On ``a4e977d`` it failed its sdc check, because the reset pins'
+bounds now end at the synchronizers' first stages, so ``rst_n``'s shift
+input delay is judged as written and no ``[[timing.port]]`` gave it:
+
+.. code-block:: text
+
+   FAIL  sdc          39 of 40 items passed, 1255 s
+           fail input_delay/shift: rst_n: no [[timing.port]] gives input_ns (the SDC has [3.9, 4.3] ns as written at SS)
+
+Commit ``42a6696`` gives ``rst_n`` the shift entry that ``fab_rst_n``
+already had, in both top configurations, and the early run then passed
+(sdc 40 of 40). Nothing else in the configuration changed.
+
 Hand-off
 --------
 
