@@ -666,7 +666,8 @@ Results at hand-off
      - top
    * - verdict, sign-off and release run
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks passed. No release run is recorded.
+     - SIGNOFF PASS, 29 checks passed; the top's release run on the same
+       build SIGNOFF PASS, 30 passed
    * - setup slack, SS, func (estimate)
      - +31.1 ps
      - +24.7 ps, and +22.9 ps flat

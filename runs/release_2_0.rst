@@ -219,3 +219,17 @@ Not run
 - The slice's release run (``--release``) on this build; the slice is
   byte for byte the one whose release runs passed at ``e9aad92`` and
   ``bbc04f7``.
+
+The release run
+---------------
+
+After the record, ``signoff run signoff/voqs_top.toml --release -j 12`` on
+the same build (configuration of ``a4e977d``) signed the top off again and
+compared it with the recorded figures:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4716 s
+   PASS  drc          3 of 3 items passed, 5654 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS voqs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

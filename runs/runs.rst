@@ -62,4 +62,5 @@ release_2_0            top     c1d7d67   groute     -48 ps      -2 ns  +3.0 ps  
 release_2_0            top     c1d7d67   finish     0 (+26 ps)  0      +8.2 ps      0         0           gate 7 pass
 release_2_0            slice   a4e977d   sign-off   0 (+31 ps)  0      +11.7 ps     0         0           SIGNOFF PASS
 release_2_0            top     a4e977d   sign-off   0 (+25 ps)  0      +8.0 ps      0         0           SIGNOFF PASS, 421 mW
+release_2_0            top     a4e977d   release    0 (+25 ps)  0      +8.0 ps      0         0           PASS, run at a4e977d
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
