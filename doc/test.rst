@@ -496,9 +496,10 @@ step  access                               what to expect
 
 STATUS is answered on the fabric side without wait states, so you may poll
 it throughout. Every core register, BIST_FAIL included, gives ERROR while
-core_ready reads 0. The core sets bist_pass and BIST_FAIL before bist_done,
-so once you read bist_done as 1 they are final. A core reset during BIST
-ends it and clears its results.
+the core is not ready (the interface specification, section Access rules).
+The core sets bist_pass and BIST_FAIL before bist_done, so once you read
+bist_done as 1 they are final. A core reset during BIST ends it and clears
+its results.
 
 The interface specification, section Memory BIST, bounds the time from the
 start of the March test to the end of the sweep by 2,000 ``clk`` cycles. The
