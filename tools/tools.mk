@@ -18,6 +18,9 @@ export FLOW_ROUTER_TCL := tools/eco_route.tcl
 # Pictures and DEF reading by the open tool
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
 
+# Timing of the hand-off views by the open tool, whose timer sign-off runs
+STA_RUN = openroad -exit -no_splash -no_init -threads $(THREADS)
+
 SIM_RUN     = $(SIM) sim
 EQCHECK_RUN = $(EQCHECK) --config
 
