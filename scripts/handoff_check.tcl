@@ -2,6 +2,8 @@
 
 set level $::env(FLOW_LEVEL)
 set part $::env(CHECK_PART)
+set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
+set label [string trim "$part $check_corner"]
 set platform $::env(FLOW_PLATFORM)
 set handoff $::env(CHECK_HANDOFF)
 set out $::env(CHECK_OUT)
@@ -11,7 +13,7 @@ file mkdir $out
 
 set failures 0
 proc say {text} {
-  puts "handoff-check: $::part $text"
+  puts "handoff-check: $::label $text"
 }
 proc fail {text} {
   say "FAIL $text"
@@ -75,13 +77,17 @@ proc slice_endpoint {line} {
   regexp {^\[WARNING STA-1551\] .*'g_slice\[\d+\]\.u_slice/[^']*'} $line
 }
 
+# Kit Liberty of one corner
+# The sequential cells come from run-time copies whose clock gates pass the
+# clock whatever their enables, because the timer passes no edge through
+# an arc with a condition.
 proc corner_libs {corner} {
   set libs {}
   foreach vt {LVT RVT SLVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       lappend libs $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
     }
-    lappend libs $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend libs $::env(CHECK_SEQ_LIBS)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   return $libs
 }

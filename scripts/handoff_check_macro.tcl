@@ -98,51 +98,56 @@ say "read [file tail $lef] and [join [lmap corner $corners {format ${level}_$cor
 
 # Time the wrapper's ports through the model, functional mode
 # The clocks, drivers, loads and budgets are those of the hand-off
-# constraints, and the model's own clock tree paths reach its pins. Those count from a reference
-# register's clock arrival inside the block, which the functional check
-# recorded a corner, so each budget is moved by that arrival as the netlist
-# times it: the late one launches inputs and captures outputs for hold,
-# the early one launches inputs for hold and captures outputs for setup.
-set references [need $out/func_references.txt]
+# constraints of each corner, and the model's own clock tree paths reach
+# its pins. Those count from a reference register's clock arrival inside
+# the block, which the functional check recorded at that corner, so each
+# budget is moved by that arrival as the netlist times it: the late one
+# launches inputs and captures outputs for hold, the early one launches
+# inputs for hold and captures outputs for setup.
 set arrivals {}
-set channel [open $references]
-while {[gets $channel line] >= 0} {
-  lassign $line clock corner early late pin
-  dict set arrivals $clock $corner [list $early $late]
-}
-close $channel
-set func_ports [need $out/func_ports.txt]
 set netlist_slack {}
-set channel [open $func_ports]
-while {[gets $channel line] >= 0} {
-  lassign $line corner check kind slack
-  dict set netlist_slack "$corner $check $kind" $slack
-}
-close $channel
-
-set sdc [need $handoff/${level}_func.sdc]
-set budgets {}
-set channel [open $sdc]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^(set_input_delay|set_output_delay) -clock (\S+) -reference_pin \[get_pins \{[^\}]*\}\] -(max|min) (\S+) (.*)$} \
-      $line -> command clock side delay objects]} {
-    lappend budgets [list $command $clock $side $delay $objects]
-  } elseif {[regexp {^create_clock (.*)$} $line -> arguments]} {
-    eval create_clock $arguments
-  } elseif {[regexp {^(set_clock_uncertainty|set_driving_cell|set_load) (.*)$} $line -> command arguments]} {
-    eval $command $arguments
+foreach corner {SS FF} {
+  set channel [open [need $out/func_${corner}_references.txt]]
+  while {[gets $channel line] >= 0} {
+    lassign $line clock - early late pin
+    dict set arrivals $clock $corner [list $early $late]
   }
+  close $channel
+  set channel [open [need $out/func_${corner}_ports.txt]]
+  while {[gets $channel line] >= 0} {
+    lassign $line - check kind slack
+    dict set netlist_slack "$corner $check $kind" $slack
+  }
+  close $channel
 }
-close $channel
-if {![llength $budgets]} {
-  stop "$sdc gives no port budgets"
+
+# Read a corner's constraints: clocks, drivers and loads once, and the budgets
+proc budgets {sdc {settings 0}} {
+  set found {}
+  set channel [open $sdc]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(set_input_delay|set_output_delay) -clock (\S+) -reference_pin \[get_pins \{[^\}]*\}\] -(max|min) (\S+) (.*)$} \
+        $line -> command clock side delay objects]} {
+      lappend found [list $command $clock $side $delay $objects]
+    } elseif {$settings && [regexp {^create_clock (.*)$} $line -> arguments]} {
+      uplevel #0 create_clock $arguments
+    } elseif {$settings && [regexp {^(set_clock_uncertainty|set_driving_cell|set_load) (.*)$} $line -> command arguments]} {
+      uplevel #0 $command $arguments
+    }
+  }
+  close $channel
+  if {![llength $found]} {
+    stop "$sdc gives no port budgets"
+  }
+  return $found
 }
+budgets [need $handoff/${level}_func_SS.sdc] 1
 set_propagated_clock [all_clocks]
 foreach {corner side check} {SS max setup SS min hold FF min hold} {
-  foreach budget $budgets {
+  foreach budget [budgets [need $handoff/${level}_func_$corner.sdc]] {
     lassign $budget command clock delay_side delay objects
     if {![dict exists $arrivals $clock $corner]} {
-      stop "no arrival of $clock at $corner in $references"
+      stop "no arrival of $clock at $corner in $out/func_${corner}_references.txt"
     }
     lassign [dict get $arrivals $clock $corner] early late
     switch $command,$delay_side {
@@ -162,7 +167,7 @@ foreach {corner side check} {SS max setup SS min hold FF min hold} {
     lassign $here slack start end
     set key "$corner $check $kind"
     if {![dict exists $netlist_slack $key]} {
-      stop "no netlist figure for $key in $func_ports"
+      stop "no netlist figure for $key in $out/func_${corner}_ports.txt"
     }
     set there [dict get $netlist_slack $key]
     set apart [expr {$slack - $there}]

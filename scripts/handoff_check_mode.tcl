@@ -1,9 +1,13 @@
-# Hand-off constraints of one mode on the netlist
+# Hand-off constraints of one mode on the netlist, at one corner
 
 set mode $part
+set corner $check_corner
+if {$corner ni {SS FF}} {
+  stop "CHECK_CORNER must name SS or FF, not '$corner'"
+}
 set netlist [need $handoff/${level}_logic.v]
 set spef [need $handoff/$level.spef]
-set sdc $handoff/${level}_$mode.sdc
+set sdc $handoff/${level}_${mode}_$corner.sdc
 if {[info exists ::env(CHECK_SDC)]} {
   set sdc $::env(CHECK_SDC)
 }
@@ -12,16 +16,14 @@ if {$extra_sdc ne ""} {
   need $extra_sdc
 }
 
-# Read the cells and the blocks, physical and slow and fast
+# Read the cells and the blocks, physical and at this corner
 judge_read "read_lef" [captured [list read_lef [need $platform/lef/asap7_tech_1x_201209.lef]]]
 foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] $::env(CHECK_MACRO_LEFS)] {
   judge_read "read_lef [file tail $lef]" [captured [list read_lef [need $lef]]] site_warning
 }
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [concat [corner_libs $corner] $::env(CHECK_MACRO_LIBS_$corner)] {
-    judge_read "read_liberty [file tail $lib]" [captured [list read_liberty -corner $corner [need $lib]]] kit_warning
-  }
+define_corners $corner
+foreach lib [concat [corner_libs $corner] $::env(CHECK_MACRO_LIBS_$corner)] {
+  judge_read "read_liberty [file tail $lib]" [captured [list read_liberty -corner $corner [need $lib]]] kit_warning
 }
 
 # Link the netlist without its physical cells
@@ -41,7 +43,16 @@ if {[llength $without]} {
   fail "link: [llength $without] cell types have no timing view, [lindex $without 0] first"
 }
 
-# Read the parasitics; a driver may stand unannotated only where its net has no load
+# Read the mode's constraints as the only constraints
+lassign [judge_read "read_sdc [file tail $sdc]" [captured [list read_sdc $sdc]] slice_endpoint] - slice_ends
+if {$extra_sdc ne ""} {
+  judge_read "read_sdc $extra_sdc" [captured [list read_sdc $extra_sdc]]
+}
+
+# Read the parasitics after the constraints
+# The timer times a load or driver set after the parasitics wrongly until
+# they are read again. A driver may stand unannotated only where its net
+# has no load.
 judge_read "read_spef" [captured [list read_spef $spef]]
 set text [captured {report_parasitic_annotation -report_unannotated}]
 set reading 0
@@ -60,12 +71,6 @@ foreach line [split $text \n] {
       fail "read_spef: [string trim $line] drives loads unannotated"
     }
   }
-}
-
-# Read the mode's constraints as the only constraints
-lassign [judge_read "read_sdc [file tail $sdc]" [captured [list read_sdc $sdc]] slice_endpoint] - slice_ends
-if {$extra_sdc ne ""} {
-  judge_read "read_sdc $extra_sdc" [captured [list read_sdc $extra_sdc]]
 }
 
 # Count what the file holds
@@ -91,7 +96,7 @@ say "read [file tail $sdc]: clocks [join $clocks {, }]; [count $kinds set_input_
   [count $kinds set_output_delay] output delay commands, [count $kinds set_case_analysis] case analyses,\
   $exceptions exceptions; [llength [get_cells *]] cells, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
 if {$slice_ends} {
-  say "read: $slice_ends exception lists name slice inputs that the slice's model checks at no register"
+  say "read: $slice_ends warnings name slice inputs in exceptions that the slice's model checks at no register"
 }
 
 # Find the clock ports of every mode
@@ -162,14 +167,12 @@ dict for {kind names} $stood {
 set channel [open $sdc]
 set text [read $channel]
 close $channel
-set note [open $out/${mode}_references.txt w]
+set note [open $out/${mode}_${corner}_references.txt w]
 foreach pin [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]] {
   regexp {\{([^\}]*)\}} $pin -> pin
-  foreach corner {SS FF} {
-    set text [captured [list report_arrival -scene $corner -digits 6 [get_pins $pin]]]
-    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
-      puts $note "$clock $corner $early $late $pin"
-    }
+  set text [captured [list report_arrival -scene $corner -digits 6 [get_pins $pin]]]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    puts $note "$clock $corner $early $late $pin"
   }
 }
 close $note
@@ -219,8 +222,8 @@ proc signoff_input_worst {corner side} {
 # Time the port paths against sign-off's worst
 # Inputs come from sign-off's own facts, outputs from its verdicts. The
 # figures are kept for the model check.
-set figures [open $out/${mode}_ports.txt w]
-foreach {corner side check} {SS max setup SS min hold FF max setup FF min hold} {
+set figures [open $out/${mode}_${corner}_ports.txt w]
+foreach {side check} {max setup min hold} {
   foreach {kind selection} [list inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
     set here [worst {*}$selection -path_delay $side -corner $corner]
     if {$kind eq "inputs"} {
@@ -230,12 +233,12 @@ foreach {corner side check} {SS max setup SS min hold FF max setup FF min hold} 
       set there [list $slack $start $end]
     }
     if {![llength $here]} {
-      fail "$corner $check at $kind: no path found"
+      fail "$check at $kind: no path found"
       continue
     }
     lassign $here slack start end
     puts $figures [list $corner $check $kind $slack]
-    set line "$corner $check $kind: worst [ps $slack] ps, $start to $end"
+    set line "$check $kind: worst [ps $slack] ps, $start to $end"
     if {![llength $there]} {
       fail "$line; sign-off lists no such path"
       continue
@@ -248,7 +251,7 @@ foreach {corner side check} {SS max setup SS min hold FF max setup FF min hold} 
 close $figures
 
 # Time sign-off's own reported port paths again
-foreach {corner listing side} {SS setup.rpt max SS hold.rpt min FF setup.rpt max FF hold.rpt min} {
+foreach {listing side} {setup.rpt max hold.rpt min} {
   set paths {}
   set channel [open [need $signoff/timing/$mode/$corner/$listing]]
   while {[gets $channel line] >= 0} {
@@ -270,21 +273,21 @@ foreach {corner listing side} {SS setup.rpt max SS hold.rpt min FF setup.rpt max
     set to [expr {$to_port ? [get_ports $end] : [get_cells $end]}]
     set here [worst -from $from -to $to -path_delay $side -corner $corner]
     if {![llength $here]} {
-      fail "$corner $listing: no path from $start to $end here"
+      fail "$listing: no path from $start to $end here"
       continue
     }
     set apart [expr {[lindex $here 0] - $slack}]
     lappend aparts $apart
     if {[lindex $here 0] < 0 || $apart > $tolerance} {
-      judged "$corner $listing: $start to $end [ps [lindex $here 0]] ps here, [ps $slack] ps in sign-off" \
+      judged "$listing: $start to $end [ps [lindex $here 0]] ps here, [ps $slack] ps in sign-off" \
         [lindex $here 0] $apart $mode $corner sign-off
     }
   }
   if {[llength $aparts]} {
-    say "$corner $listing: [llength $paths] port paths of sign-off's report timed again,\
+    say "$listing: [llength $paths] port paths of sign-off's report timed again,\
       [ps [tcl::mathfunc::min {*}$aparts]] to [ps [tcl::mathfunc::max {*}$aparts]] ps against sign-off"
   } else {
-    say "$corner $listing: no port path in sign-off's report"
+    say "$listing: no port path in sign-off's report"
   }
 }
 
@@ -316,55 +319,53 @@ proc point {name} {
   return [get_cells -of_objects [get_pins $name]]
 }
 set optimistic 0
-foreach corner {SS FF} {
-  foreach {side check} {max setup min hold} {
-    set paths [signoff_port_paths $corner $side]
-    set here_worst [dict create inputs [endpoint_worst $side $corner -from [all_inputs -no_clocks]] \
-      outputs [endpoint_worst $side $corner -to [all_outputs]]]
-    dict for {kind listed} $paths {
-      if {![llength $listed]} {
-        continue
-      }
-      set most {}
-      set least {}
-      foreach path $listed {
-        lassign $path start end there
-        set there [expr {$there * 1.0}]
-        set here {}
-        if {[dict exists $here_worst $kind $end]} {
-          lassign [dict get $here_worst $kind $end] slack here_start
-          if {$here_start eq $start} {
-            set here $slack
-          }
-        }
-        if {$here eq ""} {
-          set found [worst -from [point $start] -to [expr {$kind eq "outputs" ? [get_ports $end] : [get_pins $end]}] \
-            -path_delay $side -corner $corner]
-          if {![llength $found]} {
-            fail "$corner $check $kind: no path from $start to $end here"
-            continue
-          }
-          set here [lindex $found 0]
-        }
-        set apart [expr {$here - $there}]
-        if {![llength $most] || $apart > [lindex $most 0]} {
-          set most [list $apart $start $end]
-        }
-        if {![llength $least] || $apart < [lindex $least 0]} {
-          set least [list $apart $start $end]
-        }
-        if {$apart > $tolerance} {
-          incr optimistic
-          if {$optimistic <= 20} {
-            fail "$corner $check $kind: $start to $end [ps $here] ps here, [ps $there] ps in sign-off,\
-              more optimistic by [ps $apart] ps"
-          }
-        }
-      }
-      say "$corner $check $kind: [llength $listed] port paths of sign-off's facts timed again,\
-        [ps [lindex $least 0]] ps ([lindex $least 1] to [lindex $least 2]) to\
-        [ps [lindex $most 0]] ps ([lindex $most 1] to [lindex $most 2]) against sign-off"
+foreach {side check} {max setup min hold} {
+  set paths [signoff_port_paths $corner $side]
+  set here_worst [dict create inputs [endpoint_worst $side $corner -from [all_inputs -no_clocks]] \
+    outputs [endpoint_worst $side $corner -to [all_outputs]]]
+  dict for {kind listed} $paths {
+    if {![llength $listed]} {
+      continue
     }
+    set most {}
+    set least {}
+    foreach path $listed {
+      lassign $path start end there
+      set there [expr {$there * 1.0}]
+      set here {}
+      if {[dict exists $here_worst $kind $end]} {
+        lassign [dict get $here_worst $kind $end] slack here_start
+        if {$here_start eq $start} {
+          set here $slack
+        }
+      }
+      if {$here eq ""} {
+        set found [worst -from [point $start] -to [expr {$kind eq "outputs" ? [get_ports $end] : [get_pins $end]}] \
+          -path_delay $side -corner $corner]
+        if {![llength $found]} {
+          fail "$check $kind: no path from $start to $end here"
+          continue
+        }
+        set here [lindex $found 0]
+      }
+      set apart [expr {$here - $there}]
+      if {![llength $most] || $apart > [lindex $most 0]} {
+        set most [list $apart $start $end]
+      }
+      if {![llength $least] || $apart < [lindex $least 0]} {
+        set least [list $apart $start $end]
+      }
+      if {$apart > $tolerance} {
+        incr optimistic
+        if {$optimistic <= 20} {
+          fail "$check $kind: $start to $end [ps $here] ps here, [ps $there] ps in sign-off,\
+            more optimistic by [ps $apart] ps"
+        }
+      }
+    }
+    say "$check $kind: [llength $listed] port paths of sign-off's facts timed again,\
+      [ps [lindex $least 0]] ps ([lindex $least 1] to [lindex $least 2]) to\
+      [ps [lindex $most 0]] ps ([lindex $most 1] to [lindex $most 2]) against sign-off"
   }
 }
 if {$optimistic > 20} {

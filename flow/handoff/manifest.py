@@ -15,13 +15,14 @@ CONTENTS = {
     "_FF.lib": "timing view, FF corner",
     "_logic.v": "final netlist without fill, decap and taps",
     ".v": "final netlist",
-    ".spef": "parasitics of the kit's one extraction corner, for maximum and minimum RC",
-    "_func.sdc": "constraints, functional mode",
-    "_shift.sdc": "constraints, scan shift mode",
-    "_capture.sdc": "constraints, at-speed capture mode",
-    "_bist.sdc": "constraints, memory BIST mode",
+    ".spef": "sign-off's parasitics of the kit's one extraction corner, for maximum and minimum RC",
     "_scan_chains.txt": "scan chains in shift order",
 }
+MODES = {"func": "functional mode", "shift": "scan shift mode", "capture": "at-speed capture mode",
+         "bist": "memory BIST mode"}
+for mode, text in MODES.items():
+    for corner in ("SS", "TT", "FF"):
+        CONTENTS[f"_{mode}_{corner}.sdc"] = f"constraints, {text}, {corner} corner"
 
 
 def digest(path):
@@ -83,18 +84,24 @@ def main():
         "",
         "RC corners: the kit has one extraction corner only. Its rules file (rcx_patterns.rules) holds a",
         "single model, and sign-off extracts the layout once and times the slow, typical and fast corners",
-        f"on that one extraction. {level}.spef is the final stage's extraction of the final database with",
-        "those rules and stands for both the maximum and the minimum RC corner; no other RC corner is derived",
-        "from it. Sign-off extracts the layout again in a session of its own, so its parasitics are not",
-        "these; make handoff-check holds the port timing on these to sign-off's.",
+        f"on that one extraction. {level}.spef is sign-off's own extraction of the final layout",
+        f"(build/signoff/{level}/parasitics/SS.spef) and stands for both the maximum and the minimum RC",
+        "corner; no other RC corner is derived from it.",
     ]
+    if level == "voqs_slice":
+        lines += [
+            "The timing views (.lib) are timed on the final stage's extraction instead, as the slice's",
+            "abstract with which the top was laid out and signed off.",
+        ]
     lines += [
         "",
-        "Constraints: each mode's SDC is flat and reads without the sign-off installation. Its port delays",
-        "count from a register clock pin written out by name. OpenROAD's own timer must read the kit's",
-        "SEQ Liberty files with the conditions (when) of the clock gates' arcs removed, as sign-off does;",
-        "with the files as shipped it passes no clock through the gates, and ports referenced to a gated",
-        "register find no path. make handoff-check times the views with the kit's files as they are.",
+        "Constraints: each mode has one flat SDC a corner, which reads without the sign-off installation.",
+        "Its port delays count from the register clock pin that sign-off counted them from at that corner,",
+        "written out by name, so that each port path times as in sign-off. OpenROAD's own timer must read",
+        "the kit's SEQ Liberty files with the conditions (when) of the clock gates' arcs removed, as",
+        "sign-off does; with the files as shipped it passes no clock through the gates, and ports",
+        "referenced to a gated register find no path. make handoff-check times the views with the kit's",
+        "files as they are.",
     ]
     if level == "voqs_top":
         # Compare the slice abstract that the top was built with to the slice's hand-off views

@@ -1,4 +1,4 @@
-# Flat constraints of one mode
+# Flat constraints of one mode at one corner
 
 source flow/common/open.tcl
 
@@ -14,13 +14,17 @@ if {[info exists ::env(FLOW_MODE_SDC)]} {
   set mode_sdc $::env(FLOW_MODE_SDC)
 }
 
+if {[llength $corners] != 1} {
+  error "sdc: a flat file holds one corner, not $corners"
+}
+
 read_db $::env(FLOW_INPUT)
 read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
 
 namespace eval ::handoff {
   variable calls {}
-  variable widths {}
+  variable used {}
   variable queries {}
   variable done 0
   variable inside 0
@@ -228,89 +232,47 @@ proc ::handoff::query_text {name arguments} {
   return "\[[command_text $name $arguments]\]"
 }
 
-# Read the register clock arrivals that each corner's session measured
-# Each line holds a clock, a corner, the early and late arrival and the pin.
-# A level that gives no files keeps its port delays as its files set them.
-set ::handoff::arrivals {}
-set ::handoff::spread_corners {}
-set arrival_files $::env(FLOW_ARRIVALS)
-foreach path $arrival_files {
-  set channel [open $path]
-  while {[gets $channel line] >= 0} {
-    if {[string index $line 0] eq "#"} {
-      continue
-    }
-    lassign $line clock corner early late pin
-    dict set ::handoff::arrivals $clock $corner $pin [list $early $late]
-    if {$corner ni $::handoff::spread_corners} {
-      lappend ::handoff::spread_corners $corner
-    }
+# Read the registers that sign-off counted the port delays from
+# Sign-off counts each clock's port delays from the register nearest its
+# mean clock arrival, which it finds anew at each corner on its own
+# extraction. This file is for one corner, and takes that corner's
+# register of each clock from the constraints as sign-off's timer held
+# them, so that every port path times as in sign-off.
+set ::handoff::references {}
+set references_file $::env(FLOW_REFERENCES)
+set channel [open $references_file]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^set_(input|output)_delay } $line] || ![string match "*-reference_pin *" $line]} {
+    continue
   }
-  close $channel
+  if {![regexp {\-clock \[get_clocks \{?([^\]\}\s]+)\}?\]} $line -> clock]
+      || ![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+    error "sdc: $references_file: line not understood: $line"
+  }
+  if {[dict exists $::handoff::references $clock] && [dict get $::handoff::references $clock] ne $pin} {
+    error "sdc: $references_file counts $clock from [dict get $::handoff::references $clock] and from $pin"
+  }
+  dict set ::handoff::references $clock $pin
 }
-if {[llength $arrival_files] && ![dict size $::handoff::arrivals]} {
-  error "sdc: no register clock arrivals in $arrival_files"
-}
-
-# Find the lead of the latest register and the lag of the earliest one about a reference
-# Returns {lead lag}, the larger of the corners' figures, neither below 0.
-proc ::handoff::spread {clock reference} {
-  variable arrivals
-  variable spread_corners
-  variable spreads
-  if {[info exists spreads($clock,$reference)]} {
-    return $spreads($clock,$reference)
-  }
-  set lead 0.0
-  set lag 0.0
-  foreach corner $spread_corners {
-    if {![dict exists $arrivals $clock $corner $reference]} {
-      error "sdc: no arrival of $clock at $corner for the reference $reference"
-    }
-    lassign [dict get $arrivals $clock $corner $reference] early late
-    dict for {pin times} [dict get $arrivals $clock $corner] {
-      set lead [expr {max($lead, [lindex $times 1] - $late)}]
-      set lag [expr {max($lag, $early - [lindex $times 0])}]
-    }
-  }
-  set spreads($clock,$reference) [list $lead $lag]
+close $channel
+if {![dict size $::handoff::references]} {
+  error "sdc: $references_file names no reference register"
 }
 
-# Widen a port delay by the spread of the register clock arrivals
-# The timer keeps one reference pin a port and clock edge, while sign-off
-# counts from the register nearest the mean at each corner on its own
-# extraction. So an input launches as late as the latest register for setup
-# and as early as the earliest for hold, and an output the other way round.
-# Delays are rounded outwards to 0.1 ps.
-proc ::handoff::widened {name arguments} {
-  variable widths
+# Count a port delay from sign-off's register of its clock at this corner
+proc ::handoff::referenced {name arguments} {
+  variable used
   set at [lsearch -exact $arguments -reference_pin]
-  if {$name ni {set_input_delay set_output_delay} || $at < 0 || ![llength $::arrival_files]} {
+  if {$name ni {set_input_delay set_output_delay} || $at < 0} {
     return $arguments
   }
-  set reference [get_full_name [lindex $arguments $at+1]]
   set clock [get_name [get_clocks [lindex $arguments [lsearch -exact $arguments -clock]+1]]]
-  set late [expr {"-max" in $arguments}]
-  if {$late == ("-min" in $arguments)} {
-    error "sdc: $name from $reference needs exactly one of -max and -min"
+  if {![dict exists $::handoff::references $clock]} {
+    error "sdc: $::references_file names no reference register of $clock"
   }
-  lassign [spread $clock $reference] lead lag
-  dict set widths $clock [list $reference $lead $lag]
-  set widen [expr {$late == ($name eq "set_input_delay") ? $lead : $lag}]
-  for {set word 0} {$word < [llength $arguments]} {incr word} {
-    set value [lindex $arguments $word]
-    if {$value in {-clock -reference_pin}} {
-      incr word
-    } elseif {[string is double -strict $value]} {
-      if {$late} {
-        set value [expr {ceil(($value + $widen) * 10) / 10.0}]
-      } else {
-        set value [expr {floor(($value - $widen) * 10) / 10.0}]
-      }
-      return [lreplace $arguments $word $word $value]
-    }
-  }
-  error "sdc: $name from $reference gives no delay"
+  set pin [dict get $::handoff::references $clock]
+  dict set used $clock $pin
+  lreplace $arguments $at+1 $at+1 [get_pins $pin]
 }
 
 # Record each constraint that the files set, with the lines that set it
@@ -323,7 +285,7 @@ proc ::handoff::wrap_constraint {name} {
     if {[info level] > 1 || $::handoff::inside || $::handoff::done} {
       return [uplevel 1 [list ::handoff::real_%1$s {*}$args]]
     }
-    set args [::handoff::widened %1$s $args]
+    set args [::handoff::referenced %1$s $args]
     lappend ::handoff::calls [list %1$s [::handoff::sites] $args]
     set ::handoff::inside 1
     catch {uplevel 1 [list ::handoff::real_%1$s {*}$args]} result options
@@ -381,9 +343,8 @@ foreach file [lsort -unique [concat [glob $constraints/${level}*.sdc] [list $mod
 uplevel #0 [list source $mode_sdc]
 set ::handoff::done 1
 puts "sdc: $mode_sdc read, [llength $::handoff::calls] constraints"
-dict for {clock width} $::handoff::widths {
-  lassign $width reference lead lag
-  puts [format "sdc: %s port delays widened by %.1f ps late and %.1f ps early about %s" $clock $lead $lag $reference]
+dict for {clock pin} $::handoff::used {
+  puts "sdc: $clock port delays count from $pin"
 }
 
 # Write the constraints as the timer holds them, for the comparison
@@ -410,19 +371,11 @@ if {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) ne ""} {
   set final_folder [file dirname $::env(CHECK_FINAL)]
 }
 puts $file "# Generated by flow/handoff/sdc.tcl (make handoff) from $mode_sdc on $final_folder/[file tail $::env(FLOW_INPUT)]."
-puts $file "# Times are in ps and capacitances in fF, the kit's Liberty units. Port delays count from the"
-set named [expr {[llength $corners] > 1 ? "[join [lrange $corners 0 end-1] {, }] and [lindex $corners end]" : $corners}]
-if {![dict size $::handoff::widths]} {
-  puts $file "# register clock pin nearest the mean clock arrival at $named."
-} else {
-  puts $file "# register clock pin nearest the mean clock arrival at $named, widened by the spread of the"
-  puts $file "# register clock arrivals about that pin, the larger of [join $::handoff::spread_corners { and }]:"
-  puts $file "# input -max and output -min by the latest register's lead, input -min and output -max by the"
-  puts $file "# earliest register's lag."
-  dict for {clock width} $::handoff::widths {
-    lassign $width reference lead lag
-    puts $file [format "#   %s: lead %.1f ps, lag %.1f ps" $clock $lead $lag]
-  }
+puts $file "# Times are in ps and capacitances in fF, the kit's Liberty units. This file is for the"
+puts $file "# $corners corner: each clock's port delays count from the register clock pin that sign-off"
+puts $file "# counted them from at $corners, the one nearest the mean clock arrival there."
+dict for {clock pin} $::handoff::used {
+  puts $file "#   $clock: $pin"
 }
 if {[llength $notes]} {
   puts $file ""
