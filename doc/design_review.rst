@@ -269,11 +269,12 @@ items are named by their check.
        and for outputs the late and early sides are the mirror of the
        inputs'.
      - serious
-     - The hand-off SDC keeps one reference pin and folds the spread of the
-       register clock arrivals into the delays, the larger of the SS and FF
-       spreads.
-     - ``make handoff-check``, which fails on optimism over 1 ps and was
-       seen to fail on a view built with one reference and no spread
+     - The hand-off SDC has one file for each mode and corner, and each
+       counts a clock's port delays from the register that sign-off counted
+       them from at that corner.
+     - ``make handoff-check`` at both levels, which fails on optimism over
+       1 ps and was seen to fail on a view counted from the other corner's
+       registers (``make handoff-reference-fault``)
    * - 22
      - The kit has no two-input mux cell, so a spare-cell check that
        required one would fail on every run.

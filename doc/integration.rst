@@ -418,15 +418,16 @@ Hand-off views
 ``make handoff LEVEL=voqs_slice`` and ``make handoff LEVEL=voqs_top``
 write the views of each level into ``build/LEVEL/handoff/``, as
 ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL_SS.lib`` (and TT, FF), ``LEVEL.v``,
-``LEVEL_logic.v``, ``LEVEL.spef``, ``LEVEL_MODE.sdc``,
-``LEVEL_scan_chains.txt`` and ``manifest.txt``. The top's views need the
-top's sign-off run first, because they take its extraction (section
-Hand-off timing against sign-off). ``make handoff-check LEVEL=voqs_top``
-then loads the top's views as you would, in a small wrapper, and compares
-its port timing with the top's sign-off. You need the slice's netlist and
-SPEF as well as the top's, because the top's netlist and parasitics hold
-the slices as instances of ``voqs_slice``. The top's GDS already holds the
-slice's layout. The slice's views hold release 1.1's unchanged slice.
+``LEVEL_logic.v``, ``LEVEL.spef``, ``LEVEL_MODE_CORNER.sdc``,
+``LEVEL_scan_chains.txt`` and ``manifest.txt``. Each level's views need
+that level's sign-off run first, because they take its extraction and its
+reference registers (section Hand-off timing against sign-off). ``make
+handoff-check LEVEL=...`` then loads a level's views as you would, also in
+a small wrapper, and compares their port timing with that level's
+sign-off. You need the slice's netlist and SPEF as well as the top's,
+because the top's netlist and parasitics hold the slices as instances of
+``voqs_slice``. The top's GDS already holds the slice's layout. The
+slice's views hold release 1.1's unchanged slice.
 
 .. list-table::
    :header-rows: 1
@@ -446,11 +447,11 @@ slice's layout. The slice's views hold release 1.1's unchanged slice.
      - The final netlist as routed, and the same netlist without
        physical-only cells.
    * - SPEF, maximum and minimum RC
-     - Parasitics of the level's own nets. The kit has one extraction
-       corner, so one file (``LEVEL.spef``) serves as both.
-   * - SDC, one per mode
-     - ``func``, ``shift``, ``capture`` and ``bist``, with the port delays
-       given as numbers.
+     - Sign-off's parasitics of the level's own nets. The kit has one
+       extraction corner, so one file (``LEVEL.spef``) serves as both.
+   * - SDC, one per mode and corner
+     - ``func``, ``shift``, ``capture`` and ``bist`` at SS, TT and FF, with
+       the port delays given as numbers.
    * - scan chain file
      - Every scan cell of every chain, in shift order, with its chain's pins
        and shift group.
@@ -486,7 +487,10 @@ arc. The clock pin holds the level's own clock latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The corners are SS
 (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The libraries hold
 timing only, and no power. They describe the functional mode, so you time
-the test modes with the netlist, the SPEF and the SDC of that mode.
+the test modes with the netlist, the SPEF and the SDC of that mode. The
+slice's libraries are timed on the final stage's extraction, because they
+are the abstract with which the top was laid out and signed off. The top's
+are timed on sign-off's extraction.
 
 **Netlists.** The routed netlist contains the fill and tap cells, which
 have no logic. The other form leaves them out, so that a simulator or a
@@ -505,8 +509,9 @@ SPEF and one copy of the slice's SPEF for each of the eight instances,
 under that instance's path. Sign-off itself timed every corner on one
 extraction (section Known limits).
 
-**SDC.** There is one file per mode. Each reads on its own, without the
-sign-off installation, because the port delays are plain numbers where the
+**SDC.** There is one file for each mode and corner, and you time each
+corner with its own file. Each reads on its own, without the sign-off
+installation, because the port delays are plain numbers where the
 project's own constraints count them from the mean clock arrival. Every
 mode has 25 ps of setup and 8 ps of hold uncertainty and 5% on-chip
 variation, derates the register files by 10% wherever they are linked, and
@@ -540,33 +545,53 @@ slice ports are registered on both sides of the boundary and each side gets
 40% with 20% for the wire. Every exception in the files has
 its reason written above it.
 
-At the top, each port delay counts from the clock pin of one register, the
-one nearest the mean clock arrival at every corner, because the timer keeps
-one reference pin for each port and clock edge. Sign-off takes the register
-nearest the mean at each corner on its own extraction instead. So that no
-port path reads more optimistic than in sign-off, every delay is widened by
-the spread of the register clock arrivals about its reference pin, the
-larger of the SS and FF spreads. Input maximum and output minimum delays
-grow by the lead of the latest register, and input minimum and output
-maximum delays by the lag of the earliest one. The head of each file gives
-the figures. The slice's files keep the delays that its constraints set.
+Each file counts a clock's port delays from the clock pin of one
+register, the one that sign-off counted them from at that corner. Sign-off
+takes the register nearest the mean clock arrival at each corner on its own
+extraction, so the register differs between corners, and the timer keeps
+one reference pin for each port and clock edge. With the register of its
+own corner, each file times every port path exactly as sign-off did. The
+head of each file names its registers. The functional files name these,
+and the other modes of a level name the same ones for their clock
+(``scan_clk`` in the slice's shift mode, ``scan_clk_group0`` in the
+top's):
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 12 12
+   :widths: 10 10 8 72
 
-   * - clock
+   * - level
+     - clock
+     - corner
      - reference pin
-     - lead
-     - lag
-   * - ``clk``, and ``scan_clk_group0`` in shift
-     - ``u_grant_ingress.g_lane[0].first_item[0]$_DFFE_PP_/CLK``
-     - 16.2 ps
-     - 12.5 ps
-   * - ``fab_clk``
+   * - top
+     - ``clk``
+     - SS
+     - ``u_dequeue_merge.g_lane[3].g_entry[2].entry[15]$_DFFE_PP_/CLK``
+   * - top
+     - ``clk``
+     - TT
+     - ``g_column[3].u_config_stage.out_wdata[4]$_DFFE_PP_/CLK``
+   * - top
+     - ``clk``
+     - FF
+     - ``u_backlog_ingress.g_lane[3].second_item[29]$_DFFE_PP_/CLK``
+   * - top
+     - ``fab_clk``
+     - all
      - ``u_core_reset_fab_sync.meta$_DFF_P_/CLK``
-     - 8.8 ps
-     - 5.6 ps
+   * - slice
+     - ``clk``
+     - SS
+     - ``g_pipeline[0].u_pipeline.insert_time_s5[8]$_DFF_P_/CLK``
+   * - slice
+     - ``clk``
+     - TT
+     - ``g_pipeline[0].u_pipeline.u_arbiter.scrub_port[0]$_SDFFE_PP0P_/CLK``
+   * - slice
+     - ``clk``
+     - FF
+     - ``g_pipeline[1].u_pipeline.lane_queue[14]$_DFF_P_/CLK``
 
 **Scan chain file.** It lists every scan cell of every chain in shift order
 with its chain's ``scan_in`` and ``scan_out`` pins and its shift group. The
@@ -575,84 +600,56 @@ scan and BIST description, section Chain file, explains how to read it.
 Hand-off timing against sign-off
 --------------------------------
 
-``make handoff-check LEVEL=voqs_top`` times every port path that sign-off
-lists as an endpoint's worst path again on the netlist, the SPEF and the SDC
-of each mode, at SS and FF. A path fails when it reads more than 1 ps more
-slack than in sign-off, or any negative slack. The table gives the
-difference, here minus sign-off, of the path closest to sign-off and of the
-most pessimistic one. Outputs and inputs are taken together. The capture
-and BIST modes read exactly as the functional mode.
+``make handoff-check LEVEL=voqs_slice`` and ``make handoff-check
+LEVEL=voqs_top`` time every port path that sign-off lists as an endpoint's
+worst path again on the netlist, the SPEF and the SDC of each mode, at SS
+and FF, each corner in a session of its own. They use OpenROAD's timer,
+which sign-off runs, and read copies of the kit's sequential Liberty whose
+clock gates' clock-to-output arcs carry no condition, because that timer
+passes no clock edge through such an arc. Use the same copies if you time
+the views with OpenROAD. A path fails when it reads more than 1 ps more
+slack than in sign-off, or any negative slack. The check also links the
+level's LEF and Liberty views in a wrapper and times its ports through
+them against the netlist's figures.
+
+The views are timed on sign-off's own extraction of the final layout
+(``build/signoff/LEVEL/parasitics/SS.spef``, which ``make handoff`` copies
+as the hand-off SPEF), so that they are held to the extraction that
+sign-off judged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 10 28 28
+   :widths: 12 22 22 22 22
 
-   * - modes
-     - corner
-     - check
-     - closest to sign-off
-     - most pessimistic
-   * - func, capture, BIST
-     - SS
-     - setup
+   * - level
+     - port paths timed again
+     - here minus sign-off
+     - worst in the views, setup at SS
+     - worst in the views, hold at FF
+   * - slice
+     - 6,752
      - 0.0 ps
-     - -70.2 ps
-   * - func, capture, BIST
-     - SS
-     - hold
-     - -4.4 ps
-     - -74.5 ps
-   * - func, capture, BIST
-     - FF
-     - setup
+     - +78.9 ps (``time_now[23]``)
+     - +12.3 ps (``grant_data[44]``)
+   * - top
+     - 13,392
      - 0.0 ps
-     - -43.2 ps
-   * - func, capture, BIST
-     - FF
-     - hold
-     - -5.3 ps
-     - -46.3 ps
-   * - shift
-     - SS
-     - setup
-     - -28.6 ps
-     - -82.5 ps
-   * - shift
-     - SS
-     - hold
-     - -32.6 ps
-     - -86.4 ps
-   * - shift
-     - FF
-     - setup
-     - -20.6 ps
-     - -50.0 ps
-   * - shift
-     - FF
-     - hold
-     - -23.5 ps
-     - -53.2 ps
+     - +24.7 ps (``deq_ready[1]``)
+     - +24.3 ps (``backlog_data[66]``)
 
-The views are timed on sign-off's own extraction of the final layout
-(``build/signoff/voqs_top/parasitics/SS.spef``, which ``make handoff``
-copies as the hand-off SPEF), so that they are held to the extraction
-that sign-off judged.
+Every path reads within 0.05 ps of sign-off, in every mode at SS and FF,
+and shift reads ``ahb_rdata[31]`` with +50.9 ps of hold at FF as sign-off
+does. Through the Liberty views in the wrapper, where every port register
+has one clock arrival, the ports read up to 3.0 ps (slice) and 8.0 ps (top)
+more setup slack at SS than the netlist, within the port registers' spread
+that the check allows there. The top's worst input through its Liberty
+view is +32.7 ps at SS (``deq_ready[0]``), and the worst input hold +23.8
+ps at SS (``backlog_data[87]``).
 
-The widened budgets cost margin on the paths that they reach. The worst
-functional input setup slack in the views is +8.2 ps at SS
-(``deq_ready[0]``), where sign-off's worst is +24.7 ps, and the worst input
-hold slack is +10.1 ps at SS (``backlog_data[87]``), where sign-off has
-+24.0 ps. Through the Liberty view with the same budgets, the worst input
-hold slack is +11.2 ps at FF (``backlog_data[66]``).
-
-These figures come from ``make handoff-check LEVEL=voqs_top`` on the
-``make signoff`` build of release 2.0 (sign-off a4e977d). The check passed
-in the func, capture and BIST modes and for the block's own view, and it
-failed in shift. There the hold of ``ahb_rdata[31]`` at FF reads -2.2 ps in
-the views, against +50.9 ps for the same path in sign-off. So ``make
-handoff-check`` does not pass on release 2.0, and the top's shift views
-show a hold violation at that output which sign-off does not. The views are
-delivered as built, and the miss stands in ``signoff/pending``.
+These figures come from ``make handoff-check`` at both levels on the
+``make signoff`` build of release 2.0 (sign-off a4e977d), with the views
+written by the scripts of commit ``6d854b9`` (record Hand-off views
+of release 2.0).
 
 Results at hand-off
 ===================
@@ -713,12 +710,6 @@ Known limits
 * The top's worst input setup slack in sign-off is +24.7 ps, on the path
   from ``deq_ready[1]`` to its port register, so an input that arrives
   later than the specification allows can fail timing.
-* The top's hand-off SDC widens each port delay by the spread of the
-  register clock arrivals, so no port path reads more slack than in
-  sign-off, and the views are more pessimistic by up to 86.4 ps (section
-  Hand-off timing against sign-off). In shift at FF this leaves the hold of
-  ``ahb_rdata[31]`` at -2.2 ps in the views, and ``make handoff-check``
-  fails on it.
 * DRC ran on draws of windows. Eleven draws covered 139 of the slice's 176
   windows (sign-off e9aad92 and its further draws). At the top only the
   default draw of sign-off a4e977d ran, on 359 of the 1,794 windows, and
@@ -753,5 +744,8 @@ Runs behind the figures
    * - sign-off a4e977d
      - ``a4e977d``
      - Release 2.0. The make signoff run of the release 2.0 top with its
-       shift case and the project's checks, and the hand-off views and the
-       integrator's check written on its build.
+       shift case and the project's checks.
+   * - hand-off 6d854b9
+     - ``6d854b9``
+     - Hand-off views of release 2.0. The views of both levels and their
+       check, written on the build of sign-off a4e977d.

@@ -208,7 +208,8 @@ path at most 0.0 ps above sign-off and up to 86.4 ps below. Shift fails:
 The views fold the register clock spread into the port delays, and at FF in
 shift that widening (53 ps) is more than the output's hold margin. No
 change was made for it. It stands in ``signoff/pending`` as
-``voqs_top-handoff-shift``.
+``voqs_top-handoff-shift``. The record Hand-off views of release 2.0
+follows it to the views as they are now.
 
 Not run
 -------

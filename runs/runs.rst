@@ -63,4 +63,8 @@ release_2_0            top     c1d7d67   finish     0 (+26 ps)  0      +8.2 ps  
 release_2_0            slice   a4e977d   sign-off   0 (+31 ps)  0      +11.7 ps     0         0           SIGNOFF PASS
 release_2_0            top     a4e977d   sign-off   0 (+25 ps)  0      +8.0 ps      0         0           SIGNOFF PASS, 421 mW
 release_2_0            top     a4e977d   release    0 (+25 ps)  0      +8.0 ps      0         0           PASS, run at a4e977d
+handoff_2_0            slice   a4e977d   hand-off   n/a         n/a    n/a          n/a       n/a         views +3.6 ps off, FAIL
+handoff_2_0            top     a4e977d   hand-off   n/a         n/a    -2.2 ps      n/a       n/a         views -86.4 ps, FAIL
+handoff_2_0            top     6d854b9   hand-off   n/a         n/a    +24.3 ps     n/a       n/a         views 0.0 ps off, PASS
+handoff_2_0            slice   6d854b9   hand-off   n/a         n/a    +12.3 ps     n/a       n/a         views 0.0 ps off, PASS
 =====================  ======  ========  =========  ==========  =====  ===========  ========  ==========  =====================
