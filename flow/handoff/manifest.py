@@ -100,8 +100,8 @@ def main():
         "written out by name, so that each port path times as in sign-off. OpenROAD's own timer must read",
         "the kit's SEQ Liberty files with the conditions (when) of the clock gates' arcs removed, as",
         "sign-off does; with the files as shipped it passes no clock through the gates, and ports",
-        "referenced to a gated register find no path. make handoff-check times the views with the kit's",
-        "files as they are.",
+        "referenced to a gated register find no path. make handoff-check reads such copies, which",
+        "scripts/clock_gate_liberty.py writes into build/liberty.",
     ]
     if level == "voqs_top":
         # Compare the slice abstract that the top was built with to the slice's hand-off views
